@@ -1,0 +1,81 @@
+Verification plan
+=================
+
+The reference model in ``model/maizet_model`` is a bit-exact Python model of the
+specification. It writes every test case of the top-level testbench into
+``tests/cases``. The testbench ``tb/maizet_prach_tb.sv`` drives the ports of
+``maizet_prach`` from a case, checks every report and register read against the case,
+and knows nothing of the RTL's inside. Unit benches under ``tests/unit`` check single
+RTL units against the model's arithmetic functions.
+
+Case files
+----------
+
+A case is one file, ``tests/cases/NAME.hex``, read with ``$readmemh``. Each line is one
+operation of 192 bits (48 hex digits). Bits 191:184 hold the operation code and the rest
+its operands. The testbench runs the operations in order. Tones go into a queue that a
+driver sends with random gaps, and every other operation first waits until every queued
+tone has been taken.
+
+.. table:: Operations
+
+   ====== ============ =============================================================================
+   Code   Name         Operands
+   ====== ============ =============================================================================
+   0x00   END          the case ends once every expected report has arrived; then BENCH PASS
+   0x01   APB_WRITE    [43:32] address, [31:0] data, [48] 1 if ``apb_pslverr`` is expected
+   0x02   APB_READ     [43:32] address, [31:0] expected data, [95:64] mask of the bits compared,
+                       [48] 1 if ``apb_pslverr`` is expected (data is then not compared)
+   0x03   TONE         [141:0] {empty, occasion, symbol[3:0], index[7:0], data[127:0]}
+   0x04   REPORT       [63:0] the next expected report, in order
+   0x05   SYNC         wait until every expected report so far has arrived, then [31:0] more
+                       ``clk_fe`` cycles
+   0x06   RESET        [2:0] resets to pulse (bit 0 ``rst_core_n``, bit 1 ``rst_fe_n``, bit 2
+                       ``rst_apb_n``), [47:16] length in ps; all named resets are asserted
+                       together, and any report still expected is dropped from the scoreboard
+   0x07   PLL_START    write ``PLL_CONTROL.ENABLE`` = 1 and poll ``PLL_CONTROL.CORE_READY``
+                       until it reads 1, at most [31:0] microseconds
+   0x08   READY_MODE   [1:0] ``report_ready`` pattern: 0 always 1, 1 random with 50% ones,
+                       2 held at 0 for [47:16] ``clk_fe`` cycles then always 1
+   0x09   FIGURE       [7:0] figure: 0 starts the ``slot_cycles`` timer at the next tone's
+                       transfer, 1 stops it at the next end-of-slot report, 2 reads
+                       ``REFRESH_MAX_CYCLES`` and prints it as ``refresh_cycles``
+   0x0A   TONE_MODE    [1:0] gaps between tones: 0 none, 1 random with 50% valid
+   ====== ============ =============================================================================
+
+A timer started by FIGURE 0 stops at the end-of-slot report of the slot that the next
+tone belongs to, and the testbench prints ``FIGURE slot_cycles N`` with N the elapsed time
+in core cycles (1.000 ns).
+
+Top-level runs
+--------------
+
+The testbench runs one case per run, named by ``+case=NAME``, with ``+seed=N`` for the
+random gaps. Runs stay short, because the gate-level and mutant checks repeat them.
+
+.. table:: Runs
+
+   ================ =========================================================================
+   Case             What it checks
+   ================ =========================================================================
+   workload         sustained slots with eight roots, empty occasions and interference;
+                    prints ``FIGURE slot_cycles``, ``FIGURE lanes`` and ``FIGURE refresh_cycles``
+   basic            one slot per occasion with detections, occasions interleaved tone by tone
+                    (review R7), all eight roots written and read back (R8)
+   empty            core reset, then one occasion empty and the other occupied (R2), and
+                    back-to-back empty occasions with N = 1 (R10)
+   sequence         a missing tone, an out-of-order tone, a core reset in mid-slot, and a
+                    resynchronization at tone 58 with N = 1 (R3)
+   backpressure     ``report_ready`` held low for long stretches while every window detects (R4)
+   fullscale        full-scale peaks on all four antennas (R5)
+   resets           each reset alone in mid-traffic, an access in the first cycle after each
+                    reset, resets at minimum length alone and together, an APB reset in
+                    mid-traffic (R6)
+   crossing         a reset in each cycle of a transfer between clocks
+   config           a configuration write during a slot, register error responses
+   abort            a front-end reset while a slot's detections wait in the report FIFO
+   ================ =========================================================================
+
+Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
+(R1) and that a refresh takes at most 120 cycles per sub-band (R10). The PLL model flags
+any configuration change while it is enabled (R6).
