@@ -10,23 +10,23 @@ Ports
 
 .. table:: Tone ingress and report egress (``clk_fe``, south edge)
 
-   ==================== ===== ======= ==========================================================
-   Port                 Dir   Width   Meaning
-   ==================== ===== ======= ==========================================================
-   ``clk_fe``           in    1       front-end clock, 491.52 MHz
-   ``rst_fe_n``         in    1       front-end reset, active low
-   ``tone_valid``       in    1       a tone is offered
-   ``tone_ready``       out   1       the block takes the tone in this cycle
-   ``tone_data``        in    128     antenna a at bits 32a+31:32a, I in the low half,
-                                      Q in the high half, 16-bit two's complement
-   ``tone_index``       in    8       tone index k, 0 to 138
-   ``tone_symbol``      in    4       repetition r, 0 to 11
-   ``tone_occasion``    in    1       occasion o
-   ``tone_empty``       in    1       the occasion carries no preamble
-   ``report_valid``     out   1       a report is offered
-   ``report_ready``     in    1       the front end takes the report in this cycle
-   ``report_data``      out   64      report, see "Reports"
-   ==================== ===== ======= ==========================================================
+   ================= === ===== ================================================
+   Port              Dir Width Meaning
+   ================= === ===== ================================================
+   ``clk_fe``        in  1     front-end clock, 491.52 MHz
+   ``rst_fe_n``      in  1     front-end reset, active low
+   ``tone_valid``    in  1     a tone is offered
+   ``tone_ready``    out 1     the block takes the tone in this cycle
+   ``tone_data``     in  128   antenna a at bits 32a+31:32a, I in the low half,
+                               Q in the high half, 16-bit two's complement
+   ``tone_index``    in  8     tone index k, 0 to 138
+   ``tone_symbol``   in  4     repetition r, 0 to 11
+   ``tone_occasion`` in  1     occasion o
+   ``tone_empty``    in  1     the occasion carries no preamble
+   ``report_valid``  out 1     a report is offered
+   ``report_ready``  in  1     the front end takes the report in this cycle
+   ``report_data``   out 64    report, see "Reports"
+   ================= === ===== ================================================
 
 A transfer happens on a rising edge of ``clk_fe`` where valid and ready are both 1. Once
 ``report_valid`` is 1 it stays 1, with ``report_data`` unchanged, until the transfer,
@@ -34,27 +34,27 @@ unless ``rst_fe_n`` or ``rst_core_n`` is asserted. ``tone_ready`` may change in 
 
 .. table:: APB, resets and scan (west edge) and PLL reference (north edge)
 
-   ==================== ===== ======= ==========================================================
-   Port                 Dir   Width   Meaning
-   ==================== ===== ======= ==========================================================
-   ``clk_apb``          in    1       APB clock, 100 MHz
-   ``rst_apb_n``        in    1       APB reset, active low
-   ``rst_core_n``       in    1       core reset, active low
-   ``apb_paddr``        in    12      byte address; bits 1:0 are ignored
-   ``apb_psel``         in    1       APB select
-   ``apb_penable``      in    1       APB access phase
-   ``apb_pwrite``       in    1       1 for a write
-   ``apb_pwdata``       in    32      write data
-   ``apb_prdata``       out   32      read data, valid when ``apb_pready`` is 1
-   ``apb_pready``       out   1       access complete
-   ``apb_pslverr``      out   1       access failed, with no effect
-   ``clk_scan``         in    1       scan shift clock, 100 MHz
-   ``scan_mode``        in    1       1 in shift mode; 0 in functional mode
-   ``scan_en``          in    1       scan shift enable
-   ``scan_in``          in    8       chain inputs
-   ``scan_out``         out   8       chain outputs
-   ``clk_ref``          in    1       PLL reference, 122.88 MHz
-   ==================== ===== ======= ==========================================================
+   =============== === ===== =========================================
+   Port            Dir Width Meaning
+   =============== === ===== =========================================
+   ``clk_apb``     in  1     APB clock, 100 MHz
+   ``rst_apb_n``   in  1     APB reset, active low
+   ``rst_core_n``  in  1     core reset, active low
+   ``apb_paddr``   in  12    byte address; bits 1:0 are ignored
+   ``apb_psel``    in  1     APB select
+   ``apb_penable`` in  1     APB access phase
+   ``apb_pwrite``  in  1     1 for a write
+   ``apb_pwdata``  in  32    write data
+   ``apb_prdata``  out 32    read data, valid when ``apb_pready`` is 1
+   ``apb_pready``  out 1     access complete
+   ``apb_pslverr`` out 1     access failed, with no effect
+   ``clk_scan``    in  1     scan shift clock, 100 MHz
+   ``scan_mode``   in  1     1 in shift mode; 0 in functional mode
+   ``scan_en``     in  1     scan shift enable
+   ``scan_in``     in  8     chain inputs
+   ``scan_out``    out 8     chain outputs
+   ``clk_ref``     in  1     PLL reference, 122.88 MHz
+   =============== === ===== =========================================
 
 ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
 
@@ -84,33 +84,33 @@ Every report is 64 bits. Bits 63:62 give its kind.
 
 .. table:: Detection report (kind 0)
 
-   ======== ===================================================================
-   Bits     Field
-   ======== ===================================================================
-   63:62    0
-   61:56    slot sequence number
-   55       occasion
-   54:52    root
-   51:46    window
-   45:38    bin of the peak, 0 to 255
-   37:32    0
-   31:0     peak value of the delay profile
-   ======== ===================================================================
+   ===== ===============================
+   Bits  Field
+   ===== ===============================
+   63:62 0
+   61:56 slot sequence number
+   55    occasion
+   54:52 root
+   51:46 window
+   45:38 bin of the peak, 0 to 255
+   37:32 0
+   31:0  peak value of the delay profile
+   ===== ===============================
 
 .. table:: End-of-slot report (kind 1)
 
-   ======== ===================================================================
-   Bits     Field
-   ======== ===================================================================
-   63:62    1
-   61:56    slot sequence number
-   55       1 if the slot closed on a sequence error; detection was skipped
-   54       occasion 1 empty
-   53       occasion 0 empty
-   52:49    repetitions N of the slot
-   48:38    number of detection reports of the slot
-   37:0     0
-   ======== ===================================================================
+   ===== ===============================================================
+   Bits  Field
+   ===== ===============================================================
+   63:62 1
+   61:56 slot sequence number
+   55    1 if the slot closed on a sequence error; detection was skipped
+   54    occasion 1 empty
+   53    occasion 0 empty
+   52:49 repetitions N of the slot
+   48:38 number of detection reports of the slot
+   37:0  0
+   ===== ===============================================================
 
 The slot sequence number counts slots opened since the last reset of any domain that
 reaches the core (``rst_core_n``, ``rst_fe_n``, or loss of PLL lock), starting at 0 and
@@ -129,30 +129,30 @@ with ``apb_pslverr``.
 
 .. table:: Register map
 
-   ======== ===================== ===== ========= ==========================================================
-   Address  Name                  Side  Reset     Fields
-   ======== ===================== ===== ========= ==========================================================
-   0x000    ``ID``                RO    0x4D5A0001
-   0x004    ``PLL_CONTROL``       RW    0         [0] ENABLE, [1] LOCKED (read only), [2] CORE_READY (read
-                                                  only: the core is out of reset)
-   0x008    ``PLL_CONFIG``        RW    0x208D    [15:10] integer and [9:0] fraction of the feedback divider
-   0x010    ``SLOT_CONFIG``       RW    0x8401    [3:0] REPETITIONS (1 to 12), [6:4] ROOTS minus 1,
-                                                  [11:8] LOAD_SHIFT, [15:12] WHITEN_GAIN
-   0x014    ``DETECT_THRESHOLD``  RW    0x400     [15:0] SCALE, unsigned, 8 fractional bits
-   0x018    ``DETECT_WINDOW``     RW    0x400004  [8:0] WIDTH (1 to 256), [22:16] COUNT (1 to 64)
-   0x020    ``ROOT_ADDRESS``      RW    0         [7:0] tone index, [9:8] table
-   0x024    ``ROOT_DATA_LOW``     RW    0         bits 31:0 of the staged root word
-   0x028    ``ROOT_DATA_HIGH``    RW    0         bits 63:32 of the staged root word
-   0x030    ``STATUS``            core  0         [0] a slot is open or in the correlator or detector,
-                                                  [1] a refresh is active or pending, [2] current factor bank
-   0x034    ``SLOTS_GOOD``        core  0         good slots reported
-   0x038    ``SLOTS_ERROR``       core  0         slots closed on a sequence error
-   0x03C    ``DETECTIONS``        core  0         detection reports sent to the report FIFO
-   0x040    ``REFRESHES``         core  0         refreshes completed
-   0x044    ``REFRESH_MAX_CYCLES`` core 0         [15:0] longest time, in core cycles, from the last tone of a
-                                                  slot with an empty occasion to the last factor write of its
-                                                  refresh, saturating
-   ======== ===================== ===== ========= ==========================================================
+   ======= ====================== ==== =================================================================== ============================================================
+   Address Name                   Side Reset                                                               Fields
+   ======= ====================== ==== =================================================================== ============================================================
+   0x000   ``ID``                 RO   0x4D5A0201 [31:16] 0x4D5A, [11:8] TRANSFORM_LANES, [7:0] revision 1
+   0x004   ``PLL_CONTROL``        RW   0                                                                   [0] ENABLE, [1] LOCKED (read only), [2] CORE_READY (read
+                                                                                                           only: the core is out of reset)
+   0x008   ``PLL_CONFIG``         RW   0x208D                                                              [15:10] integer and [9:0] fraction of the feedback divider
+   0x010   ``SLOT_CONFIG``        RW   0x8401                                                              [3:0] REPETITIONS (1 to 12), [6:4] ROOTS minus 1,
+                                                                                                           [11:8] LOAD_SHIFT, [15:12] WHITEN_GAIN
+   0x014   ``DETECT_THRESHOLD``   RW   0x400                                                               [15:0] SCALE, unsigned, 8 fractional bits
+   0x018   ``DETECT_WINDOW``      RW   0x400004                                                            [8:0] WIDTH (1 to 256), [22:16] COUNT (1 to 64)
+   0x020   ``ROOT_ADDRESS``       RW   0                                                                   [7:0] tone index, [9:8] table
+   0x024   ``ROOT_DATA_LOW``      RW   0                                                                   bits 31:0 of the staged root word
+   0x028   ``ROOT_DATA_HIGH``     RW   0                                                                   bits 63:32 of the staged root word
+   0x030   ``STATUS``             core 0                                                                   [0] a slot is open or in the correlator or detector,
+                                                                                                           [1] a refresh is active or pending, [2] current factor bank
+   0x034   ``SLOTS_GOOD``         core 0                                                                   end-of-slot reports sent without the error flag
+   0x038   ``SLOTS_ERROR``        core 0                                                                   end-of-slot reports sent with the error flag
+   0x03C   ``DETECTIONS``         core 0                                                                   detection reports sent
+   0x040   ``REFRESHES``          core 0                                                                   refreshes completed
+   0x044   ``REFRESH_MAX_CYCLES`` core 0                                                                   [15:0] longest time, in core cycles, from the last tone of a
+                                                                                                           slot with an empty occasion to the last factor write of its
+                                                                                                           refresh, saturating
+   ======= ====================== ==== =================================================================== ============================================================
 
 The reset value of ``SLOT_CONFIG`` gives one repetition, one root, a loading shift of 4
 and a whitening gain of 8. The counters ``SLOTS_GOOD`` to ``REFRESHES`` are 32 bits wide
@@ -202,17 +202,16 @@ resets". You must hold each reset for at least its minimum length.
 
 .. table:: Minimum reset lengths
 
-   ================ ============== ===================================================================
-   Reset            Minimum        What it must clear
-   ================ ============== ===================================================================
-   ``rst_fe_n``     8 fe_clk       the front-end synchronizer and its timed register (3 fe_clk edges),
-                    cycles         then the core's copy of it (3 core_clk edges) and one more cycle
-                                   of each side so that both FIFO sides are in reset together
-   ``rst_core_n``   8 fe_clk       the core synchronizer (3 core_clk edges) and its copy in the
-                    cycles         front-end domain (3 fe_clk edges) with one cycle of overlap
-   ``rst_apb_n``    8 apb_clk      the APB synchronizer (3 apb_clk edges), the enable pin drop and
-                    cycles         the configuration load one cycle later, with margin
-   ================ ============== ===================================================================
+   ============== =============================================================================== ===================================================================
+   Reset          Minimum                                                                         What it must clear
+   ============== =============================================================================== ===================================================================
+   ``rst_fe_n``   8 fe_clk                                                                        the front-end synchronizer and its timed register (3 fe_clk edges),
+                  cycles         then the core's copy of it (3 core_clk edges) and one more cycle of each side so that both FIFO sides are in reset together
+   ``rst_core_n`` 8 fe_clk                                                                        the core synchronizer (3 core_clk edges) and its copy in the
+                  cycles         front-end domain (3 fe_clk edges) with one cycle of overlap
+   ``rst_apb_n``  8 apb_clk                                                                       the APB synchronizer (3 apb_clk edges), the enable pin drop and
+                  cycles         the configuration load one cycle later, with margin
+   ============== =============================================================================== ===================================================================
 
 With fe_clk at 2.0345 ns, 8 fe_clk cycles are 16.3 ns, which also covers 16 core cycles.
 No port takes a transfer while the logic behind it is in reset: ``tone_ready`` is 0 while

@@ -8,28 +8,59 @@ tested alone. Signals are active high unless their name ends in ``_n``.
 
 .. table:: Modules
 
-   ======================== ============ ============================================================
-   Module                   Clock        Contents
-   ======================== ============ ============================================================
-   ``maizet_prach``         all          top level
-   ``maizet_clock_reset``   all          clock muxes, reset synchronizers, reset crossings
-   ``maizet_clock_mux``     \-           clock mux wrapper (kit cells)
-   ``maizet_clock_gate``    \-           clock gate wrapper (``ICGx1_ASAP7_75t_R``)
-   ``maizet_sync_bit``      any          two-stage synchronizer
-   ``maizet_reset_sync``    any          reset synchronizer with timed output register
-   ``maizet_async_fifo``    two          8-entry Gray-pointer FIFO
-   ``maizet_apb_slave``     apb_clk      registers, PLL sequencing, bundle and access channels
-   ``maizet_core_access``   core_clk     core side of the channels, status counters
-   ``maizet_extractor``     core_clk     slot sequencing and repetition accumulation
-   ``maizet_tone_buffers``  core_clk     eight 256x128 SRAMs and their port muxes
-   ``maizet_covariance``    core_clk     covariance accumulator and its SRAM
-   ``maizet_inverter``      core_clk     refresh sequencing, Cholesky, inverse, factor SRAM
-   ``maizet_correlator``    core_clk     whitener, root tables, lane sequencer, lanes
-   ``maizet_transform_lane`` core_clk    one lane: two stores and the radix-4 datapath
-   ``maizet_detector``      core_clk     profile SRAMs, accumulation, search, reports
-   ``maizet_sram_*``        core_clk     wrappers of the fakeram macros
-   ``fracn_pll``            \-           PLL (black box with a behavioral model)
-   ======================== ============ ============================================================
+   ================================== ============================================= =====================================================
+   Module                             Clock                                         Contents
+   ================================== ============================================= =====================================================
+   ``maizet_prach``                   all                                           top level
+   ``maizet_clock_reset``             all                                           clock muxes, reset synchronizers, reset crossings
+   ``maizet_clock_mux``               \-                                            clock mux wrapper (kit cells)
+   ``maizet_clock_gate``              \-                                            clock gate wrapper (``ICGx1_ASAP7_75t_R``)
+   ``maizet_sync_bit``                any                                           two-stage synchronizer
+   ``maizet_reset_sync``              any                                           reset synchronizer with timed output register
+   ``maizet_async_fifo``              two                                           8-entry Gray-pointer FIFO
+   ``maizet_apb_slave``               apb_clk                                       registers, PLL sequencing, bundle and access channels
+   ``maizet_core_access``             core_clk                                      core side of the channels, status counters
+   ``maizet_extractor``               core_clk                                      slot sequencing and repetition accumulation
+   ``maizet_tone_buffers``            core_clk                                      eight 256x128 SRAMs and their port muxes
+   ``maizet_covariance``              core_clk                                      covariance accumulator and its SRAM
+   ``maizet_inverter``                core_clk                                      refresh sequencing, Cholesky, inverse, factor SRAM
+   ``maizet_correlator``              core_clk                                      whitener, root tables, lane sequencer, lanes
+   ``maizet_transform_lane`` core_clk one lane: two stores and the radix-4 datapath
+   ``maizet_detector``                core_clk                                      profile SRAMs, accumulation, search, reports
+   ``maizet_sram_*``                  core_clk                                      wrappers of the fakeram macros
+   ``fracn_pll``                      \-                                            PLL (black box with a behavioral model)
+   ================================== ============================================= =====================================================
+
+Instance names
+--------------
+
+The floorplan and constraint scripts find macros and crossing registers by these names.
+
+.. table:: Macro instances
+
+   ================================================================================== ======================================
+   Instance                                                                           Macro
+   ================================================================================== ======================================
+   ``u_tone_buffers/g_antenna[a].u_bank0/u_macro`` fakeram_256x128, antenna a, bank 0
+   ``u_tone_buffers/g_antenna[a].u_bank1/u_macro`` fakeram_256x128, antenna a, bank 1
+   ``u_covariance/u_sram/u_macro``                                                    fakeram7_64x256, covariance
+   ``u_inverter/u_sram/u_macro``                                                      fakeram7_64x256, factors
+   ``u_correlator/g_root[m].u_sram/u_macro``                                          fakeram_256x64, root table m
+   ``u_correlator/g_lane[l].u_lane/u_store0/u_macro`` fakeram_256x64, lane l, store 0
+   ``u_correlator/g_lane[l].u_lane/u_store1/u_macro`` fakeram_256x64, lane l, store 1
+   ``u_detector/u_profile0/u_macro``                                                  fakeram7_256x32, bins with bit 6 clear
+   ``u_detector/u_profile1/u_macro``                                                  fakeram7_256x32, bins with bit 6 set
+   ``u_pll``                                                                          fracn_pll
+   ================================================================================== ======================================
+
+Every synchronizer is a ``maizet_sync_bit`` (flops ``meta_q`` then ``sync_q``) or a
+``maizet_reset_sync`` (flops ``meta_q``, ``sync_q``, then the timed ``timed_q``). A
+register whose output is read in another clock domain, other than through those, has a
+name that ends in ``_xq``: the FIFO storage ``mem_xq``, the Gray pointers
+``wr_gray_xq`` and ``rd_gray_xq``, the handshake levels ``cfg_req_xq``, ``cfg_ack_xq``,
+``acc_req_xq``, ``acc_ack_xq``, and the data they qualify, ``cfg_bundle_xq``,
+``acc_fields_xq`` and ``acc_rdata_xq``. The clock muxes are
+``u_clock_reset/u_core_clock_mux``, ``u_fe_clock_mux`` and ``u_apb_clock_mux``.
 
 Common rules
 ------------

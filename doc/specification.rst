@@ -30,19 +30,19 @@ second asynchronous FIFO.
 
 .. table:: Units
 
-   ==================== ============================================ =====================================
-   Unit                 Function                                     Memories
-   ==================== ============================================ =====================================
-   tone FIFO            8 x 142 bits, ``clk_fe`` to core            flip-flops
-   extractor            slot sequencing, repetition accumulation     8 x fakeram_256x128
-   covariance           x x^H per tone of an empty occasion          1 x fakeram7_64x256
-   inverter             loading, Cholesky, triangular inverse        1 x fakeram7_64x256
-   correlator           whitening, root products, IDFT lanes         4 x fakeram_256x64 roots,
-                                                                     2 x fakeram_256x64 per lane
-   detector             delay profile, windows, reports              2 x fakeram7_256x32
-   report FIFO          8 x 64 bits, core to ``clk_fe``              flip-flops
-   APB slave            registers, PLL control, indirect access      flip-flops
-   ==================== ============================================ =====================================
+   =========== ======================================== ===========================
+   Unit        Function                                 Memories
+   =========== ======================================== ===========================
+   tone FIFO   8 x 142 bits, ``clk_fe`` to core         flip-flops
+   extractor   slot sequencing, repetition accumulation 8 x fakeram_256x128
+   covariance  x x^H per tone of an empty occasion      1 x fakeram7_64x256
+   inverter    loading, Cholesky, triangular inverse    1 x fakeram7_64x256
+   correlator  whitening, root products, IDFT lanes     4 x fakeram_256x64 roots,
+                                                        2 x fakeram_256x64 per lane
+   detector    delay profile, windows, reports          2 x fakeram7_256x32
+   report FIFO 8 x 64 bits, core to ``clk_fe``          flip-flops
+   APB slave   registers, PLL control, indirect access  flip-flops
+   =========== ======================================== ===========================
 
 The number of transform lanes is the top-level parameter ``TRANSFORM_LANES`` (1 to 4,
 default 2). It is the only sizing parameter, and the SRAM count is 16 + 2L.
@@ -236,15 +236,15 @@ Clocks, modes and resets
 
 .. table:: Clocks
 
-   ========== ================ ============ ===================================================
-   SDC clock  Source           Period (ns)  Contents
-   ========== ================ ============ ===================================================
-   core_clk   ``u_pll/clk_out`` 1.000       every DSP unit and every SRAM
-   fe_clk     ``clk_fe``       2.0345       tone FIFO write side, report FIFO read side
-   apb_clk    ``clk_apb``      10.0         APB slave, configuration, PLL control
-   ref_clk    ``clk_ref``      8.138        PLL reference only
-   scan_clk   ``clk_scan``     10.0         every scan flop, in shift mode only
-   ========== ================ ============ ===================================================
+   ========= ======================= ============================= ===========================================
+   SDC clock Source                  Period (ns)                   Contents
+   ========= ======================= ============================= ===========================================
+   core_clk  ``u_pll/clk_out`` 1.000 every DSP unit and every SRAM
+   fe_clk    ``clk_fe``              2.0345                        tone FIFO write side, report FIFO read side
+   apb_clk   ``clk_apb``             10.0                          APB slave, configuration, PLL control
+   ref_clk   ``clk_ref``             8.138                         PLL reference only
+   scan_clk  ``clk_scan``            10.0                          every scan flop, in shift mode only
+   ========= ======================= ============================= ===========================================
 
 The functional clocks are asynchronous to each other. In shift mode (``scan_mode`` and
 ``scan_en`` at 1) a clock mux at the root of each of the core, front-end and APB trees
@@ -259,19 +259,19 @@ locked, and the core synchronizer holds its output for four core cycles after lo
 
 .. table:: What each reset does
 
-   ============================ ======================================================================================
-   Reset                        Effect
-   ============================ ======================================================================================
-   ``rst_core_n``               Clears the core: slots in progress are dropped with no report, both FIFOs are emptied,
-                                every covariance valid bit is cleared, status counters return to 0, and once released
-                                the inverter writes an identity factor for every sub-band. Root tables are kept.
-   ``rst_fe_n``                 Empties both FIFOs and aborts every slot in the core, including those held by the
-                                correlator and detector, with no further report from them. Covariance, factors,
-                                root tables, configuration and counters are kept.
-   ``rst_apb_n``                Returns every register to its default. That disables the PLL, which stops the
-                                core clock and holds the core in reset until the PLL is enabled and locked again.
-   PLL loss of lock             As ``rst_core_n``.
-   ============================ ======================================================================================
+   ================ ======================================================================================
+   Reset            Effect
+   ================ ======================================================================================
+   ``rst_core_n``   Clears the core: slots in progress are dropped with no report, both FIFOs are emptied,
+                    every covariance valid bit is cleared, status counters return to 0, and once released
+                    the inverter writes an identity factor for every sub-band. Root tables are kept.
+   ``rst_fe_n``     Empties both FIFOs and aborts every slot in the core, including those held by the
+                    correlator and detector, with no further report from them. Covariance, factors,
+                    root tables, configuration and counters are kept.
+   ``rst_apb_n``    Returns every register to its default. That disables the PLL, which stops the
+                    core clock and holds the core in reset until the PLL is enabled and locked again.
+   PLL loss of lock As ``rst_core_n``.
+   ================ ======================================================================================
 
 While either side of the tone FIFO is in reset, ``tone_ready`` is 0, and while either
 side of the report FIFO is in reset, ``report_valid`` is 0. Both fall as soon as the
@@ -308,16 +308,16 @@ Budgets
 
 .. table:: Throughput at two lanes, core cycles from a slot's last tone to its end-of-slot report
 
-   ======================================================================== ========
-   Step                                                                     Cycles
-   ======================================================================== ========
-   refresh of 24 sub-bands, when the slot has an empty occasion             750
-   whitening pass, 139 tones, both occasions                                1,200
-   32 transforms per lane at about 700 each (3 passes of 128 and a last     22,400
+   ==================================================================== ======
+   Step                                                                 Cycles
+   ==================================================================== ======
+   refresh of 24 sub-bands, when the slot has an empty occasion         750
+   whitening pass, 139 tones, both occasions                            1,200
+   32 transforms per lane at about 700 each (3 passes of 128 and a last 22,400
    pass of 256, with the next load under the last pass)
-   last job's search and reports                                            400
-   total, against 80,000 / L                                                24,750
-   ======================================================================== ========
+   last job's search and reports                                        400
+   total, against 80,000 / L                                            24,750
+   ==================================================================== ======
 
 A refresh must take no more than 120 cycles per sub-band from covariance read to factor
 write, and all 24 must be written within 3,000 cycles of the last tone of the slot that

@@ -19,29 +19,29 @@ tone has been taken.
 
 .. table:: Operations
 
-   ====== ============ =============================================================================
-   Code   Name         Operands
-   ====== ============ =============================================================================
-   0x00   END          the case ends once every expected report has arrived; then BENCH PASS
-   0x01   APB_WRITE    [43:32] address, [31:0] data, [48] 1 if ``apb_pslverr`` is expected
-   0x02   APB_READ     [43:32] address, [31:0] expected data, [95:64] mask of the bits compared,
-                       [48] 1 if ``apb_pslverr`` is expected (data is then not compared)
-   0x03   TONE         [141:0] {empty, occasion, symbol[3:0], index[7:0], data[127:0]}
-   0x04   REPORT       [63:0] the next expected report, in order
-   0x05   SYNC         wait until every expected report so far has arrived, then [31:0] more
-                       ``clk_fe`` cycles
-   0x06   RESET        [2:0] resets to pulse (bit 0 ``rst_core_n``, bit 1 ``rst_fe_n``, bit 2
-                       ``rst_apb_n``), [47:16] length in ps; all named resets are asserted
-                       together, and any report still expected is dropped from the scoreboard
-   0x07   PLL_START    write ``PLL_CONTROL.ENABLE`` = 1 and poll ``PLL_CONTROL.CORE_READY``
-                       until it reads 1, at most [31:0] microseconds
-   0x08   READY_MODE   [1:0] ``report_ready`` pattern: 0 always 1, 1 random with 50% ones,
-                       2 held at 0 for [47:16] ``clk_fe`` cycles then always 1
-   0x09   FIGURE       [7:0] figure: 0 starts the ``slot_cycles`` timer at the next tone's
-                       transfer, 1 stops it at the next end-of-slot report, 2 reads
-                       ``REFRESH_MAX_CYCLES`` and prints it as ``refresh_cycles``
-   0x0A   TONE_MODE    [1:0] gaps between tones: 0 none, 1 random with 50% valid
-   ====== ============ =============================================================================
+   ==== ========== =========================================================================
+   Code Name       Operands
+   ==== ========== =========================================================================
+   0x00 END        the case ends once every expected report has arrived; then BENCH PASS
+   0x01 APB_WRITE  [43:32] address, [31:0] data, [48] 1 if ``apb_pslverr`` is expected
+   0x02 APB_READ   [43:32] address, [31:0] expected data, [95:64] mask of the bits compared,
+                   [48] 1 if ``apb_pslverr`` is expected (data is then not compared)
+   0x03 TONE       [141:0] {empty, occasion, symbol[3:0], index[7:0], data[127:0]}
+   0x04 REPORT     [63:0] the next expected report, in order
+   0x05 SYNC       wait until every expected report so far has arrived, then [31:0] more
+                   ``clk_fe`` cycles
+   0x06 RESET      [2:0] resets to pulse (bit 0 ``rst_core_n``, bit 1 ``rst_fe_n``, bit 2
+                   ``rst_apb_n``), [47:16] length in ps; all named resets are asserted
+                   together, and any report still expected is dropped from the scoreboard
+   0x07 PLL_START  write ``PLL_CONTROL.ENABLE`` = 1 and poll ``PLL_CONTROL.CORE_READY``
+                   until it reads 1, at most [31:0] microseconds
+   0x08 READY_MODE [1:0] ``report_ready`` pattern: 0 always 1, 1 random with 50% ones,
+                   2 held at 0 for [47:16] ``clk_fe`` cycles then always 1
+   0x09 FIGURE     [7:0] figure: 0 starts the ``slot_cycles`` timer at the next tone's
+                   transfer, 1 stops it at the next end-of-slot report, 2 reads
+                   ``REFRESH_MAX_CYCLES`` and prints it as ``refresh_cycles``
+   0x0A TONE_MODE  [1:0] gaps between tones: 0 none, 1 random with 50% valid
+   ==== ========== =========================================================================
 
 A timer started by FIGURE 0 stops at the end-of-slot report of the slot that the next
 tone belongs to, and the testbench prints ``FIGURE slot_cycles N`` with N the elapsed time
@@ -55,26 +55,26 @@ random gaps. Runs stay short, because the gate-level and mutant checks repeat th
 
 .. table:: Runs
 
-   ================ =========================================================================
-   Case             What it checks
-   ================ =========================================================================
-   workload         sustained slots with eight roots, empty occasions and interference;
-                    prints ``FIGURE slot_cycles``, ``FIGURE lanes`` and ``FIGURE refresh_cycles``
-   basic            one slot per occasion with detections, occasions interleaved tone by tone
-                    (review R7), all eight roots written and read back (R8)
-   empty            core reset, then one occasion empty and the other occupied (R2), and
-                    back-to-back empty occasions with N = 1 (R10)
-   sequence         a missing tone, an out-of-order tone, a core reset in mid-slot, and a
-                    resynchronization at tone 58 with N = 1 (R3)
-   backpressure     ``report_ready`` held low for long stretches while every window detects (R4)
-   fullscale        full-scale peaks on all four antennas (R5)
-   resets           each reset alone in mid-traffic, an access in the first cycle after each
-                    reset, resets at minimum length alone and together, an APB reset in
-                    mid-traffic (R6)
-   crossing         a reset in each cycle of a transfer between clocks
-   config           a configuration write during a slot, register error responses
-   abort            a front-end reset while a slot's detections wait in the report FIFO
-   ================ =========================================================================
+   ============ =============================================================================
+   Case         What it checks
+   ============ =============================================================================
+   workload     sustained slots with eight roots, empty occasions and interference;
+                prints ``FIGURE slot_cycles``, ``FIGURE lanes`` and ``FIGURE refresh_cycles``
+   basic        one slot per occasion with detections, occasions interleaved tone by tone
+                (review R7), all eight roots written and read back (R8)
+   empty        core reset, then one occasion empty and the other occupied (R2), and
+                back-to-back empty occasions with N = 1 (R10)
+   sequence     a missing tone, an out-of-order tone, a core reset in mid-slot, and a
+                resynchronization at tone 58 with N = 1 (R3)
+   backpressure ``report_ready`` held low for long stretches while every window detects (R4)
+   fullscale    full-scale peaks on all four antennas (R5)
+   resets       each reset alone in mid-traffic, an access in the first cycle after each
+                reset, resets at minimum length alone and together, an APB reset in
+                mid-traffic (R6)
+   crossing     a reset in each cycle of a transfer between clocks
+   config       a configuration write during a slot, register error responses
+   abort        a front-end reset while a slot's detections wait in the report FIFO
+   ============ =============================================================================
 
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
 (R1) and that a refresh takes at most 120 cycles per sub-band (R10). The PLL model flags

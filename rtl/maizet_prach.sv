@@ -105,7 +105,9 @@ module maizet_prach
   logic [63:0]  acc_wdata;
   logic [63:0]  acc_rdata;
 
-  maizet_apb_slave u_apb (
+  maizet_apb_slave #(
+    .LANES (L)
+  ) u_apb (
     .clk               (apb_clk),
     .rst_n             (apb_rst_n),
     .port_open         (apb_port_open),
