@@ -124,8 +124,8 @@ sub-band whose last tone had not arrived is dropped, and updates already written
 Inverter
 ~~~~~~~~
 
-A refresh computes one whitening factor W (lower triangular, W W^H = inverse of the loaded
-covariance) for each of the 24 sub-bands, in order b = 0 to 23. For a sub-band whose valid
+A refresh computes one whitening factor W (lower triangular, with W A W^H close to the
+identity for the loaded covariance A) for each of the 24 sub-bands, in order b = 0 to 23. For a sub-band whose valid
 bit is clear it writes the identity: diagonal 16384, off-diagonal 0, exponent 13. For the
 others, with ``LOAD_SHIFT`` from the configuration of the slot that triggered the refresh:
 

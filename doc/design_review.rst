@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below has a failing case
+that was worked through the plan by hand. A second round of cases, found the same way
+after the plan was fixed, follows as S1 to S6. The last column names the test or run
+that covers the finding, and the status of that coverage is kept in the README.
+
+.. table:: Findings of the first round
+
+   ==== ======== ============================================== ============================================== ========================================
+   ID   Severity Failing case                                   Fix                                            Covered by
+   ==== ======== ============================================== ============================================== ========================================
+   R1   serious  Even and odd bins in separate profile SRAMs:   Bin bit 6 selects the SRAM, address {buffer,   RTL assertion in the detector; bench run
+                 the four bins of a radix-4 butterfly share bit bin[7], bin[5:0]}.                             workload (slot_cycles)
+                 0, so one SRAM needs two accesses a cycle.
+   R2   serious  After a core reset the occupied occasion is    One valid bit per sub-band, cleared by core    bench run empty
+                 whitened from power-up covariance contents.    reset. The first update writes the sample
+                                                                covariance, and invalid sub-bands get identity
+                                                                factors.
+   R3   serious  A reset or a lost tone in mid-slot lets later  Slots open only on (0, 0, 0) and close good    bench run sequence
+                 repetitions add onto a stale bank, or leaves a only on (N-1, 138, 1) in order. Errors close
+                 bank open forever.                             the slot with an error flag.
+   R4   serious  With report_ready low, the next job's last     Two profile buffers per SRAM. The lanes wait   bench run backpressure
+                 pass overwrites a profile that is still being  before a last pass into a buffer in search.
+                 searched.
+   R5   serious  Four full-scale antenna powers overflow a      Each power is shifted right by 2 with rounding bench run fullscale; detector unit test
+                 32-bit profile word and wrap.                  before the sum.
+   R6   serious  The PLL configuration pins move while its      Enable pin is the register AND NOT scan_mode.  PLL model check in every run; bench run
+                 enable pin is high (scan shift, APB reset, one Configuration loads only after enable has been resets
+                 write of both).                                low for a cycle.
+   R7   minor    Occasion 1 of tone k reads the word before     Forwarding of the pending write. Repetition 0  bench run basic; extractor unit test
+                 occasion 0's write lands, and repetition 0     merges instead of overwriting.
+                 erases the other occasion.
+   R8   minor    A 32-bit APB write into a 64-bit root word     64-bit staging register committed by the       bench run basic
+                 without a write mask erases the partner root.  second write.
+   R9   minor    x x^H needs 32 real products per tone, not 16. Product count and cell estimate corrected.     covariance unit test at the full tone
+                                                                                                               rate
+   R10  minor    Refresh triggers every 566 cycles restart a    One pending flag and no restart. Both words    RTL assertion in the inverter; bench run
+                 refresh forever, and a late trigger misses     are read back to back, with several sub-bands  empty (refresh_cycles)
+                 3,000 cycles.                                  in flight.
+   R11  minor    Root pairs overlap the PLL, and the inverter   40 um inverter channel, 14 um root channels,   floorplan check in CI and the placement
+                 channel is too narrow for its cells.           PLL keep-out east of the root tables.          picture
+   R12  minor    Two 16 um supply pads do not fit over a 24 x   An 8 um VDDA pad and an 8 um VSSA pad side by  sign-off check ir on VDDA and VSSA
+                 20 um PLL.                                     side inside its outline.
+   R13  minor    In shift mode, chain hops between the trees    The shift SDC defines only scan_clk through    sign-off shift-mode hold at the fast
+                 are never timed for hold.                      all three muxes, and the flow SDC leaves the   corner; scan shift simulation
+                                                                scan pins free.
+   R14  minor    Three lanes cost area and give no speedup, and No change: the lane count follows the first    first synthesis record in runs/
+                 four do not fit the south row.                 synthesis.
+   R15  minor    An outline sized at 52% from synthesis ends    Outline sized from synthesis times 1.3 and     utilization check at placement and on
+                 near 56% after scan, tree and repair.          confirmed after placement.                     the routed block
+   ==== ======== ============================================== ============================================== ========================================
+
+.. table:: Cases of the second round
+
+   ==== ======== ============================================== ============================================== ========================================
+   ID   Severity Failing case                                   Fix                                            Covered by
+   ==== ======== ============================================== ============================================== ========================================
+   S1   serious  N = 1: resynchronizing on any repetition-0     A slot opens only on (0, 0, 0), and the tone   bench run sequence
+                 tone after a reset opens at tone 58, and every that reveals an error is examined as a start.
+                 later slot then fails on its tone 0.
+   S2   serious  A slot can be whitened before the refresh that A slot is whitened only after the refresh      bench runs empty and workload
+                 covers its own empty occasion (or the identity triggered at or before its close is swapped
+                 refresh after reset) is complete.              in, and the next slot's updates wait for it.
+   S3   serious  A reset asserted asynchronously into           A timed register after each reset synchronizer bench run resets; sign-off timing of the
+                 synchronous-reset logic reaches the PLL enable drives the synchronous resets.                 reset nets
+                 and configuration flops on different edges.
+   S4   serious  Configuration used live in the core: a write   Configuration crosses as one bundle by         bench run config
+                 of N in mid-slot ends a good slot in error,    handshake and is captured per slot.
+                 and a multi-bit change can be sampled half-
+                 way.
+   S5   serious  A front-end reset flushes detections of a slot A front-end reset aborts every slot in the     bench run abort
+                 that is later reported as good.                core, with no further report.
+   S6   serious  No delay bound on the FIFO crossings: data can Gray pointers and handshakes are bounded to    sign-off checks constrained and slack
+                 arrive after the pointer that announces it.    one source period, data to one destination
+                                                                period.
+   ==== ======== ============================================== ============================================== ========================================

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Arithmetic self-check of the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import maizet_model as m  # noqa: E402
+from maizet_model import arith  # noqa: E402
+
+failures = []
+
+
+def check(name, condition, detail):
+    status = "ok" if condition else "FAILED"
+    print(f"  {name}: {status} ({detail})")
+    if not condition:
+        failures.append(name)
+
+
+def to_complex(values):
+    return np.array([complex(re, im) for re, im in values])
+
+
+def hermitian(R):
+    matrix = np.zeros((4, 4), dtype=complex)
+    for position, (i, j, part) in enumerate(m.COV_PAIRS):
+        if part is None:
+            matrix[i, i] = R[position]
+        elif part == "re":
+            matrix[i, j] += R[position]
+        else:
+            matrix[i, j] += 1j * R[position]
+    for i in range(4):
+        for j in range(i):
+            matrix[j, i] = np.conj(matrix[i, j])
+    return matrix
+
+
+def lower(W):
+    matrix = np.zeros((4, 4), dtype=complex)
+    for position, (i, j, part) in enumerate(m.FACTOR_PAIRS):
+        if part is None:
+            matrix[i, i] = W[position]
+        elif part == "re":
+            matrix[i, j] += W[position]
+        else:
+            matrix[i, j] += 1j * W[position]
+    return matrix
+
+
+def check_operators():
+    print("operators")
+    check("round_shift", m.round_shift(-5, 1) == -2 and m.round_shift(5, 1) == 3 and m.round_shift(7, 0) == 7,
+          "round half up")
+    check("sat", m.sat(40000, 16) == 32767 and m.sat(-40000, 16) == -32768, "16-bit clamp")
+    word = m.accumulate_tone(0, 0, 1, (-3, 7))
+    word = m.accumulate_tone(word, 0, 0, (100, -200))
+    word = m.accumulate_tone(word, 1, 1, (-5, 1))
+    check("accumulate_tone", m.tone_word_halves(word) == [(100, -200), (-8, 8)], hex(word))
+    R = [random.randint(-2**31, 2**31 - 1) for _ in range(16)]
+    check("covariance words", m.unpack_cov_words(*m.pack_cov_words(R)) == R, "round trip")
+    W = [random.randint(-2**15, 2**15 - 1) for _ in range(16)]
+    check("factor word", m.unpack_factor_word(m.pack_factor_word(W)) == W, "round trip")
+
+
+def check_subband_sum(rng):
+    print("sub-band sums")
+    tones = [[(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(4)] for _ in range(12)]
+    S = m.subband_sum(tones)
+    reference = sum(np.outer(v, np.conj(v)) for v in (to_complex(t) for t in tones))
+    error = np.max(np.abs(hermitian(S) - reference))
+    check("x x^H", error == 0, f"max error {error}")
+
+
+def check_rsqrt(rng):
+    print("reciprocal square root")
+    worst = 0.0
+    for _ in range(2000):
+        d = rng.randint(1 << 20, (1 << 30) - 1)
+        y, s = m.rsqrt(d)
+        exact = 2.0 ** 31 / np.sqrt(d * 4.0 ** s)
+        worst = max(worst, abs(y - exact) / exact)
+    check("rsqrt", worst < 1e-4, f"worst relative error {worst:.2e}")
+    mismatched = [i for i in range(16, 64)
+                  if m.RSQRT_ROM[i] != int(np.floor(2.0 ** 16 / np.sqrt((i + 0.5) / 64) + 0.5))]
+    check("rsqrt ROM", not mismatched, f"entries differing from the formula: {mismatched}")
+
+
+def check_transform(rng):
+    print("inverse DFT")
+    worst = 0.0
+    worst_lsb = 0.0
+    for trial in range(20):
+        z = [(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(139)]
+        positions = m.idft256(z)
+        model = np.zeros(256, dtype=complex)
+        for position, value in enumerate(positions):
+            model[m.digit_reverse4(position)] = complex(*value)
+        padded = np.concatenate([to_complex(z), np.zeros(117)])
+        reference = np.fft.ifft(padded)
+        error = np.abs(model - reference)
+        worst = max(worst, np.linalg.norm(error) / np.linalg.norm(reference))
+        worst_lsb = max(worst_lsb, np.max(error))
+    check("random tones", worst < 5e-3, f"worst relative error {worst:.2e}, worst bin error {worst_lsb:.2f} LSB")
+
+    tone = [(0, 0)] * 139
+    tone[5] = (25600, 0)
+    positions = m.idft256(tone)
+    model = np.zeros(256, dtype=complex)
+    for position, value in enumerate(positions):
+        model[m.digit_reverse4(position)] = complex(*value)
+    reference = np.fft.ifft(np.concatenate([to_complex(tone), np.zeros(117)]))
+    error = np.max(np.abs(model - reference))
+    check("single tone", error < 2.0, f"max error {error:.2f} LSB")
+
+
+def check_refresh(rng, trials):
+    print("refresh")
+    worst = 0.0
+    for trial in range(trials):
+        scale = 10.0 ** rng.uniform(1.0, 3.5)
+        mixing = rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))
+        mixing += 3.0 * np.eye(4)
+        samples = (mixing @ (rng.normal(size=(4, 48)) + 1j * rng.normal(size=(4, 48)))) * scale
+        tones = [[(int(round(v.real)), int(round(v.imag))) for v in column] for column in samples.T]
+        tones = [[(m.sat(a, 16), m.sat(b, 16)) for a, b in t] for t in tones]
+        R = [m.floor_shift(v, 12) for v in m.subband_sum(tones)]
+        load_shift = rng.integers(3, 8)
+        W, f = m.refresh_subband(R, True, int(load_shift))
+        A = hermitian(R).astype(complex)
+        trace = sum(max(R[i], 0) for i in range(4))
+        delta = m.floor_shift(trace, int(load_shift)) + 1
+        for i in range(4):
+            A[i, i] = max(R[i], 0) + delta
+        factor = lower(W) * 2.0 ** f / 2.0 ** 27
+        product = factor @ A @ factor.conj().T
+        deviation = np.max(np.abs(product - np.eye(4)))
+        worst = max(worst, deviation)
+        if trial < 3 or deviation > 0.02:
+            print(f"    trial {trial}: load shift {load_shift}, exponent {f}, |W A W^H - I| {deviation:.4f}")
+    check("W A W^H", worst < 0.02, f"worst deviation {worst:.4f} over {trials} matrices")
+
+    W, f = m.refresh_subband([0] * 16, False, 4)
+    check("identity", W == m.IDENTITY_FACTOR and f == 13, "invalid sub-band")
+
+
+def check_whiten():
+    print("whitening")
+    x = [(1000, -2000), (30, 40), (-7, 0), (0, 5)]
+    y = m.whiten(m.IDENTITY_FACTOR, m.IDENTITY_EXPONENT, 3, x)
+    check("identity gain", y == [(8000, -16000), (240, 320), (-56, 0), (0, 40)], str(y))
+
+
+def check_reports():
+    print("reports")
+    word = m.report_detection(5, 1, 6, 33, 200, 0xDEADBEEF)
+    fields = m.decode_report(word)
+    check("detection", fields == {"kind": "detection", "sequence": 5, "occasion": 1, "root": 6,
+                                  "window": 33, "bin": 200, "peak": 0xDEADBEEF}, hex(word))
+    word = m.report_end_of_slot(63, 1, 0, 1, 12, 1024)
+    check("end of slot", word == 0x7FB9_0000_0000_0000, hex(word))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--fault", choices=["twiddle-sign", "rsqrt-rom"],
+                        help="corrupt the model on purpose to show that the check fails")
+    parser.add_argument("--trials", type=int, default=200)
+    arguments = parser.parse_args()
+
+    # Inject a deliberate fault when asked
+    if arguments.fault == "twiddle-sign":
+        arith.TWIDDLE[:] = [(re, -im) for re, im in arith.TWIDDLE]
+        print("fault injected: twiddle sign flipped")
+    elif arguments.fault == "rsqrt-rom":
+        arith.RSQRT_ROM[40] += 300
+        print("fault injected: rsqrt ROM entry 40 corrupted")
+
+    random.seed(7)
+    rng_python = random.Random(11)
+    rng = np.random.default_rng(5)
+    check_operators()
+    check_subband_sum(rng_python)
+    check_rsqrt(rng_python)
+    check_transform(rng_python)
+    check_refresh(rng, arguments.trials)
+    check_whiten()
+    check_reports()
+
+    if failures:
+        print(f"FAIL: check_arith ({len(failures)} failed: {', '.join(failures)})")
+        return 1
+    print("PASS: check_arith")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
