@@ -52,15 +52,15 @@ package maizet_pkg;
     logic         bank;
     logic         error;
     logic [1:0]   empty;
-    logic [5:0]   sequence;
+    logic [5:0]   slot_sequence;
     logic [1:0]   refresh_need;
-    slot_config_t config;
+    slot_config_t slot_config;
   } slot_desc_t;
 
   // job or end of slot, correlator to detector
   typedef struct packed {
     logic         end_of_slot;
-    logic [5:0]   sequence;
+    logic [5:0]   slot_sequence;
     logic         error;
     logic [1:0]   empty;
     logic [3:0]   repetitions;

@@ -1,0 +1,421 @@
+// Covariance inverter and factor store
+module maizet_inverter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         refresh_trigger,
+  input  logic [3:0]   refresh_load_shift,
+  output logic         inv_rd_req,
+  output logic [4:0]   inv_rd_sb,
+  input  logic         inv_rd_grant,
+  input  logic         inv_rd_valid,
+  input  logic         inv_rd_word,
+  input  logic [255:0] inv_rd_data,
+  input  logic         inv_rd_sb_valid,
+  output logic         refresh_busy,
+  output logic [4:0]   refresh_next_sb,
+  input  logic         fac_rd_req,
+  input  logic [4:0]   fac_rd_sb,
+  output logic         fac_rd_valid,
+  output logic [255:0] fac_rd_data,
+  output logic [4:0]   fac_rd_exp,
+  output logic [1:0]   flip_count,
+  input  logic         flip_allow,
+  output logic         factor_bank,
+  input  logic         measure_start,
+  output logic         refresh_done_pulse,
+  output logic [15:0]  refresh_max_cycles
+);
+
+  localparam int SUBBANDS = 24;
+  localparam int LATENCY_LIMIT = 120;
+  localparam logic [255:0] IDENTITY_WORD = {192'd0, {4{16'd16384}}};
+  localparam logic [4:0] IDENTITY_EXPONENT = 5'd13;
+
+  // refresh sequencing
+  logic       active;
+  logic       pending;
+  logic [3:0] pending_shift;
+  logic [3:0] active_shift;
+  logic [4:0] read_sb;
+  logic [4:0] write_count;
+  logic       all_written;
+  logic       swap;
+  logic [1:0] started_count;
+  logic       start;
+
+  assign all_written = (write_count == 5'(SUBBANDS));
+  assign swap = active && all_written && flip_allow;
+  assign start = !active && pending && !refresh_trigger;
+
+  // A core reset leaves every covariance valid bit clear, so the pending refresh that the reset
+  // sets writes the identity into every sub-band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pending <= 1'b1;
+      pending_shift <= '0;
+      active_shift <= '0;
+      factor_bank <= 1'b0;
+      flip_count <= '0;
+      refresh_done_pulse <= 1'b0;
+      started_count <= '0;
+    end else begin
+      refresh_done_pulse <= swap;
+      if (refresh_trigger) begin
+        pending <= 1'b1;
+        pending_shift <= refresh_load_shift;
+      end
+      if (start) begin
+        active <= 1'b1;
+        pending <= 1'b0;
+        active_shift <= pending_shift;
+        started_count <= started_count + 2'd1;
+      end
+      if (swap) begin
+        active <= 1'b0;
+        factor_bank <= !factor_bank;
+        flip_count <= flip_count + 2'd1;
+      end
+    end
+  end
+
+  assign refresh_busy = active || pending;
+  assign refresh_next_sb = pending ? 5'd0 : read_sb;
+
+  // covariance reads
+  logic front_busy;
+  logic front_ready;
+  logic front_taken;
+  logic read_waiting;
+  logic read_soon;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_rd_req <= 1'b0;
+      read_waiting <= 1'b0;
+      read_sb <= '0;
+    end else begin
+      if (start) begin
+        read_sb <= '0;
+      end
+      if (inv_rd_req && inv_rd_grant) begin
+        inv_rd_req <= 1'b0;
+      end
+      if (active && !inv_rd_req && !read_waiting && !front_busy && read_soon
+          && read_sb != 5'(SUBBANDS)) begin
+        inv_rd_req <= 1'b1;
+        read_waiting <= 1'b1;
+      end
+      if (inv_rd_valid && inv_rd_word) begin
+        read_waiting <= 1'b0;
+        read_sb <= read_sb + 5'd1;
+      end
+    end
+  end
+
+  assign inv_rd_sb = read_sb;
+
+  // loading and normalisation
+  logic [4:0]         front_sb;
+  logic               front_sb_valid;
+  logic [4:0]         front_exponent;
+  logic [29:0]        front_b11;
+  logic [29:0]        front_b22;
+  logic [29:0]        front_b33;
+  logic signed [19:0] front_c10_re;
+  logic signed [19:0] front_c10_im;
+  logic signed [19:0] front_c20_re;
+  logic signed [19:0] front_c20_im;
+  logic signed [19:0] front_c30_re;
+  logic signed [19:0] front_c30_im;
+  logic signed [31:0] front_b21_re;
+  logic signed [31:0] front_b21_im;
+  logic signed [31:0] front_b31_re;
+  logic signed [31:0] front_b31_im;
+  logic signed [31:0] front_b32_re;
+  logic signed [31:0] front_b32_im;
+  logic [2:0]         front_seed_s;
+  logic [18:0]        front_seed_u;
+  logic [16:0]        front_seed_y;
+  logic [17:0]        front_seed_t1;
+
+  maizet_inverter_front u_front (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .load_shift    (active_shift),
+    .word_valid    (inv_rd_valid && read_waiting),
+    .word_index    (inv_rd_word),
+    .word_data     (inv_rd_data),
+    .word_sb_valid (inv_rd_sb_valid),
+    .word_sb       (read_sb),
+    .taken         (front_taken),
+    .busy          (front_busy),
+    .ready         (front_ready),
+    .sb            (front_sb),
+    .sb_valid      (front_sb_valid),
+    .exponent      (front_exponent),
+    .b11           (front_b11),
+    .b22           (front_b22),
+    .b33           (front_b33),
+    .c10_re        (front_c10_re),
+    .c10_im        (front_c10_im),
+    .c20_re        (front_c20_re),
+    .c20_im        (front_c20_im),
+    .c30_re        (front_c30_re),
+    .c30_im        (front_c30_im),
+    .b21_re        (front_b21_re),
+    .b21_im        (front_b21_im),
+    .b31_re        (front_b31_re),
+    .b31_im        (front_b31_im),
+    .b32_re        (front_b32_re),
+    .b32_im        (front_b32_im),
+    .seed_s        (front_seed_s),
+    .seed_u        (front_seed_u),
+    .seed_y        (front_seed_y),
+    .seed_t1       (front_seed_t1)
+  );
+
+  // factorisation
+  logic         write_full;
+  logic         write_issue;
+  logic         writing;
+  logic         result_valid;
+  logic [255:0] result_word;
+  logic [4:0]   result_exponent;
+  logic [4:0]   result_sb;
+  logic         result_sb_valid;
+
+  maizet_inverter_engine u_engine (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .front_ready     (front_ready),
+    .front_taken     (front_taken),
+    .front_sb        (front_sb),
+    .front_sb_valid  (front_sb_valid),
+    .front_exponent  (front_exponent),
+    .front_b11       (front_b11),
+    .front_b22       (front_b22),
+    .front_b33       (front_b33),
+    .front_c10_re    (front_c10_re),
+    .front_c10_im    (front_c10_im),
+    .front_c20_re    (front_c20_re),
+    .front_c20_im    (front_c20_im),
+    .front_c30_re    (front_c30_re),
+    .front_c30_im    (front_c30_im),
+    .front_b21_re    (front_b21_re),
+    .front_b21_im    (front_b21_im),
+    .front_b31_re    (front_b31_re),
+    .front_b31_im    (front_b31_im),
+    .front_b32_re    (front_b32_re),
+    .front_b32_im    (front_b32_im),
+    .front_seed_s    (front_seed_s),
+    .front_seed_u    (front_seed_u),
+    .front_seed_y    (front_seed_y),
+    .front_seed_t1   (front_seed_t1),
+    .result_free     (!write_full || writing),
+    .result_valid    (result_valid),
+    .result_word     (result_word),
+    .result_exponent (result_exponent),
+    .result_sb       (result_sb),
+    .result_sb_valid (result_sb_valid),
+    .read_soon       (read_soon)
+  );
+
+  // write register, loaded once per sub-band
+  logic         write_clk;
+  logic [255:0] write_word;
+  logic [4:0]   write_exponent;
+  logic [4:0]   write_sb;
+
+  maizet_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= result_sb_valid ? result_word : IDENTITY_WORD;
+    write_exponent <= result_sb_valid ? result_exponent : IDENTITY_EXPONENT;
+    write_sb <= result_sb;
+  end
+
+  // Whitener reads take the port first, and a write waits for a free cycle. The write register
+  // may be reloaded on the edge that completes its write.
+  assign write_issue = write_full && !writing && !fac_rd_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_full <= 1'b0;
+      writing <= 1'b0;
+      write_count <= '0;
+    end else begin
+      writing <= write_issue;
+      if (writing) begin
+        write_full <= 1'b0;
+        write_count <= write_count + 5'd1;
+      end
+      if (result_valid) begin
+        write_full <= 1'b1;
+      end
+      if (start) begin
+        write_count <= '0;
+      end
+    end
+  end
+
+  // factor SRAM, bank k at word 32 k + b
+  logic         sram_ce;
+  logic         sram_we;
+  logic [5:0]   sram_addr;
+  logic         read_bank;
+  logic [4:0]   read_sb_q;
+  logic         read_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+      read_stage <= 1'b0;
+      fac_rd_valid <= 1'b0;
+    end else begin
+      sram_ce <= fac_rd_req || write_issue;
+      sram_we <= write_issue;
+      read_stage <= fac_rd_req;
+      fac_rd_valid <= read_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fac_rd_req) begin
+      sram_addr <= {factor_bank, fac_rd_sb};
+      read_bank <= factor_bank;
+      read_sb_q <= fac_rd_sb;
+    end else begin
+      sram_addr <= {!factor_bank, write_sb};
+    end
+  end
+
+  maizet_sram_64x256 u_sram (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (write_word),
+    .rdata (fac_rd_data)
+  );
+
+  // exponents of both banks
+  logic [4:0] exponent_bank0 [SUBBANDS];
+  logic [4:0] exponent_bank1 [SUBBANDS];
+
+  always_ff @(posedge clk) begin
+    if (writing) begin
+      if (factor_bank) begin
+        exponent_bank0[write_sb] <= write_exponent;
+      end else begin
+        exponent_bank1[write_sb] <= write_exponent;
+      end
+    end
+    if (read_stage) begin
+      fac_rd_exp <= read_bank ? exponent_bank1[read_sb_q] : exponent_bank0[read_sb_q];
+    end
+  end
+
+  // refresh time of slots with an empty occasion
+  logic [1:0]  meas_busy;
+  logic [1:0]  meas_triggered;
+  logic [1:0]  meas_tag [2];
+  logic [15:0] meas_count [2];
+  logic        meas_older;
+  logic        last_write;
+  logic [1:0]  meas_bind;
+  logic [1:0]  meas_done;
+
+  assign last_write = writing && (write_count == 5'(SUBBANDS - 1));
+
+  always_comb begin
+    meas_bind = '0;
+    if (refresh_trigger) begin
+      if (meas_busy[meas_older] && !meas_triggered[meas_older]) begin
+        meas_bind[meas_older] = 1'b1;
+      end else if (meas_busy[!meas_older] && !meas_triggered[!meas_older]) begin
+        meas_bind[!meas_older] = 1'b1;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      meas_done[k] = last_write && meas_busy[k] && meas_triggered[k]
+                     && (meas_tag[k] == started_count - 2'd1);
+    end
+  end
+
+  // The trigger's refresh is the next one to start whether or not one is running, so its tag
+  // is the current start count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meas_busy <= '0;
+      meas_triggered <= '0;
+      meas_older <= 1'b0;
+      refresh_max_cycles <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (meas_busy[k] && meas_count[k] != 16'hFFFF) begin
+          meas_count[k] <= meas_count[k] + 16'd1;
+        end
+        if (meas_bind[k]) begin
+          meas_triggered[k] <= 1'b1;
+          meas_tag[k] <= started_count;
+        end
+        if (meas_done[k]) begin
+          meas_busy[k] <= 1'b0;
+          meas_triggered[k] <= 1'b0;
+          if (meas_count[k] > refresh_max_cycles) begin
+            refresh_max_cycles <= meas_count[k];
+          end
+        end
+      end
+      if (measure_start) begin
+        if (!meas_busy[0]) begin
+          meas_busy[0] <= 1'b1;
+          meas_count[0] <= 16'd1;
+          meas_older <= meas_busy[1];
+        end else if (!meas_busy[1]) begin
+          meas_busy[1] <= 1'b1;
+          meas_count[1] <= 16'd1;
+          meas_older <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // read to write latency
+  logic [9:0] cycle_count;
+  logic [9:0] read_time [8];
+  logic [2:0] read_head;
+  logic [2:0] read_tail;
+  logic [9:0] write_latency;
+
+  assign write_latency = cycle_count - read_time[read_tail];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      read_head <= '0;
+      read_tail <= '0;
+    end else begin
+      cycle_count <= cycle_count + 10'd1;
+      if (inv_rd_req && inv_rd_grant) begin
+        read_time[read_head] <= cycle_count;
+        read_head <= read_head + 3'd1;
+      end
+      if (writing) begin
+        read_tail <= read_tail + 3'd1;
+        assert (write_latency <= 10'(LATENCY_LIMIT));
+      end
+    end
+  end
+
+endmodule

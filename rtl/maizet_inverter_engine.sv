@@ -1,0 +1,670 @@
+// Inverter factorisation engine
+module maizet_inverter_engine (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               front_ready,
+  output logic               front_taken,
+  input  logic [4:0]         front_sb,
+  input  logic               front_sb_valid,
+  input  logic [4:0]         front_exponent,
+  input  logic [29:0]        front_b11,
+  input  logic [29:0]        front_b22,
+  input  logic [29:0]        front_b33,
+  input  logic signed [19:0] front_c10_re,
+  input  logic signed [19:0] front_c10_im,
+  input  logic signed [19:0] front_c20_re,
+  input  logic signed [19:0] front_c20_im,
+  input  logic signed [19:0] front_c30_re,
+  input  logic signed [19:0] front_c30_im,
+  input  logic signed [31:0] front_b21_re,
+  input  logic signed [31:0] front_b21_im,
+  input  logic signed [31:0] front_b31_re,
+  input  logic signed [31:0] front_b31_im,
+  input  logic signed [31:0] front_b32_re,
+  input  logic signed [31:0] front_b32_im,
+  input  logic [2:0]         front_seed_s,
+  input  logic [18:0]        front_seed_u,
+  input  logic [16:0]        front_seed_y,
+  input  logic [17:0]        front_seed_t1,
+  input  logic               result_free,
+  output logic               result_valid,
+  output logic [255:0]       result_word,
+  output logic [4:0]         result_exponent,
+  output logic [4:0]         result_sb,
+  output logic               result_sb_valid,
+  output logic               read_soon
+);
+
+  localparam int LAST_STEP = 31;
+
+  // A context enters its last five steps about when the front end needs a new sub-band to be
+  // read, so that the next sub-band is ready as the context finishes.
+  localparam int READ_LEAD_STEP = 26;
+
+  typedef struct packed {
+    logic [4:0]         sb;
+    logic               sb_valid;
+    logic [4:0]         exponent;
+    logic signed [37:0] dval;
+    logic signed [37:0] dacc2;
+    logic signed [37:0] dacc3;
+    logic signed [19:0] l10_re;
+    logic signed [19:0] l10_im;
+    logic signed [19:0] l20_re;
+    logic signed [19:0] l20_im;
+    logic signed [19:0] l30_re;
+    logic signed [19:0] l30_im;
+    logic signed [37:0] c21_re;
+    logic signed [37:0] c21_im;
+    logic signed [37:0] c31_re;
+    logic signed [37:0] c31_im;
+    logic signed [37:0] c32_re;
+    logic signed [37:0] c32_im;
+    logic [17:0]        yj;
+    logic [2:0]         sj;
+    logic [18:0]        rs_u;
+    logic signed [15:0] w00;
+    logic signed [15:0] w11;
+    logic signed [15:0] w22;
+    logic signed [15:0] w33;
+    logic signed [15:0] w10_re;
+    logic signed [15:0] w10_im;
+    logic signed [15:0] w20_re;
+    logic signed [15:0] w20_im;
+    logic signed [15:0] w21_re;
+    logic signed [15:0] w21_im;
+    logic signed [15:0] w31_re;
+    logic signed [15:0] w31_im;
+    logic signed [15:0] w32_re;
+    logic signed [15:0] w32_im;
+    logic signed [35:0] va_re;
+    logic signed [35:0] va_im;
+    logic signed [35:0] vb_re;
+    logic signed [35:0] vb_im;
+    logic signed [35:0] vc_re;
+    logic signed [35:0] vc_im;
+    logic signed [35:0] vd_re;
+    logic signed [35:0] vd_im;
+  } context_t;
+
+  // post-processing of products
+  function automatic logic signed [19:0] short_l(input logic signed [39:0] p, input logic [2:0] s);
+    logic signed [39:0] shifted;
+    shifted = p >>> (5'd19 - 5'(s));
+    if (shifted > 40'sd131071) begin
+      return 20'sd131071;
+    end
+    if (shifted < -40'sd131072) begin
+      return -20'sd131072;
+    end
+    return 20'(shifted);
+  endfunction
+
+  function automatic logic signed [15:0] short_w(input logic signed [39:0] p, input logic [2:0] s);
+    logic signed [39:0] shifted;
+    shifted = p >>> (5'd17 - 5'(s));
+    if (shifted > 40'sd32768) begin
+      return -16'sd32768;
+    end
+    if (shifted < -40'sd32767) begin
+      return 16'sd32767;
+    end
+    return -shifted[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] diagonal_w(input logic [17:0] y, input logic [2:0] s);
+    logic [17:0] shifted;
+    shifted = y >> (3'd4 - s);
+    if (shifted > 18'd32767) begin
+      return 16'sd32767;
+    end
+    return 16'(shifted);
+  endfunction
+
+  function automatic logic signed [19:0] short12(input logic signed [37:0] c);
+    logic signed [37:0] shifted;
+    shifted = c >>> 12;
+    if (shifted > 38'sd524287) begin
+      return 20'sd524287;
+    end
+    if (shifted < -38'sd524288) begin
+      return -20'sd524288;
+    end
+    return 20'(shifted);
+  endfunction
+
+  function automatic logic signed [19:0] short14(input logic signed [35:0] v);
+    logic signed [35:0] shifted;
+    shifted = v >>> 14;
+    if (shifted > 36'sd524287) begin
+      return 20'sd524287;
+    end
+    if (shifted < -36'sd524288) begin
+      return -20'sd524288;
+    end
+    return 20'(shifted);
+  endfunction
+
+  function automatic logic signed [19:0] newton_t3(input logic signed [39:0] p);
+    return 20'(40'sd196608 - (p >>> 19));
+  endfunction
+
+  function automatic logic signed [19:0] unsigned20(input logic [18:0] value);
+    return signed'({1'b0, value});
+  endfunction
+
+  // gate the ring while no context works
+  logic active_s1;
+  logic active_s2;
+  logic active_p;
+  logic [4:0] step_s1;
+  logic [4:0] step_s2;
+  logic [4:0] step_p;
+  logic stall;
+  logic ring_enable;
+  logic gated_clk;
+
+  assign stall = active_p && (step_p == 5'(LAST_STEP)) && !result_free;
+  assign ring_enable = !rst_n || ((active_s1 || active_s2 || active_p || front_ready) && !stall);
+
+  maizet_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ring_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // multipliers
+  logic signed [19:0] op_a [4];
+  logic signed [19:0] op_b [4];
+  logic signed [39:0] prod [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_multiplier
+    maizet_multiplier #(
+      .A_WIDTH (20),
+      .B_WIDTH (20)
+    ) u_multiplier (
+      .clk     (gated_clk),
+      .enable  (1'b1),
+      .a       (op_a[m]),
+      .b       (op_b[m]),
+      .product (prod[m])
+    );
+  end
+
+  // contexts circulate through S1, S2 and P
+  context_t ring_s1;
+  context_t ring_s2;
+  context_t ring_p;
+  context_t next;
+  logic     next_active;
+  logic [4:0] next_step;
+  logic signed [19:0] next_a [4];
+  logic signed [19:0] next_b [4];
+
+  // seed of the reciprocal square root, aligned with the ring
+  logic [2:0]  seed_s;
+  logic [18:0] seed_u;
+  logic [16:0] seed_y;
+  logic [17:0] seed_t1;
+
+  maizet_inverter_seed u_seed (
+    .clk     (gated_clk),
+    .d       (ring_s1.dval),
+    .s       (seed_s),
+    .u_short (seed_u),
+    .y_seed  (seed_y),
+    .t1_seed (seed_t1)
+  );
+
+  // step decode
+  logic load;
+  logic signed [39:0] p0;
+  logic signed [39:0] p1;
+  logic signed [39:0] p2;
+  logic signed [39:0] p3;
+  logic [17:0]        y_new;
+  logic signed [19:0] y20;
+  logic signed [19:0] t_new;
+  logic signed [19:0] a_new;
+  logic signed [19:0] b_new;
+  logic signed [15:0] w30_re;
+  logic signed [15:0] w30_im;
+
+  assign p0 = prod[0];
+  assign p1 = prod[1];
+  assign p2 = prod[2];
+  assign p3 = prod[3];
+  assign load = front_ready && !stall && (!active_p || step_p == 5'(LAST_STEP));
+  assign y_new = 18'(p0 >>> 17);
+  assign y20 = signed'({2'b00, y_new});
+  assign w30_re = short_w(p0, ring_p.sj);
+  assign w30_im = short_w(p1, ring_p.sj);
+
+  always_comb begin
+    next = ring_p;
+    next_active = active_p;
+    next_step = step_p + 5'd1;
+    a_new = '0;
+    b_new = '0;
+    t_new = '0;
+    for (int m = 0; m < 4; m++) begin
+      next_a[m] = '0;
+      next_b[m] = '0;
+    end
+
+    if (active_p) begin
+      case (step_p)
+
+        // first reciprocal square root, seeded by the front end
+        5'd1, 5'd4, 5'd9, 5'd12, 5'd17, 5'd20, 5'd25, 5'd28: begin
+          t_new = newton_t3(p0);
+          next_a[0] = unsigned20({1'b0, ring_p.yj});
+          next_b[0] = t_new;
+        end
+        5'd2, 5'd10, 5'd18, 5'd26: begin
+          next.yj = y_new;
+          next_a[0] = y20;
+          next_b[0] = y20;
+        end
+        5'd3, 5'd11, 5'd19, 5'd27: begin
+          t_new = 20'(p0 >>> 16);
+          next_a[0] = unsigned20(ring_p.rs_u);
+          next_b[0] = t_new;
+        end
+
+        // next seeds
+        5'd8, 5'd16, 5'd24: begin
+          next.rs_u = seed_u;
+          next.yj = 18'(seed_y);
+          next.sj = seed_s;
+          next_a[0] = unsigned20(seed_u);
+          next_b[0] = unsigned20({1'b0, seed_t1});
+        end
+
+        default: begin
+        end
+      endcase
+
+      case (step_p)
+
+        // column 0
+        5'd5: begin
+          next.yj = y_new;
+          next.w00 = diagonal_w(y_new, ring_p.sj);
+          next_a[0] = ring_p.l10_re;
+          next_b[0] = y20;
+          next_a[1] = ring_p.l10_im;
+          next_b[1] = y20;
+          next_a[2] = ring_p.l20_re;
+          next_b[2] = y20;
+          next_a[3] = ring_p.l20_im;
+          next_b[3] = y20;
+        end
+        5'd6: begin
+          a_new = short_l(p0, ring_p.sj);
+          b_new = short_l(p1, ring_p.sj);
+          next.l10_re = a_new;
+          next.l10_im = b_new;
+          next.l20_re = short_l(p2, ring_p.sj);
+          next.l20_im = short_l(p3, ring_p.sj);
+          next_a[0] = a_new;
+          next_b[0] = a_new;
+          next_a[1] = b_new;
+          next_b[1] = b_new;
+          next_a[2] = ring_p.l30_re;
+          next_b[2] = signed'({2'b00, ring_p.yj});
+          next_a[3] = ring_p.l30_im;
+          next_b[3] = signed'({2'b00, ring_p.yj});
+        end
+        5'd7: begin
+          next.dval = 38'(ring_p.dval - p0 - p1);
+          next.l30_re = short_l(p2, ring_p.sj);
+          next.l30_im = short_l(p3, ring_p.sj);
+          next_a[0] = ring_p.l20_re;
+          next_b[0] = ring_p.l20_re;
+          next_a[1] = ring_p.l20_im;
+          next_b[1] = ring_p.l20_im;
+          next_a[2] = ring_p.l20_re;
+          next_b[2] = ring_p.l10_re;
+          next_a[3] = ring_p.l20_im;
+          next_b[3] = ring_p.l10_im;
+        end
+
+        // column 0 updates under the second square root
+        5'd8: begin
+          next.dacc2 = 38'(ring_p.dacc2 - p0 - p1);
+          next.c21_re = 38'(ring_p.c21_re - p2 - p3);
+          next_a[1] = ring_p.l20_im;
+          next_b[1] = ring_p.l10_re;
+          next_a[2] = ring_p.l20_re;
+          next_b[2] = ring_p.l10_im;
+          next_a[3] = ring_p.l30_re;
+          next_b[3] = ring_p.l30_re;
+        end
+        5'd9: begin
+          next.c21_im = 38'(ring_p.c21_im - p1 + p2);
+          next.dacc3 = 38'(ring_p.dacc3 - p3);
+          next_a[1] = ring_p.l30_im;
+          next_b[1] = ring_p.l30_im;
+          next_a[2] = ring_p.l30_re;
+          next_b[2] = ring_p.l10_re;
+          next_a[3] = ring_p.l30_im;
+          next_b[3] = ring_p.l10_im;
+        end
+        5'd10: begin
+          next.dacc3 = 38'(ring_p.dacc3 - p1);
+          next.c31_re = 38'(ring_p.c31_re - p2 - p3);
+          next_a[1] = ring_p.l30_im;
+          next_b[1] = ring_p.l10_re;
+          next_a[2] = ring_p.l30_re;
+          next_b[2] = ring_p.l10_im;
+          next_a[3] = ring_p.l30_re;
+          next_b[3] = ring_p.l20_re;
+        end
+        5'd11: begin
+          next.c31_im = 38'(ring_p.c31_im - p1 + p2);
+          next.c32_re = 38'(ring_p.c32_re - p3);
+          next_a[1] = ring_p.l30_im;
+          next_b[1] = ring_p.l20_im;
+          next_a[2] = ring_p.l30_im;
+          next_b[2] = ring_p.l20_re;
+          next_a[3] = ring_p.l30_re;
+          next_b[3] = ring_p.l20_im;
+        end
+        5'd12: begin
+          next.c32_re = 38'(ring_p.c32_re - p1);
+          next.c32_im = 38'(ring_p.c32_im - p2 + p3);
+          next_a[1] = ring_p.l10_re;
+          next_b[1] = 20'(ring_p.w00);
+          next_a[2] = ring_p.l10_im;
+          next_b[2] = 20'(ring_p.w00);
+        end
+
+        // column 1
+        5'd13: begin
+          next.yj = y_new;
+          next.w11 = diagonal_w(y_new, ring_p.sj);
+          next.va_re = 36'(short14(36'(p1)));
+          next.va_im = 36'(short14(36'(p2)));
+          next_a[0] = short12(ring_p.c21_re);
+          next_b[0] = y20;
+          next_a[1] = short12(ring_p.c21_im);
+          next_b[1] = y20;
+          next_a[2] = short12(ring_p.c31_re);
+          next_b[2] = y20;
+          next_a[3] = short12(ring_p.c31_im);
+          next_b[3] = y20;
+        end
+        5'd14: begin
+          a_new = short_l(p0, ring_p.sj);
+          b_new = short_l(p1, ring_p.sj);
+          next.c21_re = 38'(a_new);
+          next.c21_im = 38'(b_new);
+          next.c31_re = 38'(short_l(p2, ring_p.sj));
+          next.c31_im = 38'(short_l(p3, ring_p.sj));
+          next_a[0] = a_new;
+          next_b[0] = a_new;
+          next_a[1] = b_new;
+          next_b[1] = b_new;
+          next_a[2] = 20'(ring_p.va_re);
+          next_b[2] = signed'({2'b00, ring_p.yj});
+          next_a[3] = 20'(ring_p.va_im);
+          next_b[3] = signed'({2'b00, ring_p.yj});
+        end
+        5'd15: begin
+          next.dval = 38'(ring_p.dacc2 - p0 - p1);
+          next.w10_re = short_w(p2, ring_p.sj);
+          next.w10_im = short_w(p3, ring_p.sj);
+          next_a[0] = 20'(ring_p.c31_re);
+          next_b[0] = 20'(ring_p.c31_re);
+          next_a[1] = 20'(ring_p.c31_im);
+          next_b[1] = 20'(ring_p.c31_im);
+          next_a[2] = 20'(ring_p.c31_re);
+          next_b[2] = 20'(ring_p.c21_re);
+          next_a[3] = 20'(ring_p.c31_im);
+          next_b[3] = 20'(ring_p.c21_im);
+        end
+
+        // column 1 updates under the third square root
+        5'd16: begin
+          next.dacc3 = 38'(ring_p.dacc3 - p0 - p1);
+          next.c32_re = 38'(ring_p.c32_re - p2 - p3);
+          next_a[1] = 20'(ring_p.c31_im);
+          next_b[1] = 20'(ring_p.c21_re);
+          next_a[2] = 20'(ring_p.c31_re);
+          next_b[2] = 20'(ring_p.c21_im);
+          next_a[3] = 20'(ring_p.c21_re);
+          next_b[3] = 20'(ring_p.w11);
+        end
+        5'd17: begin
+          next.c32_im = 38'(ring_p.c32_im - p1 + p2);
+          next.va_re = 36'(short14(36'(p3)));
+          next_a[1] = 20'(ring_p.c21_im);
+          next_b[1] = 20'(ring_p.w11);
+          next_a[2] = ring_p.l20_re;
+          next_b[2] = 20'(ring_p.w00);
+          next_a[3] = 20'(ring_p.c21_re);
+          next_b[3] = 20'(ring_p.w10_re);
+        end
+        5'd18: begin
+          next.va_im = 36'(short14(36'(p1)));
+          next.vb_re = 36'(p2 + p3);
+          next_a[1] = 20'(ring_p.c21_im);
+          next_b[1] = 20'(ring_p.w10_im);
+          next_a[2] = ring_p.l20_im;
+          next_b[2] = 20'(ring_p.w00);
+          next_a[3] = 20'(ring_p.c21_re);
+          next_b[3] = 20'(ring_p.w10_im);
+        end
+        5'd19: begin
+          next.vb_re = 36'(ring_p.vb_re - p1);
+          next.vb_im = 36'(p2 + p3);
+          next_a[1] = 20'(ring_p.c21_im);
+          next_b[1] = 20'(ring_p.w10_re);
+          next_a[2] = 20'(ring_p.c31_re);
+          next_b[2] = 20'(ring_p.w11);
+          next_a[3] = 20'(ring_p.c31_im);
+          next_b[3] = 20'(ring_p.w11);
+        end
+        5'd20: begin
+          next.vb_im = 36'(ring_p.vb_im + p1);
+          next.vc_re = 36'(p2);
+          next.vc_im = 36'(p3);
+          next_a[1] = ring_p.l30_re;
+          next_b[1] = 20'(ring_p.w00);
+          next_a[2] = ring_p.l30_im;
+          next_b[2] = 20'(ring_p.w00);
+          next_a[3] = 20'(ring_p.c31_re);
+          next_b[3] = 20'(ring_p.w10_re);
+        end
+
+        // column 2
+        5'd21: begin
+          next.yj = y_new;
+          next.w22 = diagonal_w(y_new, ring_p.sj);
+          next.vd_re = 36'(p1 + p3);
+          next.vd_im = 36'(p2);
+          next_a[0] = short12(ring_p.c32_re);
+          next_b[0] = y20;
+          next_a[1] = short12(ring_p.c32_im);
+          next_b[1] = y20;
+          next_a[2] = 20'(ring_p.va_re);
+          next_b[2] = y20;
+          next_a[3] = 20'(ring_p.va_im);
+          next_b[3] = y20;
+        end
+        5'd22: begin
+          a_new = short_l(p0, ring_p.sj);
+          b_new = short_l(p1, ring_p.sj);
+          next.c32_re = 38'(a_new);
+          next.c32_im = 38'(b_new);
+          next.w21_re = short_w(p2, ring_p.sj);
+          next.w21_im = short_w(p3, ring_p.sj);
+          next_a[0] = a_new;
+          next_b[0] = a_new;
+          next_a[1] = b_new;
+          next_b[1] = b_new;
+          next_a[2] = short14(ring_p.vb_re);
+          next_b[2] = signed'({2'b00, ring_p.yj});
+          next_a[3] = short14(ring_p.vb_im);
+          next_b[3] = signed'({2'b00, ring_p.yj});
+        end
+        5'd23: begin
+          next.dval = 38'(ring_p.dacc3 - p0 - p1);
+          next.w20_re = short_w(p2, ring_p.sj);
+          next.w20_im = short_w(p3, ring_p.sj);
+          next_a[0] = 20'(ring_p.c31_im);
+          next_b[0] = 20'(ring_p.w10_im);
+          next_a[1] = 20'(ring_p.c31_re);
+          next_b[1] = 20'(ring_p.w10_im);
+          next_a[2] = 20'(ring_p.c31_im);
+          next_b[2] = 20'(ring_p.w10_re);
+          next_a[3] = 20'(ring_p.c32_re);
+          next_b[3] = 20'(ring_p.w22);
+        end
+
+        // inverse sums under the last square root
+        5'd24: begin
+          next.vd_re = 36'(ring_p.vd_re - p0);
+          next.vd_im = 36'(ring_p.vd_im + p1 + p2);
+          next.va_re = 36'(short14(36'(p3)));
+          next_a[1] = 20'(ring_p.c32_im);
+          next_b[1] = 20'(ring_p.w22);
+          next_a[2] = 20'(ring_p.c32_re);
+          next_b[2] = 20'(ring_p.w21_re);
+          next_a[3] = 20'(ring_p.c32_im);
+          next_b[3] = 20'(ring_p.w21_im);
+        end
+        5'd25: begin
+          next.va_im = 36'(short14(36'(p1)));
+          next.vc_re = 36'(ring_p.vc_re + p2 - p3);
+          next_a[1] = 20'(ring_p.c32_re);
+          next_b[1] = 20'(ring_p.w21_im);
+          next_a[2] = 20'(ring_p.c32_im);
+          next_b[2] = 20'(ring_p.w21_re);
+          next_a[3] = 20'(ring_p.c32_re);
+          next_b[3] = 20'(ring_p.w20_re);
+        end
+        5'd26: begin
+          next.vc_im = 36'(ring_p.vc_im + p1 + p2);
+          next.vd_re = 36'(ring_p.vd_re + p3);
+          next_a[1] = 20'(ring_p.c32_im);
+          next_b[1] = 20'(ring_p.w20_im);
+          next_a[2] = 20'(ring_p.c32_re);
+          next_b[2] = 20'(ring_p.w20_im);
+          next_a[3] = 20'(ring_p.c32_im);
+          next_b[3] = 20'(ring_p.w20_re);
+        end
+        5'd27: begin
+          next.vd_re = 36'(ring_p.vd_re - p1);
+          next.vd_im = 36'(ring_p.vd_im + p2 + p3);
+        end
+
+        // column 3
+        5'd29: begin
+          next.yj = y_new;
+          next.w33 = diagonal_w(y_new, ring_p.sj);
+          next_a[0] = 20'(ring_p.va_re);
+          next_b[0] = y20;
+          next_a[1] = 20'(ring_p.va_im);
+          next_b[1] = y20;
+          next_a[2] = short14(ring_p.vc_re);
+          next_b[2] = y20;
+          next_a[3] = short14(ring_p.vc_im);
+          next_b[3] = y20;
+        end
+        5'd30: begin
+          next.w32_re = short_w(p0, ring_p.sj);
+          next.w32_im = short_w(p1, ring_p.sj);
+          next.w31_re = short_w(p2, ring_p.sj);
+          next.w31_im = short_w(p3, ring_p.sj);
+          next_a[0] = short14(ring_p.vd_re);
+          next_b[0] = signed'({2'b00, ring_p.yj});
+          next_a[1] = short14(ring_p.vd_im);
+          next_b[1] = signed'({2'b00, ring_p.yj});
+        end
+        5'd31: begin
+          next_active = 1'b0;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+
+    // take a new sub-band from the front end
+    if (load) begin
+      next.sb = front_sb;
+      next.sb_valid = front_sb_valid;
+      next.exponent = front_exponent;
+      next.dval = 38'(front_b11);
+      next.dacc2 = 38'(front_b22);
+      next.dacc3 = 38'(front_b33);
+      next.l10_re = front_c10_re;
+      next.l10_im = front_c10_im;
+      next.l20_re = front_c20_re;
+      next.l20_im = front_c20_im;
+      next.l30_re = front_c30_re;
+      next.l30_im = front_c30_im;
+      next.c21_re = 38'(front_b21_re);
+      next.c21_im = 38'(front_b21_im);
+      next.c31_re = 38'(front_b31_re);
+      next.c31_im = 38'(front_b31_im);
+      next.c32_re = 38'(front_b32_re);
+      next.c32_im = 38'(front_b32_im);
+      next.rs_u = front_seed_u;
+      next.yj = 18'(front_seed_y);
+      next.sj = front_seed_s;
+      next_active = 1'b1;
+      next_step = 5'd1;
+      next_a[0] = unsigned20(front_seed_u);
+      next_b[0] = unsigned20({1'b0, front_seed_t1});
+    end
+  end
+
+  assign front_taken = load;
+
+  // advance the ring
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      active_s1 <= 1'b0;
+      active_s2 <= 1'b0;
+      active_p <= 1'b0;
+    end else begin
+      active_s1 <= next_active;
+      active_s2 <= active_s1;
+      active_p <= active_s2;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    step_s1 <= next_step;
+    step_s2 <= step_s1;
+    step_p <= step_s2;
+    ring_s1 <= next;
+    ring_s2 <= ring_s1;
+    ring_p <= ring_s2;
+    for (int m = 0; m < 4; m++) begin
+      op_a[m] <= next_a[m];
+      op_b[m] <= next_b[m];
+    end
+  end
+
+  // finished sub-band
+  assign result_valid = active_p && (step_p == 5'(LAST_STEP)) && result_free;
+  assign result_sb = ring_p.sb;
+  assign result_sb_valid = ring_p.sb_valid;
+  assign result_exponent = ring_p.exponent;
+  assign result_word = {ring_p.w32_im, ring_p.w32_re, ring_p.w31_im, ring_p.w31_re, w30_im, w30_re,
+                        ring_p.w21_im, ring_p.w21_re, ring_p.w20_im, ring_p.w20_re,
+                        ring_p.w10_im, ring_p.w10_re, ring_p.w33, ring_p.w22, ring_p.w11, ring_p.w00};
+
+  // ask for the next sub-band while a context is idle or about to finish
+  assign read_soon = !active_s1 || !active_s2 || !active_p
+                     || (step_s1 >= 5'(READ_LEAD_STEP))
+                     || (step_s2 >= 5'(READ_LEAD_STEP))
+                     || (step_p >= 5'(READ_LEAD_STEP));
+
+endmodule

@@ -1,0 +1,51 @@
+// Reset synchronizer
+module maizet_reset_sync #(
+  parameter int STRETCH = 0
+) (
+  input  logic clk,
+  input  logic rst_async_n,
+  output logic rst_early_n,
+  output logic rst_n
+);
+
+  logic meta_q;
+  logic sync_q;
+  logic timed_q;
+
+  // Assert at once, release after the chain has filled
+  if (STRETCH == 0) begin : g_plain
+    always_ff @(posedge clk or negedge rst_async_n) begin
+      if (!rst_async_n) begin
+        meta_q <= 1'b0;
+        sync_q <= 1'b0;
+      end else begin
+        meta_q <= 1'b1;
+        sync_q <= meta_q;
+      end
+    end
+  end else begin : g_stretched
+    logic [STRETCH-1:0] hold_q;
+
+    // Extra stages sit between meta_q and sync_q so that sync_q stays the last one.
+    always_ff @(posedge clk or negedge rst_async_n) begin
+      if (!rst_async_n) begin
+        meta_q <= 1'b0;
+        hold_q <= '0;
+        sync_q <= 1'b0;
+      end else begin
+        meta_q <= 1'b1;
+        hold_q <= STRETCH'({hold_q, meta_q});
+        sync_q <= hold_q[STRETCH-1];
+      end
+    end
+  end
+
+  // Time both edges of the internal reset
+  always_ff @(posedge clk) begin
+    timed_q <= sync_q;
+  end
+
+  assign rst_early_n = sync_q;
+  assign rst_n = timed_q;
+
+endmodule

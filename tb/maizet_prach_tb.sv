@@ -1,0 +1,744 @@
+`timescale 1ns/1ps
+// Maizet-PRACH top-level testbench
+module maizet_prach_tb;
+
+  // operation codes of the case file
+  localparam logic [7:0] OP_END        = 8'h00;
+  localparam logic [7:0] OP_APB_WRITE  = 8'h01;
+  localparam logic [7:0] OP_APB_READ   = 8'h02;
+  localparam logic [7:0] OP_TONE       = 8'h03;
+  localparam logic [7:0] OP_REPORT     = 8'h04;
+  localparam logic [7:0] OP_SYNC       = 8'h05;
+  localparam logic [7:0] OP_RESET      = 8'h06;
+  localparam logic [7:0] OP_PLL_START  = 8'h07;
+  localparam logic [7:0] OP_READY_MODE = 8'h08;
+  localparam logic [7:0] OP_FIGURE     = 8'h09;
+  localparam logic [7:0] OP_TONE_MODE  = 8'h0A;
+
+  localparam int MAX_OPERATIONS = 65536;
+  localparam int MAX_ERRORS = 8;
+
+  // limits, in ns of simulated time
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real REF_PERIOD_NS = 8.138;
+  localparam real CORE_PERIOD_NS = 1.0;
+  localparam real INITIAL_RESET_NS = 200.0;
+  localparam real REPORT_TIMEOUT_NS = 200000.0;
+  localparam real TONE_TIMEOUT_NS = 200000.0;
+  localparam real FIGURE_TIMEOUT_NS = 200000.0;
+  localparam real CORE_OFF_GRACE_NS = 200.0;
+  localparam real DRAIN_NS = 1000.0;
+
+  // Drive inputs a little after the clock edge and sample outputs on the edge. Verilator runs a blocking
+  // assignment in a task before the design's flops on the same edge, and a gate netlist derives its clocks
+  // through buffer chains, so inputs that change on the edge itself could be taken a cycle early.
+  localparam real DRIVE_NS = 0.1;
+  localparam int APB_TIMEOUT_CYCLES = 2000;
+
+  // run arguments
+  string case_name = "";
+  string case_path = "";
+  int unsigned seed = 0;
+  real fe_period_ns = 2.0345;
+  int unsigned watchdog_us = 1000;
+
+  // ports of the design
+  logic         clk_fe = 1'b0;
+  logic         rst_fe_n = 1'b0;
+  logic         tone_valid = 1'b0;
+  logic         tone_ready;
+  logic [127:0] tone_data = '0;
+  logic [7:0]   tone_index = '0;
+  logic [3:0]   tone_symbol = '0;
+  logic         tone_occasion = 1'b0;
+  logic         tone_empty = 1'b0;
+  logic         report_valid;
+  logic         report_ready = 1'b0;
+  logic [63:0]  report_data;
+  logic         clk_apb = 1'b0;
+  logic         rst_apb_n = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         clk_scan = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         clk_ref = 1'b0;
+
+  maizet_prach dut (
+    .clk_fe        (clk_fe),
+    .rst_fe_n      (rst_fe_n),
+    .tone_valid    (tone_valid),
+    .tone_ready    (tone_ready),
+    .tone_data     (tone_data),
+    .tone_index    (tone_index),
+    .tone_symbol   (tone_symbol),
+    .tone_occasion (tone_occasion),
+    .tone_empty    (tone_empty),
+    .report_valid  (report_valid),
+    .report_ready  (report_ready),
+    .report_data   (report_data),
+    .clk_apb       (clk_apb),
+    .rst_apb_n     (rst_apb_n),
+    .rst_core_n    (rst_core_n),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .clk_scan      (clk_scan),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .clk_ref       (clk_ref)
+  );
+
+  // bench state shared by the processes below
+  int          errors = 0;
+  int          monitor_errors;
+  logic        checks_on = 1'b0;
+  logic        core_off = 1'b0;
+  logic        core_stopped = 1'b1;
+  int unsigned core_epoch = 0;
+  logic        finished = 1'b0;
+
+  maizet_port_monitor u_monitor (
+    .clk_fe       (clk_fe),
+    .clk_apb      (clk_apb),
+    .rst_fe_n     (rst_fe_n),
+    .rst_core_n   (rst_core_n),
+    .rst_apb_n    (rst_apb_n),
+    .tone_ready   (tone_ready),
+    .report_valid (report_valid),
+    .report_ready (report_ready),
+    .report_data  (report_data),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .checks_on    (checks_on),
+    .core_off     (core_off),
+    .core_stopped (core_stopped),
+    .errors       (monitor_errors)
+  );
+
+  // random streams, one per process so that they do not disturb each other
+  logic [31:0] tone_random = 32'h1;
+  logic [31:0] ready_random = 32'h1;
+  logic [31:0] phase_random = 32'h1;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_random(input int unsigned base, input int unsigned stream);
+    logic [31:0] value;
+    value = (base * 32'h9E3779B9) ^ (stream * 32'h85EBCA6B) ^ 32'h2545F491;
+    if (value == 0)
+      value = 32'h1;
+    return next_random(next_random(value));
+  endfunction
+
+  // report decoding for messages
+  function automatic string when(input logic condition, input string text);
+    return condition ? text : "";
+  endfunction
+
+  function automatic string decode_report(input logic [63:0] report);
+    case (report[63:62])
+      2'd0:
+        return $sformatf("detection seq %0d occasion %0d root %0d window %0d bin %0d peak %0d%s",
+                         report[61:56], report[55], report[54:52], report[51:46], report[45:38],
+                         report[31:0], when(report[37:32] != 0, " (bits 37:32 not 0)"));
+      2'd1:
+        return $sformatf("end of slot seq %0d error %0d empty1 %0d empty0 %0d repetitions %0d detections %0d%s",
+                         report[61:56], report[55], report[54], report[53], report[52:49], report[48:38],
+                         when(report[37:0] != 0, " (bits 37:0 not 0)"));
+      default:
+        return $sformatf("kind %0d (undefined)", report[63:62]);
+    endcase
+  endfunction
+
+  function automatic string now();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  // verdict
+  task automatic finish_run();
+    int total;
+    if (finished)
+      return;
+    total = errors + monitor_errors;
+    finished = 1'b1;
+    if (total == 0) begin
+      $display("%s: %s finished with no error", now(), case_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %s finished with %0d errors (%0d from the port monitor)", now(), case_name, total, monitor_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+
+    // hold the calling process until the time step ends
+    #1;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %s: %s", now(), message);
+    if (errors + monitor_errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  always @(posedge clk_fe) begin
+    if (!finished && (errors + monitor_errors >= MAX_ERRORS))
+      finish_run();
+  end
+
+  // arguments and clocks
+  initial begin
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 0;
+    if (!$value$plusargs("period_ns=%f", fe_period_ns))
+      fe_period_ns = 2.0345;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+      watchdog_us = 1000;
+    tone_random = seed_random(seed, 1);
+    ready_random = seed_random(seed, 2);
+    phase_random = seed_random(seed, 3);
+  end
+
+  real fe_last_rise_ns = -1.0;
+  real fe_next_rise_ns = -1.0;
+
+  initial begin
+    #0.001;
+    forever begin
+      fe_next_rise_ns = clk_fe ? $realtime + fe_period_ns : $realtime + fe_period_ns / 2.0;
+      #(fe_period_ns / 2.0);
+      clk_fe = ~clk_fe;
+      if (clk_fe)
+        fe_last_rise_ns = $realtime;
+    end
+  end
+
+  // Start the APB and reference clocks at a phase that the seed picks, so that seeds differ in their crossings.
+  initial begin
+    #0.001;
+    #((seed_random(seed, 4) % 10000) * 0.001);
+    forever #(APB_PERIOD_NS / 2.0) clk_apb = ~clk_apb;
+  end
+
+  initial begin
+    #0.001;
+    #((seed_random(seed, 5) % 8138) * 0.001);
+    forever #(REF_PERIOD_NS / 2.0) clk_ref = ~clk_ref;
+  end
+
+  // watchdog
+  initial begin
+    #0.002;
+    #(watchdog_us * 1000.0);
+    if (!finished) begin
+      $display("ERROR %s: watchdog expired after %0d us", now(), watchdog_us);
+      errors++;
+      finish_run();
+    end
+  end
+
+  // tone driver
+  logic [141:0] tone_queue[$];
+  int unsigned  tone_mode = 0;
+  int unsigned  tones_sent = 0;
+  real          tone_progress_ns = 0.0;
+  logic         timer_armed = 1'b0;
+  logic         timer_running = 1'b0;
+  logic         timer_stopped = 1'b0;
+  real          timer_start_ns = 0.0;
+  real          timer_stop_ns = 0.0;
+  int unsigned  timer_skip = 0;
+
+  always @(posedge clk_fe) begin
+    logic offer;
+    if (tone_valid && tone_ready) begin
+      tones_sent++;
+      tone_progress_ns = $realtime;
+      if (tones_sent % 1000 == 0)
+        $display("%s: %s %0d tones sent, %0d reports checked", now(), case_name, tones_sent, reports_checked);
+      if (timer_armed) begin
+        timer_armed = 1'b0;
+        timer_running = 1'b1;
+        timer_start_ns = $realtime;
+      end
+    end
+    if (!tone_valid || tone_ready) begin
+      offer = 1'b0;
+      if (tone_queue.size() > 0) begin
+        if (tone_mode == 0) begin
+          offer = 1'b1;
+        end else begin
+          tone_random = next_random(tone_random);
+          offer = tone_random[16];
+        end
+      end
+      if (offer) begin
+        logic [141:0] tone;
+        tone = tone_queue.pop_front();
+        {tone_empty, tone_occasion, tone_symbol, tone_index, tone_data} <= #(DRIVE_NS) tone;
+        tone_valid <= #(DRIVE_NS) 1'b1;
+      end else begin
+        tone_valid <= #(DRIVE_NS) 1'b0;
+      end
+    end
+  end
+
+  // report_ready patterns
+  int unsigned ready_mode = 0;
+  int unsigned ready_hold = 0;
+
+  always @(posedge clk_fe) begin
+    case (ready_mode)
+      0: report_ready <= #(DRIVE_NS) 1'b1;
+      1: begin
+        ready_random = next_random(ready_random);
+        report_ready <= #(DRIVE_NS) ready_random[16];
+      end
+      default: begin
+        if (ready_hold > 0) begin
+          ready_hold--;
+          report_ready <= #(DRIVE_NS) 1'b0;
+        end else begin
+          ready_mode = 0;
+          report_ready <= #(DRIVE_NS) 1'b1;
+        end
+      end
+    endcase
+  end
+
+  // scoreboard
+  logic [63:0] expected_reports[$];
+  int          expected_operations[$];
+  logic [63:0] tolerated_reports[$];
+  int unsigned reports_checked = 0;
+  int unsigned end_of_slot_seen = 0;
+  real         report_progress_ns = 0.0;
+
+  always @(posedge clk_fe) begin
+    if (checks_on && report_valid === 1'b1 && report_ready === 1'b1) begin
+      logic [63:0] received;
+      received = report_data;
+      report_progress_ns = $realtime;
+
+      if (received[63:62] == 2'd1) begin
+        end_of_slot_seen++;
+        if (timer_skip > 0) begin
+          timer_skip--;
+        end else if (timer_running) begin
+          timer_running = 1'b0;
+          timer_stopped = 1'b1;
+          timer_stop_ns = $realtime;
+        end
+      end
+
+      if (tolerated_reports.size() > 0 && tolerated_reports[0] == received) begin
+        void'(tolerated_reports.pop_front());
+        $display("%s: report %016h taken after the APB reset and before the core stopped: %s",
+                 now(), received, decode_report(received));
+      end else if (expected_reports.size() == 0) begin
+        fail($sformatf("unexpected report %016h: %s", received, decode_report(received)));
+      end else begin
+        logic [63:0] wanted;
+        int          operation;
+        wanted = expected_reports.pop_front();
+        operation = expected_operations.pop_front();
+        reports_checked++;
+        if (wanted !== received) begin
+          $display("  expected %016h: %s (case operation %0d)", wanted, decode_report(wanted), operation + 1);
+          $display("  received %016h: %s", received, decode_report(received));
+          fail($sformatf("report %0d differs from the case", reports_checked));
+        end
+      end
+    end
+  end
+
+  // APB master
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    int waits;
+    @(posedge clk_apb);
+    #(DRIVE_NS);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+
+    // access phase, then wait for pready
+    @(posedge clk_apb);
+    #(DRIVE_NS);
+    apb_penable = 1'b1;
+    waits = 0;
+    @(posedge clk_apb);
+    while (apb_pready !== 1'b1 && waits < APB_TIMEOUT_CYCLES) begin
+      if ($isunknown(apb_pready))
+        fail($sformatf("apb_pready is unknown in an access to 0x%03h", address));
+      waits++;
+      @(posedge clk_apb);
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    if (waits >= APB_TIMEOUT_CYCLES)
+      fail($sformatf("no apb_pready within %0d cycles for an access to 0x%03h", APB_TIMEOUT_CYCLES, address));
+    if ($isunknown(apb_pslverr))
+      fail($sformatf("apb_pslverr is unknown at the end of an access to 0x%03h", address));
+    if (!write && !slverr && $isunknown(apb_prdata))
+      fail($sformatf("apb_prdata has unknown bits in a read of 0x%03h", address));
+
+    // back to idle
+    #(DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input logic error_expected);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b1, address, wdata, rdata, slverr);
+    if (slverr !== error_expected)
+      fail($sformatf("APB write 0x%03h <- 0x%08h: apb_pslverr %0d, expected %0d", address, wdata, slverr, error_expected));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output logic slverr);
+    apb_access(1'b0, address, 32'h0, rdata, slverr);
+  endtask
+
+  // waits
+  task automatic wait_tones_taken();
+    real start_ns;
+    start_ns = $realtime;
+    while (tone_queue.size() > 0 || tone_valid) begin
+      @(posedge clk_fe);
+      if ($realtime - start_ns > TONE_TIMEOUT_NS && $realtime - tone_progress_ns > TONE_TIMEOUT_NS) begin
+        fail($sformatf("no tone taken for %0.0f ns, %0d tones still queued", TONE_TIMEOUT_NS, tone_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_reports(input string purpose);
+    report_progress_ns = $realtime;
+    while (expected_reports.size() > 0) begin
+      @(posedge clk_fe);
+      if ($realtime - report_progress_ns > REPORT_TIMEOUT_NS) begin
+        $display("  next expected %016h: %s (case operation %0d)", expected_reports[0],
+                 decode_report(expected_reports[0]), expected_operations[0] + 1);
+        fail($sformatf("%s: no report for %0.0f ns, %0d still expected", purpose, REPORT_TIMEOUT_NS,
+                       expected_reports.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Arm the core-off check some time after an APB reset, because the core stops only once the PLL enable
+  // has fallen, the PLL has dropped lock and the front-end side has seen the core reset.
+  task automatic mark_core_off_later(input int unsigned epoch);
+    fork
+      begin
+        #(CORE_OFF_GRACE_NS);
+        if (core_epoch == epoch)
+          core_off = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic apply_reset(input logic [2:0] which, input int unsigned length_ps);
+    real minimum_ns;
+    real length_ns;
+    length_ns = length_ps * 0.001;
+
+    // check the minimum lengths
+    minimum_ns = 0.0;
+    if (which[0] || which[1])
+      minimum_ns = 8.0 * fe_period_ns;
+    if (which[2] && minimum_ns < 8.0 * APB_PERIOD_NS)
+      minimum_ns = 8.0 * APB_PERIOD_NS;
+    if (length_ns < minimum_ns - 0.002)
+      fail($sformatf("reset length %0.3f ns is below the minimum of %0.3f ns", length_ns, minimum_ns));
+
+    // start at a random phase when a seed is given
+    if (seed != 0) begin
+      phase_random = next_random(phase_random);
+      #((phase_random % 10000) * 0.001);
+    end
+
+    // Move off a rising edge of clk_fe, so that a report taken on that edge is judged before the reset.
+    if ($realtime - fe_last_rise_ns < 0.002 || fe_next_rise_ns - $realtime < 0.002)
+      #0.005;
+
+    if (which[0])
+      rst_core_n = 1'b0;
+    if (which[1])
+      rst_fe_n = 1'b0;
+    if (which[2])
+      rst_apb_n = 1'b0;
+
+    // drop or set aside the reports still expected
+    timer_armed = 1'b0;
+    timer_running = 1'b0;
+    tolerated_reports.delete();
+    if (which[1:0] == 2'b00) begin
+      foreach (expected_reports[index])
+        tolerated_reports.push_back(expected_reports[index]);
+    end
+    if (expected_reports.size() > 0)
+      $display("%s: %0d expected reports dropped by the reset", now(), expected_reports.size());
+    expected_reports.delete();
+    expected_operations.delete();
+    if (which[2]) begin
+      core_stopped = 1'b1;
+      core_epoch++;
+      mark_core_off_later(core_epoch);
+    end
+
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_fe_n = 1'b1;
+    rst_apb_n = 1'b1;
+  endtask
+
+  task automatic pll_start(input int unsigned limit_us);
+    logic [31:0] rdata;
+    logic        slverr;
+    real         start_ns;
+    apb_write(12'h004, 32'h1, 1'b0);
+    core_epoch++;
+    core_off = 1'b0;
+    tolerated_reports.delete();
+    start_ns = $realtime;
+    rdata = '0;
+    while (rdata[2] !== 1'b1) begin
+      apb_read(12'h004, rdata, slverr);
+      if (slverr)
+        fail("PLL_CONTROL read ended with apb_pslverr");
+      if ($realtime - start_ns > limit_us * 1000.0) begin
+        fail($sformatf("CORE_READY not set within %0d us of the PLL enable", limit_us));
+        finish_run();
+      end
+    end
+    core_stopped = 1'b0;
+    $display("%s: core ready %0.0f ns after the PLL enable", now(), $realtime - start_ns);
+  endtask
+
+  task automatic show_figure(input int unsigned which, input int number);
+    logic [31:0] rdata;
+    logic        slverr;
+    real         start_ns;
+    case (which)
+      0: begin
+        timer_skip = 0;
+        foreach (expected_reports[index])
+          if (expected_reports[index][63:62] == 2'd1)
+            timer_skip++;
+        timer_armed = 1'b1;
+        timer_running = 1'b0;
+        timer_stopped = 1'b0;
+      end
+      1: begin
+        start_ns = $realtime;
+        while (!timer_stopped) begin
+          @(posedge clk_fe);
+          if ($realtime - start_ns > FIGURE_TIMEOUT_NS) begin
+            fail($sformatf("slot_cycles timer of case operation %0d did not stop", number + 1));
+            finish_run();
+          end
+        end
+        timer_stopped = 1'b0;
+        $display("FIGURE slot_cycles %0d", $rtoi((timer_stop_ns - timer_start_ns) / CORE_PERIOD_NS + 0.5));
+      end
+      2: begin
+        apb_read(12'h000, rdata, slverr);
+        if (slverr || rdata[31:16] != 16'h4D5A || rdata[7:0] != 8'h01 || rdata[11:8] < 1 || rdata[11:8] > 4)
+          fail($sformatf("ID reads 0x%08h (apb_pslverr %0d)", rdata, slverr));
+        $display("FIGURE lanes %0d", rdata[11:8]);
+        apb_read(12'h044, rdata, slverr);
+        if (slverr)
+          fail("REFRESH_MAX_CYCLES read ended with apb_pslverr");
+        $display("FIGURE refresh_cycles %0d", rdata[15:0]);
+      end
+      default:
+        fail($sformatf("FIGURE %0d on case operation %0d is not defined", which, number + 1));
+    endcase
+  endtask
+
+  // case sequencer
+  logic [191:0] operations [0:MAX_OPERATIONS-1];
+  int           operation_count;
+
+  task automatic progress(input int number, input string text);
+    $display("%s: %s operation %0d/%0d %s | tones %0d, reports %0d checked, %0d expected",
+             now(), case_name, number + 1, operation_count, text, tones_sent, reports_checked, expected_reports.size());
+  endtask
+
+  initial begin
+    int          file;
+    int          number;
+    logic [191:0] op;
+    logic [31:0] rdata;
+    logic        slverr;
+
+    // read the case
+    #0.001;
+    if (case_name == "") begin
+      $display("ERROR: no +case=NAME given");
+      errors++;
+      finish_run();
+    end
+    case_path = {"tests/cases/", case_name, ".hex"};
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      $display("ERROR: cannot open %s", case_path);
+      errors++;
+      finish_run();
+    end
+    $fclose(file);
+    for (int index = 0; index < MAX_OPERATIONS; index++)
+      operations[index] = '1;
+    $readmemh(case_path, operations);
+    operation_count = 0;
+    while (operation_count < MAX_OPERATIONS && operations[operation_count][191:184] != OP_END)
+      operation_count++;
+    if (operation_count == MAX_OPERATIONS) begin
+      $display("ERROR: %s has no END operation", case_path);
+      errors++;
+      finish_run();
+    end
+    operation_count++;
+    $display("case %s, seed %0d, clk_fe period %0.4f ns, %0d operations", case_name, seed, fe_period_ns,
+             operation_count);
+
+    // initial reset of every domain
+    rst_core_n = 1'b0;
+    rst_fe_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(INITIAL_RESET_NS / 4.0);
+    checks_on = 1'b1;
+    #(INITIAL_RESET_NS * 3.0 / 4.0);
+    rst_core_n = 1'b1;
+    rst_fe_n = 1'b1;
+    rst_apb_n = 1'b1;
+    core_off = 1'b1;
+    $display("%s: initial reset released", now());
+
+    // run the operations
+    for (number = 0; number < operation_count; number++) begin
+      op = operations[number];
+      if (op[191:184] != OP_TONE && op[191:184] != OP_REPORT)
+        wait_tones_taken();
+
+      case (op[191:184])
+        OP_TONE: begin
+          tone_queue.push_back(op[141:0]);
+        end
+
+        OP_REPORT: begin
+          expected_reports.push_back(op[63:0]);
+          expected_operations.push_back(number);
+        end
+
+        OP_APB_WRITE: begin
+          progress(number, $sformatf("APB_WRITE 0x%03h <- 0x%08h%s", op[43:32], op[31:0],
+                                   when(op[48], ", error expected")));
+          apb_write(op[43:32], op[31:0], op[48]);
+        end
+
+        OP_APB_READ: begin
+          progress(number, $sformatf("APB_READ 0x%03h", op[43:32]));
+          apb_read(op[43:32], rdata, slverr);
+          if (slverr !== op[48])
+            fail($sformatf("APB read 0x%03h: apb_pslverr %0d, expected %0d (case operation %0d)", op[43:32], slverr,
+                           op[48], number + 1));
+          else if (!op[48] && ((rdata ^ op[31:0]) & op[95:64]) != 0)
+            fail($sformatf("APB read 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h (case operation %0d)", op[43:32],
+                           rdata, op[31:0], op[95:64], number + 1));
+        end
+
+        OP_SYNC: begin
+          progress(number, $sformatf("SYNC, then %0d cycles", op[31:0]));
+          wait_reports("SYNC");
+          repeat (op[31:0]) @(posedge clk_fe);
+        end
+
+        OP_RESET: begin
+          progress(number, $sformatf("RESET %s%s%sfor %0d ps", when(op[0], "core "), when(op[1], "fe "),
+                                   when(op[2], "apb "), op[47:16]));
+          if (op[2:0] == 3'b000)
+            fail($sformatf("RESET on case operation %0d names no reset", number + 1));
+          apply_reset(op[2:0], op[47:16]);
+        end
+
+        OP_PLL_START: begin
+          progress(number, $sformatf("PLL_START, at most %0d us", op[31:0]));
+          pll_start(op[31:0]);
+        end
+
+        OP_READY_MODE: begin
+          progress(number, $sformatf("READY_MODE %0d, %0d cycles", op[1:0], op[47:16]));
+          if (op[1:0] == 2'd3)
+            fail($sformatf("READY_MODE 3 on case operation %0d is not defined", number + 1));
+          ready_hold = op[47:16];
+          ready_mode = op[1:0];
+        end
+
+        OP_FIGURE: begin
+          progress(number, $sformatf("FIGURE %0d", op[7:0]));
+          show_figure(op[7:0], number);
+        end
+
+        OP_TONE_MODE: begin
+          progress(number, $sformatf("TONE_MODE %0d", op[1:0]));
+          if (op[1:0] > 2'd1)
+            fail($sformatf("TONE_MODE %0d on case operation %0d is not defined", op[1:0], number + 1));
+          tone_mode = op[1:0];
+        end
+
+        OP_END: begin
+          progress(number, "END");
+          wait_reports("END");
+
+          // watch a while longer for reports that nobody expects
+          #(DRAIN_NS);
+          if (tolerated_reports.size() > 0)
+            $display("%s: %0d reports set aside at an APB reset never came", now(), tolerated_reports.size());
+          $display("%s: %0d tones sent, %0d reports checked", now(), tones_sent, reports_checked);
+          finish_run();
+        end
+
+        default: begin
+          fail($sformatf("case operation %0d has the undefined operation code 0x%02h", number + 1, op[191:184]));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+endmodule
