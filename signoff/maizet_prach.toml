@@ -1,0 +1,37 @@
+include = "signoff/maizet_prach.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/maizet_prach/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/maizet_prach/base/6_final.odb"
+gds = "build/flow/results/asap7/maizet_prach/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/maizet_prach_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maizet_prach_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fracn_pll"
+lef = "views/pll/fracn_pll.lef"
+lib = { slow = "views/pll/fracn_pll_slow.lib", typical = "views/pll/fracn_pll_typical.lib", fast = "views/pll/fracn_pll_fast.lib" }
+model = ["views/pll/fracn_pll_model.sv"]
