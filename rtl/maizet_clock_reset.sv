@@ -49,7 +49,9 @@ module maizet_clock_reset (
   logic fe_early_n;
   logic core_abort_early_n;
 
-  // core reset, held until the PLL is locked
+  // Core reset, held until the PLL is locked. The PLL stops its clock as soon as it is
+  // disabled, so timed_q keeps its last value and the core runs one edge after restart
+  // before it sees reset. Anything the other domains need uses core_early_n instead.
   maizet_reset_sync #(
     .STRETCH (1)
   ) u_core_reset (

@@ -35,3 +35,7 @@ name = "fracn_pll"
 lef = "views/pll/fracn_pll.lef"
 lib = { slow = "views/pll/fracn_pll_slow.lib", typical = "views/pll/fracn_pll_typical.lib", fast = "views/pll/fracn_pll_fast.lib" }
 model = ["views/pll/fracn_pll_model.sv"]
+
+[[mutants.keep]]
+module = "fracn_pll"
+reason = "the behavioral PLL makes the core clock from its delays, which Yosys drops"

@@ -1,0 +1,126 @@
+# Maizet-PRACH functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Functional mode holds both scan controls low, so every clock mux selects its
+# functional clock and the PLL enable is live.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Core clock
+# Defined on the PLL output pin, since the PLL is the source of the core tree.
+create_clock -name core_clk -period 1000 [get_pins u_pll/clk_out]
+
+# Front-end, APB and reference clocks
+create_clock -name fe_clk -period 2034.5 [get_ports clk_fe]
+create_clock -name apb_clk -period 10000 [get_ports clk_apb]
+create_clock -name ref_clk -period 8138 [get_ports clk_ref]
+
+# Uncertainty includes the PLL's 12 ps period jitter
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Typical-only views
+# The fakeram and PLL views are typical figures used at every corner, so they
+# take twice the standard derate.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256x64 */fakeram7_256x32 */fracn_pll}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Tone ingress
+set tone_inputs [get_ports {tone_valid tone_data[*] tone_index[*] tone_symbol[*] tone_occasion tone_empty}]
+set_input_delay {*}[at_mean_arrival fe_clk] -max 900 $tone_inputs
+set_input_delay {*}[at_mean_arrival fe_clk] -min 0 $tone_inputs
+set_output_delay {*}[at_mean_arrival fe_clk] -max 900 [get_ports tone_ready]
+set_output_delay {*}[at_mean_arrival fe_clk] -min 0 [get_ports tone_ready]
+
+# Report egress
+set_input_delay {*}[at_mean_arrival fe_clk] -max 920 [get_ports report_ready]
+set_input_delay {*}[at_mean_arrival fe_clk] -min 0 [get_ports report_ready]
+set report_outputs [get_ports {report_valid report_data[*]}]
+set_output_delay {*}[at_mean_arrival fe_clk] -max 920 $report_outputs
+set_output_delay {*}[at_mean_arrival fe_clk] -min 0 $report_outputs
+
+# APB
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}[at_mean_arrival apb_clk] -max 4500 $apb_inputs
+set_input_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_inputs
+set_output_delay {*}[at_mean_arrival apb_clk] -max 4500 $apb_outputs
+set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
+
+# Reset inputs
+# The resets are asserted asynchronously into their synchronizers and port gates.
+# Bound each within one period of the fastest clock whose port it closes.
+set_max_delay 2034.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_apb_n]
+set_false_path -hold -from [get_ports rst_apb_n]
+
+# PLL lock
+# The lock flag is asynchronous and only feeds synchronizers, bounded to one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/locked]
+set_false_path -hold -from [get_pins u_pll/locked]
+
+
+# Scan chain ports
+# The chains carry no functional data. Shift mode times them.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Tone FIFO crossings
+# Gray pointers change one bit per write or read, so a bound of one source period
+# keeps the synchronizer sample coherent.
+set_max_delay 2034.5 -ignore_clock_latency -from [get_cells u_tone_fifo*wr_gray_xq*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_tone_fifo*wr_gray_xq*] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_tone_fifo*rd_gray_xq*] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_cells u_tone_fifo*rd_gray_xq*] -to [get_clocks fe_clk]
+
+# Storage is read only after its pointer has passed two synchronizer stages, so one
+# destination period is enough.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_tone_fifo*mem_xq*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_tone_fifo*mem_xq*] -to [get_clocks core_clk]
+
+# Report FIFO crossings
+# Same rules as the tone FIFO with the clocks swapped.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_report_fifo*wr_gray_xq*] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_cells u_report_fifo*wr_gray_xq*] -to [get_clocks fe_clk]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_cells u_report_fifo*rd_gray_xq*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_report_fifo*rd_gray_xq*] -to [get_clocks core_clk]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_cells u_report_fifo*mem_xq*] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_cells u_report_fifo*mem_xq*] -to [get_clocks fe_clk]
+
+# Configuration and access handshakes
+# Request and acknowledge are levels of a four-phase handshake, each bounded to one
+# period of the clock that launches it.
+set_max_delay 10000 -ignore_clock_latency -from [get_cells {*cfg_req_xq* *acc_req_xq*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*cfg_req_xq* *acc_req_xq*}] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {*cfg_ack_xq* *acc_ack_xq*}] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_cells {*cfg_ack_xq* *acc_ack_xq*}] -to [get_clocks apb_clk]
+
+# The bundles are stable while their request or acknowledge is raised, and are
+# captured after a synchronized level, so one destination period is enough.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {*cfg_bundle_xq* *acc_fields_xq*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*cfg_bundle_xq* *acc_fields_xq*}] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_cells *acc_rdata_xq*] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_cells *acc_rdata_xq*] -to [get_clocks apb_clk]
+
+# Reset crossings
+# A domain's early reset enters the other domains' synchronizers and port gates
+# asynchronously. Each is bounded to one core period, the shortest destination.
+set reset_outputs [get_pins -of_objects [get_cells u_clock_reset*sync_q*] -filter "direction == output"]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_outputs -to [get_clocks {fe_clk apb_clk}]
+set_false_path -hold -from [get_clocks core_clk] -through $reset_outputs -to [get_clocks {fe_clk apb_clk}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -through $reset_outputs -to [get_clocks {core_clk apb_clk}]
+set_false_path -hold -from [get_clocks fe_clk] -through $reset_outputs -to [get_clocks {core_clk apb_clk}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks {core_clk fe_clk}]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks {core_clk fe_clk}]

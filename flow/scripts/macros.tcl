@@ -1,0 +1,152 @@
+# Macro placement from the data flow
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+
+# Find every macro by its instance name
+# A regexp that tolerates either hierarchy separator and escaped brackets maps each
+# name to a slot of the floorplan.
+set slots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_tone_buffers[./]g_antenna\[(\d)\]\.u_bank(\d)[./]u_macro$} $name -> antenna bank]} {
+    dict set slots tone_${antenna}_${bank} $inst
+  } elseif {[regexp {^u_covariance[./]u_sram[./]u_macro$} $name]} {
+    dict set slots covariance $inst
+  } elseif {[regexp {^u_inverter[./]u_sram[./]u_macro$} $name]} {
+    dict set slots factor $inst
+  } elseif {[regexp {^u_correlator[./]g_root\[(\d)\]\.u_sram[./]u_macro$} $name -> table]} {
+    dict set slots root_$table $inst
+  } elseif {[regexp {^u_correlator[./]g_lane\[(\d)\]\.u_lane[./]u_store(\d)[./]u_macro$} $name -> lane store]} {
+    dict set slots lane_${lane}_${store} $inst
+  } elseif {[regexp {^u_detector[./]u_profile(\d)[./]u_macro$} $name -> profile]} {
+    dict set slots profile_$profile $inst
+  } elseif {$name eq "u_pll"} {
+    dict set slots pll $inst
+  } else {
+    utl::error FLW 10 "macro $name has no place in the floorplan"
+  }
+}
+
+# Place one macro at a core-relative point
+# x snaps to the placement site and y to the row height.
+proc place_slot {slots slot x y orientation} {
+  if {![dict exists $slots $slot]} {
+    utl::error FLW 11 "no macro found for $slot"
+  }
+  set inst [dict get $slots $slot]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {[ord::dbu_to_microns [$core xMin]] + round($x / 0.054) * 0.054}]
+  set y [expr {[ord::dbu_to_microns [$core yMin]] + round($y / 0.27) * 0.27}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "Macro %-14s %-48s %8.3f %8.3f %s" $slot [$inst getName] $x $y $orientation]
+}
+
+# South row, tone buffers
+# Each antenna's banks face across an 18 um channel that holds its accumulation
+# logic: bank 0 mirrored with pins east, bank 1 with pins west. Pairs stand back
+# to back with a 0.56 um gap, because place_macro snaps to the track grid.
+set south_y 12.15
+for {set antenna 0} {$antenna < 4} {incr antenna} {
+  set x [expr {10.0 + 52.0 * $antenna}]
+  place_slot $slots tone_${antenna}_0 $x $south_y MY
+  place_slot $slots tone_${antenna}_1 [expr {$x + 34.72}] $south_y R0
+}
+
+# South row, lane stores
+# Each lane's two stores are stacked in a column, and the two columns face across
+# an 18 um channel.
+set lane_x {218.0 252.72}
+set lane_orientation {MY R0}
+set lanes [llength [lsearch -all -glob [dict keys $slots] lane_*_0]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  place_slot $slots lane_${lane}_0 [lindex $lane_x $lane] $south_y [lindex $lane_orientation $lane]
+  place_slot $slots lane_${lane}_1 [lindex $lane_x $lane] [expr {$south_y + 42.12}] [lindex $lane_orientation $lane]
+}
+
+# South row, profile SRAMs
+# Stacked at the east end with pins facing the east channel.
+place_slot $slots profile_0 270.0 $south_y MY
+place_slot $slots profile_1 270.0 [expr {$south_y + 42.12}] MY
+
+# North row, covariance and factors
+# The two 64x256 SRAMs face across the 40 um inverter channel. The covariance SRAM
+# is flush with the west edge, since a narrow strip there could not take the grid.
+set north_y [expr {floor(($core_height - 46.8) / 0.27) * 0.27}]
+place_slot $slots covariance 0.0 $north_y MY
+place_slot $slots factor 73.25 $north_y R0
+
+# North row, root tables
+# Two facing pairs with 14 um channels. The first pair stands back to back with
+# the factor SRAM and the pairs stand back to back with each other.
+set root_y [expr {floor(($core_height - 42.0) / 0.27) * 0.27}]
+place_slot $slots root_0 107.06 $root_y MY
+place_slot $slots root_1 137.78 $root_y R0
+place_slot $slots root_2 155.06 $root_y MY
+place_slot $slots root_3 185.78 $root_y R0
+
+# PLL
+# Against the north edge at 0.72 of the width, over its own supply bump. Its
+# keep-out must clear the last root table, which ends at 202.5 um.
+set pll_x [expr {max(round(0.72 * $core_width / 0.432) * 0.432, 213.12)}]
+set pll_y [expr {floor(($core_height - 20.0) / 0.27) * 0.27}]
+place_slot $slots pll $pll_x $pll_y R0
+
+# PLL keep-out
+# No cell within 3 um of the PLL body.
+set pll [dict get $slots pll]
+set box [$pll getBBox]
+set keepout $::env(PLL_KEEPOUT)
+set left [expr {[ord::dbu_to_microns [$box xMin]] - $keepout}]
+set bottom [expr {[ord::dbu_to_microns [$box yMin]] - $keepout}]
+set right [expr {[ord::dbu_to_microns [$box xMax]] + $keepout}]
+set top [ord::dbu_to_microns [$core yMax]]
+create_blockage -region [list $left $bottom $right $top]
+
+# Cut the rows under the keep-out, so that no tap or end cap lands in it
+set keep_left [ord::microns_to_dbu $left]
+set keep_right [ord::microns_to_dbu $right]
+set keep_bottom [ord::microns_to_dbu $bottom]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $keep_bottom || [$row_box xMax] <= $keep_left || [$row_box xMin] >= $keep_right} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set orient [$row getOrient]
+  set row_y [$row_box yMin]
+  set row_left [$row_box xMin]
+  set row_right [$row_box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keep_left - $row_left) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_start [expr {$row_left + int(ceil(double($keep_right - $row_left) / $site_width)) * $site_width}]
+  set east_sites [expr {($row_right - $east_start) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+# PLL routing blockage
+# M1 to M6 are closed over the PLL body. M5 stays open over the pin strip along
+# the south edge so the signal pins can be reached.
+set tech [ord::get_db_tech]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  set lower [$box yMin]
+  if {$layer eq "M5"} {
+    set lower [expr {$lower + [ord::microns_to_dbu 1.0]}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $lower [$box xMax] [$box yMax]
+}

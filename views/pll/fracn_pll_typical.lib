@@ -1,0 +1,95 @@
+/* fracn_pll timing view, TT corner (0.70 V, 25 C). This is the analog
+   team's PLL as an abstract, written by the project from the specified figures. */
+
+library (fracn_pll_typical) {
+  comment : "Output clock 1.000 ns with 12 ps period jitter, lock within 20 us, 4 mW on VDDA";
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  leakage_power_unit : "1pW";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1,ff);
+  voltage_map (VDDA, 0.70);
+  voltage_map (VSSA, 0);
+  nom_process : 1;
+  nom_temperature : 25;
+  nom_voltage : 0.70;
+  default_max_transition : 320;
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  slew_derate_from_library : 1;
+  operating_conditions (PVT_0P70V_25C) {
+    process : 1;
+    temperature : 25;
+    voltage : 0.70;
+  }
+  default_operating_conditions : PVT_0P70V_25C;
+  type (cfg_bus) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 16;
+    bit_from : 15;
+    bit_to : 0;
+    downto : true;
+  }
+
+  cell (fracn_pll) {
+    area : 480;
+    is_macro_cell : true;
+    dont_touch : true;
+    dont_use : true;
+    pg_pin (VDDA) {
+      voltage_name : VDDA;
+      pg_type : primary_power;
+    }
+    pg_pin (VSSA) {
+      voltage_name : VSSA;
+      pg_type : primary_ground;
+    }
+
+    pin (ref_clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.164;
+      related_power_pin : VDDA;
+      related_ground_pin : VSSA;
+    }
+    pin (enable) {
+      direction : input;
+      capacitance : 0.582;
+      related_power_pin : VDDA;
+      related_ground_pin : VSSA;
+    }
+    bus (cfg) {
+      bus_type : cfg_bus;
+      direction : input;
+      capacitance : 0.582;
+      related_power_pin : VDDA;
+      related_ground_pin : VSSA;
+    }
+
+    /* Source of core_clk. It has no arcs because the clock is defined on this pin. */
+    pin (clk_out) {
+      direction : output;
+      clock : true;
+      max_capacitance : 40;
+      related_power_pin : VDDA;
+      related_ground_pin : VSSA;
+    }
+
+    /* Asynchronous status, synchronized where it is used */
+    pin (locked) {
+      direction : output;
+      max_capacitance : 40;
+      related_power_pin : VDDA;
+      related_ground_pin : VSSA;
+    }
+  }
+}
