@@ -46,18 +46,14 @@ module maizet_correlator
   output logic                busy
 );
 
-  // Descriptor fields are taken by position, so that this unit does not
-  // depend on the names of the sequence and configuration members.
-  localparam int CONFIG_BITS = $bits(slot_config_t);
-
   logic         control_rst_n;
   slot_config_t offered_config;
   logic [1:0]   offered_need;
   logic         offered_good;
 
   assign control_rst_n = rst_n & abort_n;
-  assign offered_config = slot_config_t'(slot_desc[CONFIG_BITS-1:0]);
-  assign offered_need = slot_desc[CONFIG_BITS +: 2];
+  assign offered_config = slot_desc.slot_config;
+  assign offered_need = slot_desc.refresh_need;
   assign offered_good = !slot_desc.error & (slot_desc.empty != 2'b11);
 
   // slot in hand
@@ -143,7 +139,7 @@ module maizet_correlator
   always_ff @(posedge clk) begin
     if ((state == SLOT_IDLE) & slot_valid) begin
       slot_config_q <= offered_config;
-      sequence_q <= slot_desc[CONFIG_BITS + 2 +: 6];
+      sequence_q <= slot_desc.slot_sequence;
       empty_q <= slot_desc.empty;
       error_q <= slot_desc.error;
       need_q <= offered_need;
@@ -354,7 +350,7 @@ module maizet_correlator
       access_pipe <= {access_pipe[2:0], access_start};
       if (access_start) begin
         access_armed <= 1'b0;
-      end else if (!root_req && access_pipe == 4'd0) begin
+      end else if (!root_req) begin
         access_armed <= 1'b1;
       end
       if (load_read_next) begin

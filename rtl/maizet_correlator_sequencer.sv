@@ -231,11 +231,12 @@ module maizet_correlator_sequencer #(
         end
       endcase
 
-      // request the job item as the first round starts its passes
-      if (phase_end & (((phase == PHASE_LOAD) & (current.round == 2'd0)) | ((phase == PHASE_LAST) & following.valid & (following.round == 2'd0)))) begin
+      // Request the job item a few cycles into the first pass, once the bins of
+      // the previous transform have left, so that no item overtakes them.
+      if ((phase == PHASE_PASS) & (pass == 2'd0) & (count == 9'd8) & (current.round == 2'd0)) begin
         job_request <= 1'b1;
-        job_occasion <= load_token.occasion;
-        job_root <= load_token.root;
+        job_occasion <= current.occasion;
+        job_root <= current.root;
         job_buffer <= parity;
         parity <= !parity;
       end
@@ -294,7 +295,7 @@ module maizet_correlator_sequencer #(
     // last pass reads four words in every eight cycles
     if ((phase == PHASE_LAST) & (count[2] == 1'b0) & (count < 9'd256)) begin
       next_ce[1] = 1'b1;
-      next_addr[15:8] = pass_read_address({count[8:3], count[1:0]});
+      next_addr[15:8] = pass_read_address({2'b00, count[7:3], count[1:0]});
     end
 
     // load writes into store 0

@@ -190,17 +190,50 @@ module maizet_transform_lane (
   assign operand_a = load_mode ? load_tone : scaled_first;
   assign coefficient_a = load_mode ? load_root : twiddle_a;
 
+  // Multiplier m of a unit forms re x re, im x im, im x re and re x im in that order.
+  logic [15:0]        factor_a [4];
+  logic [15:0]        factor_b [4];
+  logic [15:0]        factor_c [4];
+  logic [15:0]        factor_d [4];
   logic signed [31:0] product_a [4];
   logic signed [31:0] product_b [4];
 
-  maizet_multiplier u_mult_a0 (.clk(lane_clk), .enable(1'b1), .a(operand_a[15:0]), .b(coefficient_a[15:0]), .product(product_a[0]));
-  maizet_multiplier u_mult_a1 (.clk(lane_clk), .enable(1'b1), .a(operand_a[31:16]), .b(coefficient_a[31:16]), .product(product_a[1]));
-  maizet_multiplier u_mult_a2 (.clk(lane_clk), .enable(1'b1), .a(operand_a[31:16]), .b(coefficient_a[15:0]), .product(product_a[2]));
-  maizet_multiplier u_mult_a3 (.clk(lane_clk), .enable(1'b1), .a(operand_a[15:0]), .b(coefficient_a[31:16]), .product(product_a[3]));
-  maizet_multiplier u_mult_b0 (.clk(lane_clk), .enable(1'b1), .a(scaled_second[15:0]), .b(twiddle_b[15:0]), .product(product_b[0]));
-  maizet_multiplier u_mult_b1 (.clk(lane_clk), .enable(1'b1), .a(scaled_second[31:16]), .b(twiddle_b[31:16]), .product(product_b[1]));
-  maizet_multiplier u_mult_b2 (.clk(lane_clk), .enable(1'b1), .a(scaled_second[31:16]), .b(twiddle_b[15:0]), .product(product_b[2]));
-  maizet_multiplier u_mult_b3 (.clk(lane_clk), .enable(1'b1), .a(scaled_second[15:0]), .b(twiddle_b[31:16]), .product(product_b[3]));
+  always_comb begin
+    factor_a[0] = operand_a[15:0];
+    factor_a[1] = operand_a[31:16];
+    factor_a[2] = operand_a[31:16];
+    factor_a[3] = operand_a[15:0];
+    factor_b[0] = coefficient_a[15:0];
+    factor_b[1] = coefficient_a[31:16];
+    factor_b[2] = coefficient_a[15:0];
+    factor_b[3] = coefficient_a[31:16];
+    factor_c[0] = scaled_second[15:0];
+    factor_c[1] = scaled_second[31:16];
+    factor_c[2] = scaled_second[31:16];
+    factor_c[3] = scaled_second[15:0];
+    factor_d[0] = twiddle_b[15:0];
+    factor_d[1] = twiddle_b[31:16];
+    factor_d[2] = twiddle_b[15:0];
+    factor_d[3] = twiddle_b[31:16];
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_mult
+    maizet_multiplier u_mult_a (
+      .clk     (lane_clk),
+      .enable  (1'b1),
+      .a       (factor_a[m]),
+      .b       (factor_b[m]),
+      .product (product_a[m])
+    );
+
+    maizet_multiplier u_mult_b (
+      .clk     (lane_clk),
+      .enable  (1'b1),
+      .a       (factor_c[m]),
+      .b       (factor_d[m]),
+      .product (product_b[m])
+    );
+  end
 
   // follow the operand mode down the pipeline
   logic [3:0] mode_pipe;
