@@ -132,7 +132,7 @@ with ``apb_pslverr``.
    ======= ====================== ==== =================================================================== ============================================================
    Address Name                   Side Reset                                                               Fields
    ======= ====================== ==== =================================================================== ============================================================
-   0x000   ``ID``                 RO   0x4D5A0201 [31:16] 0x4D5A, [11:8] TRANSFORM_LANES, [7:0] revision 1
+   0x000   ``ID``                 RO   0x4D5A0101 [31:16] 0x4D5A, [11:8] TRANSFORM_LANES, [7:0] revision 1
    0x004   ``PLL_CONTROL``        RW   0                                                                   [0] ENABLE, [1] LOCKED (read only), [2] CORE_READY (read
                                                                                                            only: the core is out of reset)
    0x008   ``PLL_CONFIG``         RW   0x208D                                                              [15:10] integer and [9:0] fraction of the feedback divider

@@ -6,7 +6,7 @@ interference by whitening each tone vector with a covariance learned on empty oc
 It takes length-139 Zadoff-Chu preambles at 30 kHz subcarrier spacing, up to 12
 repetitions, four antennas and two frequency-multiplexed occasions. The block is one flat
 ASAP7 level, ``maizet_prach``, that runs its datapath at 1.0 GHz from an integrated
-fractional-N PLL and holds 20 SRAMs at the planned two transform lanes.
+fractional-N PLL. It has one transform lane and 18 SRAMs (see "Lane count").
 
 This document is the plan of record. The ports, registers and report format that a user
 sees are in the interface specification (``doc/interface.rst``), and the hand-off views
@@ -45,7 +45,18 @@ second asynchronous FIFO.
    =========== ======================================== ===========================
 
 The number of transform lanes is the top-level parameter ``TRANSFORM_LANES`` (1 to 4,
-default 2). It is the only sizing parameter, and the SRAM count is 16 + 2L.
+default 1). It is the only sizing parameter, and the SRAM count is 16 + 2L.
+
+Lane count
+~~~~~~~~~~
+
+The lane count was set at the first synthesis to the value whose cell count comes
+nearest the planned 50,000. The first synthesis of the complete RTL at two lanes gave
+about 188,000 cells, with each lane costing about 18,000, so every lane count lies far
+above the estimate and one lane is nearest. One lane still meets the throughput
+requirement, which scales as 80,000 / L cycles: the workload measures about 45,500
+cycles per slot of eight roots. The runs record "Lane count at the first synthesis"
+gives the figures.
 
 Tone stream and slots
 ---------------------
@@ -306,25 +317,26 @@ Ordering rules inside the core
 Budgets
 -------
 
-.. table:: Throughput at two lanes, core cycles from a slot's last tone to its end-of-slot report
+.. table:: Throughput at one lane, core cycles from a slot's last tone to its end-of-slot report
 
-   ==================================================================== ======
-   Step                                                                 Cycles
-   ==================================================================== ======
-   refresh of 24 sub-bands, when the slot has an empty occasion         750
-   whitening pass, 139 tones, both occasions                            1,200
-   32 transforms per lane at about 700 each (3 passes of 128 and a last 22,400
-   pass of 256, with the next load under the last pass)
-   last job's search and reports                                        400
-   total, against 80,000 / L                                            24,750
-   ==================================================================== ======
+   ===================================================================== ======
+   Step                                                                  Cycles
+   ===================================================================== ======
+   refresh of 24 sub-bands, when the slot has an empty occasion          800
+   whitening pass, 139 tones, both occasions                             1,200
+   64 transforms at about 690 each (3 passes of 128 and a last pass of   44,200
+   256, with the next load under the last pass)
+   last job's search and reports                                         300
+   total, against 80,000 / L                                             46,500
+   ===================================================================== ======
 
 A refresh must take no more than 120 cycles per sub-band from covariance read to factor
 write, and all 24 must be written within 3,000 cycles of the last tone of the slot that
-triggered them. A trigger can wait for a refresh in progress and for the whitening pass
-that blocks its bank swap, so the refresh itself is sized at about 750 cycles:
-1,200 + 2 x 750 stays below 3,000. The figure is measured in the register
-``REFRESH_MAX_CYCLES``.
+triggered them. A trigger can wait for one refresh in progress, so the refresh itself is
+sized at about 800 cycles and the worst case is about 1,600. A slot can only trigger
+once the slot two before it has released its bank, long after that slot's whitening, so
+a bank swap that waits for a whitening pass never delays a later trigger. The figure is
+measured in the register ``REFRESH_MAX_CYCLES``.
 
 Every SRAM output is registered before any logic (the fakeram clock-to-output is 218 ps,
 plus the 10% derate of a view that exists only at the typical corner), and every

@@ -280,15 +280,29 @@ module maizet_correlator_sequencer #(
     write_tone = load_tone_of(write_step);
 
     // pass reads and writes
+    // The store address halves are picked by fixed selects, because a part
+    // select at a variable offset is written back by Yosys as a negative
+    // shift that Verilator misreads.
     if (phase == PHASE_PASS) begin
       if (count < 9'd128) begin
-        next_ce[source] = 1'b1;
-        next_addr[8 * source +: 8] = pass_read_address(count);
+        if (source) begin
+          next_ce[1] = 1'b1;
+          next_addr[15:8] = pass_read_address(count);
+        end else begin
+          next_ce[0] = 1'b1;
+          next_addr[7:0] = pass_read_address(count);
+        end
       end
       if (count >= 9'd13) begin
-        next_ce[!source] = 1'b1;
-        next_we[!source] = 1'b1;
-        next_addr[8 * !source +: 8] = 8'(count - 9'd13);
+        if (source) begin
+          next_ce[0] = 1'b1;
+          next_we[0] = 1'b1;
+          next_addr[7:0] = 8'(count - 9'd13);
+        end else begin
+          next_ce[1] = 1'b1;
+          next_we[1] = 1'b1;
+          next_addr[15:8] = 8'(count - 9'd13);
+        end
       end
     end
 

@@ -396,10 +396,11 @@ module maizet_inverter (
   logic [9:0] read_time [8];
   logic [2:0] read_head;
   logic [2:0] read_tail;
-  logic [9:0] write_latency;
+  logic [9:0] oldest_age;
 
-  assign write_latency = cycle_count - read_time[read_tail];
+  assign oldest_age = cycle_count - read_time[read_tail];
 
+  // Check the oldest sub-band every cycle, so that a write held off for good is caught too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_count <= '0;
@@ -413,7 +414,9 @@ module maizet_inverter (
       end
       if (writing) begin
         read_tail <= read_tail + 3'd1;
-        assert (write_latency <= 10'(LATENCY_LIMIT));
+      end
+      if (read_head != read_tail) begin
+        assert (oldest_age <= 10'(LATENCY_LIMIT));
       end
     end
   end

@@ -257,7 +257,7 @@ module maizet_inverter_engine (
     if (active_p) begin
       case (step_p)
 
-        // first reciprocal square root, seeded by the front end
+        // Newton steps of every square root
         5'd1, 5'd4, 5'd9, 5'd12, 5'd17, 5'd20, 5'd25, 5'd28: begin
           t_new = newton_t3(p0);
           next_a[0] = unsigned20({1'b0, ring_p.yj});
@@ -274,7 +274,7 @@ module maizet_inverter_engine (
           next_b[0] = t_new;
         end
 
-        // next seeds
+        // seed the next square root
         5'd8, 5'd16, 5'd24: begin
           next.rs_u = seed_u;
           next.yj = 18'(seed_y);

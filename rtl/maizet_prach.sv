@@ -2,7 +2,7 @@
 module maizet_prach
   import maizet_pkg::*;
 #(
-  parameter int TRANSFORM_LANES = 2
+  parameter int TRANSFORM_LANES = 1
 ) (
   input  logic         clk_fe,
   input  logic         rst_fe_n,
