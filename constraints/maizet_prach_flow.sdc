@@ -77,6 +77,13 @@ set_false_path -hold -from [get_ports rst_apb_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/locked]
 set_false_path -hold -from [get_pins u_pll/locked]
 
+# PLL control
+# enable and cfg are static while the PLL runs. The APB slave drops enable at least
+# one apb_clk cycle before cfg moves and raises it at least one cycle after, so a
+# bound of one APB period keeps cfg settled before enable rises.
+set pll_controls [get_pins {u_pll/enable u_pll/cfg[*]}]
+set_max_delay 10000 -ignore_clock_latency -to $pll_controls
+set_false_path -hold -to $pll_controls
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]

@@ -55,6 +55,7 @@ export PDN_TCL ?= $(FLOW_SCRIPTS)/power_grid.tcl
 export POST_PDN_TCL ?= $(FLOW_SCRIPTS)/power_pads.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 export PLACE_DENSITY = 0.62
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2

@@ -3,7 +3,8 @@ Lane count at the first synthesis
 
 The first synthesis of the complete RTL decides ``TRANSFORM_LANES``. It was run with
 Yosys on the full RTL at two lanes (flattened and with hierarchy kept, ABC at 1,000 ps,
-ASAP7 RVT cells at the slow corner, macros as black boxes), at commit 8c3f0e4 of the RTL.
+ASAP7 RVT cells at the slow corner, macros as black boxes), on the RTL of commit
+6b7837e. The inverter was still being finished then, so its figure is approximate.
 
 .. table:: Cells by unit at two lanes (hierarchical run)
 

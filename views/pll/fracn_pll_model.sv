@@ -48,25 +48,39 @@ module fracn_pll (
 
   // Flag a configuration change while enabled. A change in the same time step as an
   // enable edge is flagged too, since its order against the edge is arbitrary.
+  // The pins carry the power-up state of their flops until the APB reset has
+  // acted, so changes are judged only once enable has been seen at 0.
   realtime enable_edge_time;
   realtime cfg_change_time;
+  logic    enable_seen_low;
 
   initial begin
     enable_edge_time = -1.0;
     cfg_change_time = -1.0;
+    enable_seen_low = 1'b0;
   end
 
   always @(cfg) begin
     cfg_change_time = $realtime;
-    if (enable === 1'b1 || ($realtime == enable_edge_time && $realtime > 0)) begin
+    if (enable_seen_low && (enable === 1'b1 || $realtime == enable_edge_time)) begin
       $error("fracn_pll: cfg changed to %h while enable is 1", cfg);
     end
   end
 
   always @(enable) begin
-    enable_edge_time = $realtime;
-    if ($realtime == cfg_change_time && $realtime > 0) begin
+    if (enable_seen_low && $realtime == cfg_change_time) begin
       $error("fracn_pll: cfg changed to %h while enable is 1", cfg);
+    end
+    enable_edge_time = $realtime;
+    if (enable === 1'b0) begin
+      enable_seen_low = 1'b1;
+    end
+  end
+
+  // catch an enable that starts at 0 and so never has an edge
+  always @(posedge ref_clk) begin
+    if (enable === 1'b0) begin
+      enable_seen_low = 1'b1;
     end
   end
 

@@ -61,11 +61,25 @@ library (fracn_pll_slow) {
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
     }
+    /* The divider's modulator samples enable and cfg on ref_clk. The check values
+       are nominal, and the block bounds these pins with set_max_delay. */
     pin (enable) {
       direction : input;
       capacitance : 0.600;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("60"); }
+        fall_constraint (scalar) { values ("60"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("20"); }
+        fall_constraint (scalar) { values ("20"); }
+      }
     }
     bus (cfg) {
       bus_type : cfg_bus;
@@ -73,6 +87,18 @@ library (fracn_pll_slow) {
       capacitance : 0.600;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("60"); }
+        fall_constraint (scalar) { values ("60"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("20"); }
+        fall_constraint (scalar) { values ("20"); }
+      }
     }
 
     /* Source of core_clk. It has no arcs because the clock is defined on this pin. */
@@ -84,12 +110,21 @@ library (fracn_pll_slow) {
       related_ground_pin : VSSA;
     }
 
-    /* Asynchronous status, synchronized where it is used */
+    /* Lock status, launched by the lock detector on ref_clk and asynchronous to
+       every core clock, so it is synchronized where it is used */
     pin (locked) {
       direction : output;
       max_capacitance : 40;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("150"); }
+        cell_fall (scalar) { values ("150"); }
+        rise_transition (scalar) { values ("40"); }
+        fall_transition (scalar) { values ("40"); }
+      }
     }
   }
 }
