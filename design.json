@@ -13,6 +13,7 @@
     "rtl/maizet_correlator_sequencer.sv",
     "rtl/maizet_correlator_twiddle.sv",
     "rtl/maizet_covariance.sv",
+    "rtl/maizet_covariance_multiplier.sv",
     "rtl/maizet_detector.sv",
     "rtl/maizet_detector_power.sv",
     "rtl/maizet_detector_search.sv",

@@ -24,20 +24,21 @@ module maizet_covariance
   input  logic [4:0]   refresh_next_sb
 );
 
+  // Each contributing tone passes the datapath as two groups of eight components, one per cycle.
+  // Group 0 holds R00, R11, R10, R20 and R30, group 1 holds R22, R33, R21, R31 and R32.
   typedef struct packed {
     logic       tone;
-    logic       close;
+    logic       group;
     logic       occasion;
     logic       first;
     logic       last;
     logic [3:0] subband;
     logic       repetition0;
-  } stage_t;
+  } token_t;
 
-  stage_t c0;
-  stage_t m1;
-  stage_t m2;
-  stage_t p;
+  token_t multiply_token;
+  token_t product_token;
+  token_t term_token;
 
   // Sub-band position of the incoming tone
   logic [3:0] in_subband;
@@ -64,68 +65,82 @@ module maizet_covariance
   end
 
   // Admission
+  logic [3:0] close_stage;
   logic       close_pending;
   logic [1:0] hold_valid;
   logic       close_in_flight;
   logic [1:0] last_in_flight;
   logic       in_contributes;
+  logic       samples_busy;
   logic       in_blocked;
   logic       accept;
+  logic       accept_tone;
 
-  assign close_in_flight = c0.close || m1.close || m2.close || p.close || close_pending;
+  assign close_in_flight = (|close_stage) || close_pending;
   for (genvar o = 0; o < 2; o++) begin : g_last_in_flight
-    assign last_in_flight[o] = (c0.tone && c0.last && (c0.occasion == 1'(o)))
-                               || (m1.tone && m1.last && (m1.occasion == 1'(o)))
-                               || (m2.tone && m2.last && (m2.occasion == 1'(o)))
-                               || (p.tone && p.last && (p.occasion == 1'(o)));
+    assign last_in_flight[o] = (multiply_token.tone && multiply_token.last && (multiply_token.occasion == 1'(o)))
+                               || (product_token.tone && product_token.last && (product_token.occasion == 1'(o)))
+                               || (term_token.tone && term_token.last && (term_token.occasion == 1'(o)));
   end
 
   // A sub-band's last tone enters only if its hold register will be free when it arrives, so the
-  // pipeline never stalls.
+  // pipeline never stalls. The samples of a tone serve two cycles, so tones contribute every other cycle.
   assign in_contributes = in_item.empty && !in_item.close;
+  assign samples_busy = multiply_token.tone && !multiply_token.group;
   assign in_blocked = in_item.close ? close_in_flight
-                    : (in_contributes && in_last && (close_in_flight || hold_valid[in_item.occasion]
-                                                     || last_in_flight[in_item.occasion]));
+                    : (in_contributes && (samples_busy
+                                          || (in_last && (close_in_flight || hold_valid[in_item.occasion]
+                                                          || last_in_flight[in_item.occasion]))));
   assign in_ready = abort_n && !in_blocked;
   assign accept = in_valid && in_ready;
+  assign accept_tone = accept && in_contributes;
 
-  // Advance stage flags
+  // Advance tokens
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c0 <= '0;
-      m1 <= '0;
-      m2 <= '0;
-      p <= '0;
+      multiply_token <= '0;
+      product_token <= '0;
+      term_token <= '0;
+      close_stage <= '0;
     end else begin
-      c0.tone <= accept && in_contributes;
-      c0.close <= accept && in_item.close;
-      c0.occasion <= in_item.occasion;
-      c0.first <= in_first;
-      c0.last <= in_last;
-      c0.subband <= in_subband;
-      c0.repetition0 <= in_item.symbol == 4'd0;
-      m1 <= c0;
-      m2 <= m1;
-      p <= m2;
-      if (!abort_n) begin
-        m1.tone <= 1'b0;
-        m2.tone <= 1'b0;
-        p.tone <= 1'b0;
+      if (accept_tone) begin
+        multiply_token.tone <= 1'b1;
+        multiply_token.group <= 1'b0;
+        multiply_token.occasion <= in_item.occasion;
+        multiply_token.first <= in_first;
+        multiply_token.last <= in_last;
+        multiply_token.subband <= in_subband;
+        multiply_token.repetition0 <= in_item.symbol == 4'd0;
+      end else begin
+        multiply_token.tone <= samples_busy && abort_n;
+        multiply_token.group <= 1'b1;
       end
+      product_token <= multiply_token;
+      term_token <= product_token;
+      if (!abort_n) begin
+        product_token.tone <= 1'b0;
+        term_token.tone <= 1'b0;
+      end
+      close_stage <= {close_stage[2:0], accept && in_item.close};
+    end
+  end
+
+  // Check that a hold is free when its last tone is captured
+  always_ff @(posedge clk) begin
+    if (rst_n && term_token.tone && term_token.last) begin
+      assert (!hold_valid[term_token.occasion]);
     end
   end
 
   // Register samples and their pre-sums
-  logic               multiply_enable;
-  logic               multiply_clk;
-  logic signed [15:0] sample_i    [4];
-  logic signed [15:0] sample_q    [4];
-  logic signed [16:0] sample_sum  [4];
-  logic signed [16:0] sample_diff [4];
-  logic [3:0]         close_shift;
+  logic [3:0][15:0] sample_i;
+  logic [3:0][15:0] sample_q;
+  logic [3:0][16:0] sample_sum;
+  logic [3:0][16:0] sample_diff;
+  logic [3:0]       close_shift;
 
   always_ff @(posedge clk) begin
-    if (accept && in_contributes) begin
+    if (accept_tone) begin
       for (int a = 0; a < 4; a++) begin
         sample_i[a] <= in_item.data[32*a +: 16];
         sample_q[a] <= in_item.data[32*a+16 +: 16];
@@ -138,153 +153,210 @@ module maizet_covariance
     end
   end
 
-  // Product and term registers share one gated clock and load on every tick, because each stage is
-  // read only in the cycle after its own tone's tick. The gate enable comes from flops only.
-  assign multiply_enable = c0.tone || m1.tone || m2.tone;
+  // Gate the product and term registers
+  // Both load on every tick and each stage is read only in the cycle after its own tick.
+  logic multiply_clk;
+  logic term_clk;
 
   maizet_clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      (multiply_enable),
+    .enable      (multiply_token.tone),
     .test_enable (test_enable),
     .gated_clk   (multiply_clk)
   );
 
-  // Products of x x^H
-  logic signed [31:0] square_i [4];
-  logic signed [31:0] square_q [4];
-  logic signed [32:0] cross_a  [6];
-  logic signed [32:0] cross_b  [6];
-  logic signed [32:0] cross_c  [6];
+  maizet_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (product_token.tone),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
 
-  for (genvar a = 0; a < 4; a++) begin : g_diagonal
-    maizet_multiplier #(
+  // Square the samples of antennas 0 and 1, then 2 and 3
+  logic                      phase;
+  logic [3:0][15:0]          square_operand;
+  logic [3:0][24:0]          square_low;
+  logic [3:0][23:0]          square_high;
+
+  assign phase = multiply_token.group;
+  assign square_operand[0] = phase ? sample_i[2] : sample_i[0];
+  assign square_operand[1] = phase ? sample_q[2] : sample_q[0];
+  assign square_operand[2] = phase ? sample_i[3] : sample_i[1];
+  assign square_operand[3] = phase ? sample_q[3] : sample_q[1];
+
+  for (genvar m = 0; m < 4; m++) begin : g_square
+    maizet_covariance_multiplier #(
       .A_WIDTH (16),
       .B_WIDTH (16)
-    ) u_square_i (
-      .clk     (multiply_clk),
-      .enable  (1'b1),
-      .a       (sample_i[a]),
-      .b       (sample_i[a]),
-      .product (square_i[a])
-    );
-
-    maizet_multiplier #(
-      .A_WIDTH (16),
-      .B_WIDTH (16)
-    ) u_square_q (
-      .clk     (multiply_clk),
-      .enable  (1'b1),
-      .a       (sample_q[a]),
-      .b       (sample_q[a]),
-      .product (square_q[a])
+    ) u_square (
+      .clk          (multiply_clk),
+      .a            (square_operand[m]),
+      .b            (square_operand[m]),
+      .low_product  (square_low[m]),
+      .high_product (square_high[m])
     );
   end
 
-  // Three products per pair give x_i conj(x_j): re = cross_a - cross_c, im = cross_a - cross_b
-  localparam int ROW [6] = '{1, 2, 2, 3, 3, 3};
-  localparam int COLUMN [6] = '{0, 0, 1, 0, 1, 2};
+  // Three products per pair give x_r conj(x_c): re = cross_a - cross_c, im = cross_a - cross_b
+  localparam int ROW0 [3] = '{1, 2, 3};
+  localparam int COLUMN0 [3] = '{0, 0, 0};
+  localparam int ROW1 [3] = '{2, 3, 3};
+  localparam int COLUMN1 [3] = '{1, 1, 2};
 
-  for (genvar n = 0; n < 6; n++) begin : g_pair
-    maizet_multiplier #(
+  logic [2:0][16:0] cross_a_low_operand;
+  logic [2:0][15:0] cross_a_high_operand;
+  logic [2:0][16:0] cross_b_low_operand;
+  logic [2:0][15:0] cross_b_high_operand;
+  logic [2:0][16:0] cross_c_low_operand;
+  logic [2:0][15:0] cross_c_high_operand;
+  logic [2:0][2:0][25:0] cross_low;
+  logic [2:0][2:0][24:0] cross_high;
+
+  for (genvar k = 0; k < 3; k++) begin : g_pair
+    assign cross_a_low_operand[k] = phase ? sample_sum[ROW1[k]] : sample_sum[ROW0[k]];
+    assign cross_a_high_operand[k] = phase ? sample_i[COLUMN1[k]] : sample_i[COLUMN0[k]];
+    assign cross_b_low_operand[k] = phase ? sample_sum[COLUMN1[k]] : sample_sum[COLUMN0[k]];
+    assign cross_b_high_operand[k] = phase ? sample_i[ROW1[k]] : sample_i[ROW0[k]];
+    assign cross_c_low_operand[k] = phase ? sample_diff[COLUMN1[k]] : sample_diff[COLUMN0[k]];
+    assign cross_c_high_operand[k] = phase ? sample_q[ROW1[k]] : sample_q[ROW0[k]];
+
+    maizet_covariance_multiplier #(
       .A_WIDTH (17),
       .B_WIDTH (16)
     ) u_cross_a (
-      .clk     (multiply_clk),
-      .enable  (1'b1),
-      .a       (sample_sum[ROW[n]]),
-      .b       (sample_i[COLUMN[n]]),
-      .product (cross_a[n])
+      .clk          (multiply_clk),
+      .a            (cross_a_low_operand[k]),
+      .b            (cross_a_high_operand[k]),
+      .low_product  (cross_low[k][0]),
+      .high_product (cross_high[k][0])
     );
 
-    maizet_multiplier #(
+    maizet_covariance_multiplier #(
       .A_WIDTH (17),
       .B_WIDTH (16)
     ) u_cross_b (
-      .clk     (multiply_clk),
-      .enable  (1'b1),
-      .a       (sample_sum[COLUMN[n]]),
-      .b       (sample_i[ROW[n]]),
-      .product (cross_b[n])
+      .clk          (multiply_clk),
+      .a            (cross_b_low_operand[k]),
+      .b            (cross_b_high_operand[k]),
+      .low_product  (cross_low[k][1]),
+      .high_product (cross_high[k][1])
     );
 
-    maizet_multiplier #(
+    maizet_covariance_multiplier #(
       .A_WIDTH (17),
       .B_WIDTH (16)
     ) u_cross_c (
-      .clk     (multiply_clk),
-      .enable  (1'b1),
-      .a       (sample_diff[COLUMN[n]]),
-      .b       (sample_q[ROW[n]]),
-      .product (cross_c[n])
+      .clk          (multiply_clk),
+      .a            (cross_c_low_operand[k]),
+      .b            (cross_c_high_operand[k]),
+      .low_product  (cross_low[k][2]),
+      .high_product (cross_high[k][2])
     );
   end
 
-  // Combine products into the 16 components
-  logic signed [32:0] term [16];
+  // Add four half products in carry-save form and one carry-propagate adder
+  // Subtracting a product inverts both its halves and adds two, which fills the free carry bits.
+  function automatic logic [32:0] combine(input logic [32:0] low_0, input logic [32:0] high_0,
+                                          input logic [32:0] low_1, input logic [32:0] high_1,
+                                          input logic subtract);
+    logic [32:0] addend_low;
+    logic [32:0] addend_high;
+    logic [32:0] sum_0;
+    logic [32:0] carry_0;
+    logic [32:0] sum_1;
+    logic [32:0] carry_1;
+    addend_low = subtract ? ~low_1 : low_1;
+    addend_high = subtract ? ~high_1 : high_1;
+    sum_0 = low_0 ^ high_0 ^ addend_low;
+    carry_0 = {(low_0[31:0] & high_0[31:0]) | (low_0[31:0] & addend_low[31:0]) | (high_0[31:0] & addend_low[31:0]),
+               subtract};
+    sum_1 = sum_0 ^ carry_0 ^ addend_high;
+    carry_1 = {(sum_0[31:0] & carry_0[31:0]) | (sum_0[31:0] & addend_high[31:0]) | (carry_0[31:0] & addend_high[31:0]),
+               subtract};
+    return sum_1 + carry_1;
+  endfunction
 
-  always_ff @(posedge multiply_clk) begin
-    for (int a = 0; a < 4; a++) begin
-      term[a] <= 33'(square_i[a]) + 33'(square_q[a]);
+  logic [7:0][32:0] term;
+
+  always_ff @(posedge term_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      term[d] <= combine(33'(signed'(square_low[2*d])), (33'(signed'(square_high[2*d])) << 8),
+                         33'(signed'(square_low[2*d+1])), (33'(signed'(square_high[2*d+1])) << 8), 1'b0);
     end
-    for (int n = 0; n < 6; n++) begin
-      term[4+2*n] <= cross_a[n] - cross_c[n];
-      term[5+2*n] <= cross_a[n] - cross_b[n];
+    for (int k = 0; k < 3; k++) begin
+      term[2+2*k] <= combine(33'(signed'(cross_low[k][0])), (33'(signed'(cross_high[k][0])) << 8),
+                             33'(signed'(cross_low[k][2])), (33'(signed'(cross_high[k][2])) << 8), 1'b1);
+      term[3+2*k] <= combine(33'(signed'(cross_low[k][0])), (33'(signed'(cross_high[k][0])) << 8),
+                             33'(signed'(cross_low[k][1])), (33'(signed'(cross_high[k][1])) << 8), 1'b1);
     end
   end
 
-  // Accumulate per occasion and hand each finished sub-band to the update
-  logic signed [37:0] sum_q       [2][16];
-  logic signed [25:0] hold        [2][16];
-  logic [4:0]         hold_subband [2];
-  logic [1:0]         hold_repetition0;
-  logic signed [37:0] sum_next    [16];
+  // Accumulate one group of one occasion per cycle
+  // A sub-band has at most 12 tones and each term is at most 2^31 in magnitude, so 36 bits hold
+  // every sum exactly.
+  logic [1:0][1:0][7:0][35:0] sum_q;
+  logic [1:0][1:0][7:0][23:0] hold_q;
+  logic [7:0][35:0]           sum_selected;
+  logic [7:0][35:0]           sum_next;
+
+  assign sum_selected = sum_q[term_token.occasion][term_token.group];
 
   always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      sum_next[c] = (p.first ? 38'sd0 : sum_q[p.occasion][c]) + 38'(term[c]);
+    for (int f = 0; f < 8; f++) begin
+      sum_next[f] = (term_token.first ? 36'd0 : sum_selected[f]) + 36'(signed'(term[f]));
     end
   end
 
   for (genvar o = 0; o < 2; o++) begin : g_occasion
-    logic               sum_clk;
-    logic               hold_clk;
-    logic signed [37:0] sum_local  [16];
-    logic signed [25:0] hold_local [16];
-    logic [4:0]         subband_local;
-    logic               repetition0_local;
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      logic             sum_clk;
+      logic             hold_clk;
+      logic             selected;
+      logic [7:0][35:0] sum_local;
+      logic [7:0][23:0] hold_local;
 
-    maizet_clock_gate u_sum_gate (
-      .clk         (clk),
-      .enable      (p.tone && !p.last && (p.occasion == 1'(o))),
-      .test_enable (test_enable),
-      .gated_clk   (sum_clk)
-    );
+      assign selected = term_token.tone && (term_token.occasion == 1'(o)) && (term_token.group == 1'(g));
 
-    maizet_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (p.tone && p.last && (p.occasion == 1'(o))),
-      .test_enable (test_enable),
-      .gated_clk   (hold_clk)
-    );
+      maizet_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (selected && !term_token.last),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+      );
 
-    always_ff @(posedge sum_clk) begin
-      for (int c = 0; c < 16; c++) begin
-        sum_local[c] <= sum_next[c];
+      maizet_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (selected && term_token.last),
+        .test_enable (test_enable),
+        .gated_clk   (hold_clk)
+      );
+
+      always_ff @(posedge sum_clk) begin
+        sum_local <= sum_next;
+      end
+
+      always_ff @(posedge hold_clk) begin
+        for (int f = 0; f < 8; f++) begin
+          hold_local[f] <= sum_next[f][35:12];
+        end
+      end
+
+      assign sum_q[o][g] = sum_local;
+      assign hold_q[o][g] = hold_local;
+    end
+  end
+
+  // Remember which sub-band each hold belongs to
+  logic [1:0][4:0] hold_subband;
+  logic [1:0]      hold_repetition0;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 2; o++) begin
+      if (term_token.tone && term_token.last && term_token.group && (term_token.occasion == 1'(o))) begin
+        hold_subband[o] <= 5'(term_token.subband) + (o == 1 ? 5'd12 : 5'd0);
+        hold_repetition0[o] <= term_token.repetition0;
       end
     end
-
-    always_ff @(posedge hold_clk) begin
-      for (int c = 0; c < 16; c++) begin
-        hold_local[c] <= sum_next[c][37:12];
-      end
-      subband_local <= 5'(p.subband) + (o == 1 ? 5'd12 : 5'd0);
-      repetition0_local <= p.repetition0;
-    end
-
-    assign sum_q[o] = sum_local;
-    assign hold[o] = hold_local;
-    assign hold_subband[o] = subband_local;
-    assign hold_repetition0[o] = repetition0_local;
   end
 
   // Update and read engine
@@ -305,7 +377,7 @@ module maizet_covariance
   logic         slot_updated;
   logic         close_ready;
 
-  assign op_last = op_active && (op_read ? (step == 3'd1) : (step == 3'd5));
+  assign op_last = op_active && (op_read ? (step == 3'd1) : (step == 3'd4));
   assign engine_free = !op_active || op_last;
 
   for (genvar o = 0; o < 2; o++) begin : g_update_ok
@@ -359,7 +431,7 @@ module maizet_covariance
       slot_updated <= 1'b0;
     end else begin
       for (int o = 0; o < 2; o++) begin
-        if (p.tone && p.last && (p.occasion == 1'(o))) begin
+        if (term_token.tone && term_token.last && term_token.group && (term_token.occasion == 1'(o))) begin
           hold_valid[o] <= 1'b1;
         end else if (op_last && !op_read && (op_occasion == 1'(o))) begin
           hold_valid[o] <= 1'b0;
@@ -367,10 +439,10 @@ module maizet_covariance
           hold_valid[o] <= 1'b0;
         end
       end
-      if (start_update) begin
+      if (start_update && hold_repetition0[start_occasion]) begin
         valid_bits[hold_subband[start_occasion]] <= 1'b1;
       end
-      if (p.close) begin
+      if (close_stage[3]) begin
         close_pending <= 1'b1;
       end else if (close_ready) begin
         close_pending <= 1'b0;
@@ -405,6 +477,7 @@ module maizet_covariance
   end
 
   // Schedule the SRAM port
+  // An update reads words 2b and 2b+1 in steps 0 and 1 and writes them back in steps 3 and 4.
   logic         sram_ce;
   logic         sram_we;
   logic [5:0]   sram_addr;
@@ -412,15 +485,17 @@ module maizet_covariance
   logic [255:0] sram_rdata;
   logic         access_inverter;
   logic         access_word;
+  logic         write_step;
+
+  assign write_step = op_active && !op_read && ((step == 3'd2) || (step == 3'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
     end else begin
-      sram_ce <= start_read || start_update || (op_active && (step == 3'd0))
-                 || (op_active && !op_read && ((step == 3'd3) || (step == 3'd4)));
-      sram_we <= !(start_read || start_update) && op_active && !op_read && ((step == 3'd3) || (step == 3'd4));
+      sram_ce <= start_read || start_update || (op_active && (step == 3'd0)) || write_step;
+      sram_we <= !(start_read || start_update) && write_step;
     end
   end
 
@@ -433,10 +508,10 @@ module maizet_covariance
       sram_addr <= {hold_subband[start_occasion], 1'b0};
       access_inverter <= 1'b0;
       access_word <= 1'b0;
-    end else if (op_active && ((step == 3'd0) || (step == 3'd4))) begin
+    end else if (op_active && ((step == 3'd0) || (step == 3'd3))) begin
       sram_addr <= {op_subband, 1'b1};
       access_word <= 1'b1;
-    end else if (op_active && (step == 3'd3)) begin
+    end else if (op_active && (step == 3'd2)) begin
       sram_addr <= {op_subband, 1'b0};
       access_word <= 1'b0;
     end
@@ -488,40 +563,55 @@ module maizet_covariance
 
   assign inv_rd_data = rdata_q;
 
-  // Weight the stored entries and pick the matching sums
-  logic               update_clk;
-  logic signed [31:0] base_q     [8];
-  logic signed [25:0] selected_q [8];
-  logic               weight_word;
+  // Pick the held sums of the word being written
+  logic [1:0][7:0][23:0] hold_word;
+  logic [7:0][23:0]      selected_sums;
+  logic                  weight_word;
 
-  // Stages of the update load on every tick of its op and are read one cycle later.
+  assign weight_word = step == 3'd3;
+
+  for (genvar o = 0; o < 2; o++) begin : g_hold_word
+    assign hold_word[o] = weight_word
+                          ? {hold_q[o][1][7], hold_q[o][1][6], hold_q[o][1][5], hold_q[o][1][4],
+                             hold_q[o][0][7], hold_q[o][0][6], hold_q[o][1][3], hold_q[o][1][2]}
+                          : {hold_q[o][0][5], hold_q[o][0][4], hold_q[o][0][3], hold_q[o][0][2],
+                             hold_q[o][1][1], hold_q[o][1][0], hold_q[o][0][1], hold_q[o][0][0]};
+  end
+
+  assign selected_sums = hold_word[op_occasion];
+
+  // Weight the stored entry, add the new sums and saturate
+  // R - floor(R / 16) + T is formed as R + ~(R >>> 4) + T + 1 in carry-save form, so one
+  // carry-propagate adder follows the read register.
+  logic update_clk;
+  logic keep_entry;
+  logic weight_entry;
+
+  assign keep_entry = !op_repetition0 || op_valid;
+  assign weight_entry = op_repetition0 && op_valid;
+
   maizet_clock_gate u_update_gate (
     .clk         (clk),
-    .enable      (op_active && !op_read),
+    .enable      (write_step),
     .test_enable (test_enable),
     .gated_clk   (update_clk)
   );
 
-  assign weight_word = step == 3'd3;
-
   always_ff @(posedge update_clk) begin
     for (int f = 0; f < 8; f++) begin
-      if (!op_repetition0) begin
-        base_q[f] <= signed'(rdata_q[32*f +: 32]);
-      end else if (op_valid) begin
-        base_q[f] <= signed'(rdata_q[32*f +: 32]) - (signed'(rdata_q[32*f +: 32]) >>> 4);
-      end else begin
-        base_q[f] <= '0;
-      end
-      selected_q[f] <= hold[op_occasion][8*weight_word+f];
-    end
-  end
-
-  // Add the new sums and saturate
-  always_ff @(posedge update_clk) begin
-    for (int f = 0; f < 8; f++) begin
-      logic signed [32:0] total;
-      total = 33'(base_q[f]) + 33'(selected_q[f]);
+      logic [32:0] entry;
+      logic [32:0] decay;
+      logic [32:0] addend;
+      logic [32:0] partial_sum;
+      logic [32:0] partial_carry;
+      logic [32:0] total;
+      entry = keep_entry ? 33'(signed'(rdata_q[32*f +: 32])) : 33'd0;
+      decay = weight_entry ? ~33'(signed'(rdata_q[32*f+4 +: 28])) : 33'd0;
+      addend = 33'(signed'(selected_sums[f]));
+      partial_sum = entry ^ decay ^ addend;
+      partial_carry = {(entry[31:0] & decay[31:0]) | (entry[31:0] & addend[31:0]) | (decay[31:0] & addend[31:0]),
+                       weight_entry};
+      total = partial_sum + partial_carry;
       if (total[32] != total[31]) begin
         sram_wdata[32*f +: 32] <= total[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
       end else begin

@@ -83,11 +83,16 @@ module covariance_tb;
   int  measure_total = 0;
   int  measure_first = 0;
   int  items_sent = 0;
+  int  measure_stalls = 0;
+  int  measure_cycles = 0;
   int  closes_seen = 0;
   int  closes_sent = 0;
   logic refresh_idle;
 
   always @(posedge clk) begin
+    if (measure_left > 0 && measure_left < measure_total && in_valid && !in_ready) begin
+      measure_stalls <= measure_stalls + 1;
+    end
     if (in_valid && in_ready) begin
       in_valid <= 1'b0;
       items_sent <= items_sent + 1;
@@ -99,8 +104,10 @@ module covariance_tb;
           measure_first <= cycle;
         end
         if (measure_left == 1) begin
-          $display("FIGURE cycles_per_item %0.3f (%0d items in %0d cycles)", real'(cycle - measure_first) / real'(measure_total - 1),
-                   measure_total, cycle - measure_first);
+          measure_cycles <= cycle - measure_first;
+          $display("FIGURE cycles_per_item %0.3f (%0d items in %0d cycles, offered every 2 cycles)",
+                   real'(cycle - measure_first) / real'(measure_total - 1), measure_total, cycle - measure_first);
+          $display("FIGURE stall_cycles %0d", measure_stalls);
         end
         measure_left <= measure_left - 1;
       end
@@ -109,7 +116,8 @@ module covariance_tb;
       RUN: begin
         if (!in_valid || in_ready) begin
           if (ops[op_index][159:152] == 8'(OP_ITEM)) begin
-            if (fast || ($urandom_range(99) < 60)) begin
+            // Offer at most one item every two cycles at full rate, as the extractor does
+            if (fast ? !(in_valid && in_ready) : ($urandom_range(99) < 60)) begin
               in_valid <= 1'b1;
               in_item <= ops[op_index][147:0];
               op_index <= op_index + 1;
@@ -310,6 +318,11 @@ module covariance_tb;
     if (driver_state != FINISH) fail("timeout before the end of the case");
     if (closes_seen != close_count) fail($sformatf("%0d closes seen, %0d expected", closes_seen, close_count));
     if (refresh_busy) fail("refresh still busy at the end");
+    if (measure_cycles == 0) begin
+      fail("no throughput figure measured");
+    end else if (measure_stalls > measure_total / 100) begin
+      fail($sformatf("%0d stall cycles at the full tone rate", measure_stalls));
+    end
     $display("checked %0d closes, %0d refreshes, %0d sub-band reads", closes_seen, refreshes, subbands_checked);
     if (errors == 0) begin
       $display("COVARIANCE PASS");

@@ -6,7 +6,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-work=build/extractor/covariance
+work=build/cov_area/unit
 seed=1
 generate_options=()
 while [ $# -gt 0 ]; do
@@ -31,7 +31,7 @@ echo "building in $work/obj"
 if ! verilator --binary --timing -j 2 --threads 1 --assert -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --timescale 1ns/1ps \
     --Mdir "$work/obj" --top-module covariance_tb -o bench \
-    "$work/maizet_pkg.sv" rtl/maizet_covariance.sv rtl/maizet_multiplier.sv rtl/maizet_clock_gate.sv \
+    "$work/maizet_pkg.sv" rtl/maizet_covariance.sv rtl/maizet_covariance_multiplier.sv rtl/maizet_clock_gate.sv \
     tests/models/ICGx1_ASAP7_75t_R.sv rtl/maizet_sram_64x256.sv views/sram/fakeram7_64x256.sv \
     tests/unit/covariance/covariance_tb.sv > "$work/build.log" 2>&1; then
   grep -m 5 "%Error" "$work/build.log"
