@@ -178,7 +178,7 @@ enable pin for at least one APB cycle, the configuration pins then load, and the
 pin rises again, if ENABLE is 1, at least one APB cycle later. An APB reset drops the
 enable pin on its first timed edge and loads the default configuration one cycle later.
 The enable pin is also 0 whenever ``scan_mode`` is 1. The PLL locks within 20 us of its
-enable, and the core leaves reset four core cycles after lock. The default
+enable, and the core leaves reset 20 to 40 core cycles after lock. The default
 configuration, 8 + 141/1024, is the nearest setting to 1.0 GHz from 122.88 MHz.
 
 Root tables

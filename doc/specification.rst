@@ -266,7 +266,11 @@ Each domain has an active-low reset port: ``rst_core_n``, ``rst_fe_n`` and
 edges of its clock, and one further register, with no asynchronous clear, gives the
 synchronous reset that the logic uses, so that both edges of the internal reset are
 timed. The core domain is also in reset while ``scan_mode`` is 0 and the PLL is not
-locked, and the core synchronizer holds its output for four core cycles after lock.
+locked. The lock is first synchronized into the APB domain, and the core leaves reset
+four core cycles after that synchronized lock rises, which is 20 to 40 core cycles after
+lock. The PLL gives no clock before lock, so the core's reset chain cannot be cleared
+by edges of its own clock at power-up, and the synchronized lock makes sure that its
+clear falls and rises while the APB clock runs.
 
 .. table:: What each reset does
 

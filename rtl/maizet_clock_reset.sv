@@ -49,17 +49,37 @@ module maizet_clock_reset (
   logic fe_early_n;
   logic core_abort_early_n;
 
-  // Core reset, held until the PLL is locked. The PLL stops its clock as soon as it is
-  // disabled, so timed_q keeps its last value and the core runs one edge after restart
-  // before it sees reset. Anything the other domains need uses core_early_n instead.
+  // lock as seen on apb_clk, which runs from power-up
+  logic lock_seen;
+  logic core_run;
+
+  maizet_sync_bit u_lock_sync (
+    .clk (apb_clk),
+    .d   (pll_locked),
+    .q   (lock_seen)
+  );
+
+  assign core_run = lock_seen | scan_mode;
+
+  // Core reset, held until the PLL is locked and the lock has been seen on apb_clk.
+  // The core clock starts only at lock, so the first core edge would otherwise find
+  // timed_q at its power-up value, and after a PLL restart at its value from before
+  // the stop. Both core resets are therefore also gated with core_run, which is 0 at
+  // every first core edge. It changes only while the core clock is stopped or while
+  // the timed registers are still 0, so both edges stay timed.
+  logic core_timed_n;
+  logic core_abort_timed_n;
+
   maizet_reset_sync #(
     .STRETCH (1)
   ) u_core_reset (
     .clk         (core_clk),
-    .rst_async_n (rst_core_n & (pll_locked | scan_mode)),
+    .rst_async_n (rst_core_n & ((pll_locked & lock_seen) | scan_mode)),
     .rst_early_n (core_early_n),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_timed_n)
   );
+
+  assign core_rst_n = core_timed_n & core_run;
 
   // front-end reset or core reset, seen in the front end
   maizet_reset_sync u_fe_reset (
@@ -75,8 +95,10 @@ module maizet_clock_reset (
     .clk         (core_clk),
     .rst_async_n (rst_fe_n & (fe_early_n | scan_mode)),
     .rst_early_n (core_abort_early_n),
-    .rst_n       (core_abort_n)
+    .rst_n       (core_abort_timed_n)
   );
+
+  assign core_abort_n = core_abort_timed_n & core_run;
 
   // front-end port, open once both FIFO sides are out of reset
   maizet_reset_sync u_fe_port_reset (

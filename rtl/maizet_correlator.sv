@@ -464,4 +464,11 @@ module maizet_correlator
     end
   end
 
+  // the tone buffer port only reaches a bank that is held
+  always_ff @(posedge clk) begin
+    if (control_rst_n && (corr_ce != 4'h0)) begin
+      assert (bank_busy[corr_bank]);
+    end
+  end
+
 endmodule

@@ -328,6 +328,14 @@ module maizet_extractor
     end
   end
 
+  // Check that the fill port never reaches a bank that the correlator holds. The
+  // tone buffers have no reset to judge the two ports against each other.
+  always_ff @(posedge clk) begin
+    if (abort_n && sram_ce) begin
+      assert (!bank_busy[sram_bank]);
+    end
+  end
+
   // Read stage
   always_ff @(posedge clk) begin
     if (!abort_n) begin

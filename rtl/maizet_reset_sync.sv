@@ -40,12 +40,16 @@ module maizet_reset_sync #(
     end
   end
 
+  // Qualify the chain with the reset level. A clear that has been low since
+  // power-up gives no edge in simulation, so until the clock has run the flops
+  // keep their start value, and the core clock only starts with the PLL.
+  assign rst_early_n = sync_q & rst_async_n;
+
   // Time both edges of the internal reset
   always_ff @(posedge clk) begin
-    timed_q <= sync_q;
+    timed_q <= rst_early_n;
   end
 
-  assign rst_early_n = sync_q;
   assign rst_n = timed_q;
 
 endmodule

@@ -24,13 +24,6 @@ module maizet_tone_buffers (
     corr_bank_q <= corr_bank;
   end
 
-  // both ports never share a bank while active
-  always_ff @(posedge clk) begin
-    if ((|fill_ce) && (|corr_ce)) begin
-      assert (fill_bank != corr_bank);
-    end
-  end
-
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     logic         fill_sel0;
     logic         fill_sel1;
