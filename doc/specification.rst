@@ -188,7 +188,7 @@ Whitening
 ~~~~~~~~~
 
 For every occupied occasion o and tone k, with x_j the tone sums of the closed bank taken
-as 24-bit values (exact, since the sums stay below 2^23), W and f the factor of sub-band b
+as 20-bit values (exact, since the sums never exceed 12 x 2^15), W and f the factor of sub-band b
 and G the slot's ``WHITEN_GAIN``::
 
     acc_i = sum(j <= i) W_ij * x_j                 (complex, exact)
@@ -327,11 +327,11 @@ Budgets
    Step                                                                  Cycles
    ===================================================================== ======
    refresh of 24 sub-bands, when the slot has an empty occasion          800
-   whitening pass, 139 tones, both occasions                             1,200
+   whitening pass, 139 tones, both occasions                             2,240
    64 transforms at about 690 each (3 passes of 128 and a last pass of   44,200
    256, with the next load under the last pass)
    last job's search and reports                                         300
-   total, against 80,000 / L                                             46,500
+   total, against 80,000 / L                                             47,540
    ===================================================================== ======
 
 A refresh must take no more than 120 cycles per sub-band from covariance read to factor

@@ -20,95 +20,37 @@ module maizet_whitener (
   input  logic [4:0]   fac_rd_exp
 );
 
-  localparam logic [10:0] LAST_STEP = 11'd1130;
+  // With step = 16 block + phase, tone k is read at phase 13 of block k,
+  // multiplied in phases 0 to 15 of block k + 1 (occasion 0 first) and
+  // written back at phase 6 of block k + 2.
+  localparam logic [11:0] FIRST_STEP = 12'd13;
+  localparam logic [11:0] LAST_STEP = 12'd2245;
+  localparam logic [7:0]  LAST_TONE = 8'd138;
 
-  // Tone k is read in step 8k+10 and written back in step 8k+25, and every
-  // other event below is placed relative to those two steps.
-  logic [10:0] step;
-  logic [10:0] step_next;
-  logic [1:0]  occupied_q;
-  logic [3:0]  gain_q;
+  logic [11:0] step;
+  logic [7:0]  block;
+  logic [3:0]  phase;
 
-  assign step_next = step + 11'd1;
+  assign block = step[11:4];
+  assign phase = step[3:0];
 
+  // Track the pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      step <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        step <= '0;
-      end else if (busy) begin
-        step <= step_next;
-        if (step == LAST_STEP) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
+      end else if (busy && (step == LAST_STEP)) begin
+        busy <= 1'b0;
+        done <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      occupied_q <= occupied;
-      gain_q <= gain;
-    end
-  end
-
-  // tone of each event
-  logic [7:0] tone_read;
-  logic [7:0] tone_write;
-  logic [7:0] tone_first_factor;
-  logic [7:0] tone_second_factor;
-  logic       read_in_range;
-  logic       write_in_range;
-
-  assign tone_read = 8'((step >> 3) - 11'd1);
-  assign tone_write = 8'((step >> 3) - 11'd3);
-  assign tone_first_factor = 8'(step >> 3);
-  assign tone_second_factor = tone_read;
-  assign read_in_range = (step >= 11'd8) & (step < 11'd1120);
-  assign write_in_range = (step >= 11'd24) & (step < 11'd1136);
-
-  // tone buffer requests for the next cycle
-  assign read_next = busy & read_in_range & (step[2:0] == 3'd1);
-  assign write_next = busy & write_in_range & (step[2:0] == 3'd0);
-  assign address_next = read_next ? tone_read : tone_write;
-
-  // factor requests at the first tone of every sub-band
-  function automatic logic starts_subband(input logic [7:0] tone);
-    return (tone == 8'd0) | (tone == 8'd12) | (tone == 8'd24) | (tone == 8'd36) | (tone == 8'd48) | (tone == 8'd60) | (tone == 8'd72) | (tone == 8'd84) | (tone == 8'd96) | (tone == 8'd108) | (tone == 8'd120) | (tone == 8'd132);
-  endfunction
-
-  logic [3:0] subband_first;
-  logic [3:0] subband_second;
-  logic       request_first;
-  logic       request_second;
-  logic [2:0] request_tag;
-
-  assign subband_first = 4'(tone_first_factor / 8'd12);
-  assign subband_second = 4'(tone_second_factor / 8'd12);
-  assign request_first = busy & (step[2:0] == 3'd7) & (step < 11'd1112) & occupied_q[0] & starts_subband(tone_first_factor);
-  assign request_second = busy & (step[2:0] == 3'd3) & read_in_range & occupied_q[1] & starts_subband(tone_second_factor);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fac_rd_req <= 1'b0;
-      request_tag <= '0;
-    end else begin
-      fac_rd_req <= request_first | request_second;
-      request_tag <= {request_tag[1:0], request_second};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fac_rd_sb <= request_second ? 5'd12 + 5'(subband_second) : 5'(subband_first);
-  end
-
-  // datapath clock
+  // Gate the datapath clock
   logic datapath_clk;
 
   maizet_clock_gate u_gate (
@@ -118,267 +60,314 @@ module maizet_whitener (
     .gated_clk   (datapath_clk)
   );
 
-  // factor of the current sub-band, one per occasion
-  logic [255:0]      factor [2];
-  logic signed [4:0] exponent [2];
-  logic [5:0]        shift [2];
+  // Capture the slot settings
+  logic [1:0] occupied_q;
+  logic [3:0] gain_q;
+
+  always_ff @(posedge datapath_clk) begin
+    if (start) begin
+      step <= FIRST_STEP;
+      occupied_q <= occupied;
+      gain_q <= gain;
+    end else begin
+      step <= step + 12'd1;
+    end
+  end
+
+  // Request tone words for the next cycle
+  assign read_next = busy & (phase == 4'd13) & (block <= LAST_TONE);
+  assign write_next = busy & (phase == 4'd5) & (block >= 8'd2) & (block <= LAST_TONE + 8'd2);
+  assign address_next = read_next ? block : block - 8'd2;
+
+  // Request one factor per occupied occasion and tone
+  logic request_second;
+  logic [3:0] subband;
+  logic [3:0] subband_tone;
+
+  assign request_second = busy & (phase == 4'd5) & (block >= 8'd1) & (block <= LAST_TONE + 8'd1) & occupied_q[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fac_rd_req <= 1'b0;
+    end else begin
+      fac_rd_req <= (read_next & occupied_q[0]) | request_second;
+    end
+  end
+
+  // Count tones per sub-band
+  always_ff @(posedge datapath_clk) begin
+    if (start) begin
+      subband <= '0;
+      subband_tone <= '0;
+    end else if (read_next) begin
+      if (subband_tone == 4'd11) begin
+        subband <= subband + 4'd1;
+        subband_tone <= '0;
+      end else begin
+        subband_tone <= subband_tone + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (read_next) begin
+      fac_rd_sb <= {1'b0, subband};
+    end else if (request_second) begin
+      fac_rd_sb <= fac_rd_sb + 5'd12;
+    end
+  end
+
+  // Queue the factor by multiply step
+  // The multipliers read slot 0 with no select, and the queue moves down one
+  // slot a cycle. The top slot is read only in the cycle after a load, so it
+  // takes the SRAM output on every edge and needs no hold.
+  logic [255:0] factor;
+
+  always_ff @(posedge datapath_clk) begin
+    factor[255:224] <= fac_rd_data[255:224];
+    if (fac_rd_valid) begin
+      factor[223:0] <= {fac_rd_data[223:160], fac_rd_data[63:32], fac_rd_data[159:64], fac_rd_data[31:0]};
+    end else begin
+      factor[223:0] <= factor[255:32];
+    end
+  end
+
+  // Derive the output shift 29 - f - G, 0 to 31 for valid exponents
+  logic [4:0] shift_loaded;
+  logic [4:0] scale_shift;
 
   always_ff @(posedge datapath_clk) begin
     if (fac_rd_valid) begin
-      factor[request_tag[2]] <= fac_rd_data;
-      exponent[request_tag[2]] <= fac_rd_exp;
+      shift_loaded <= 5'(7'sd29 - 7'(signed'(fac_rd_exp)) - 7'(signed'({1'b0, gain_q})));
+    end
+    if (phase[2:0] == 3'd4) begin
+      scale_shift <= shift_loaded;
     end
   end
 
-  // output shift 29 - f - G, from 0 to 31 for the specified exponents
-  always_ff @(posedge datapath_clk) begin
-    for (int o = 0; o < 2; o++) begin
-      shift[o] <= 6'(7'sd29 - 7'(exponent[o]) - 7'(signed'({1'b0, gain_q})));
+  // Select the tone sums
+  // The eight multiply steps of an occasion pair the diagonal entries:
+  // 0: W00 x0 and W11 x1, 1: W10 x0, 2: W20 x0, 3: W21 x1,
+  // 4: W22 x2 and W33 x3, 5: W30 x0, 6: W31 x1, 7: W32 x2.
+  logic [39:0] tone_sum [2][4];
+
+  for (genvar o = 0; o < 2; o++) begin : g_tone_occasion
+    for (genvar a = 0; a < 4; a++) begin : g_tone_antenna
+      assign tone_sum[o][a] = {tone_words[128 * a + 64 * o + 32 +: 20], tone_words[128 * a + 64 * o +: 20]};
     end
   end
 
-  // operands of both complex multiplier units
-  logic        item_occasion;
-  logic [1:0]  item_cycle;
-  logic [255:0] item_factor;
-
-  assign item_occasion = !step[2];
-  assign item_cycle = step[1:0];
-  assign item_factor = factor[item_occasion];
-
-  function automatic logic [47:0] tone_of(input logic [511:0] words, input logic occasion, input int antenna);
-    return {words[128 * antenna + 64 * occasion + 32 +: 24], words[128 * antenna + 64 * occasion +: 24]};
-  endfunction
-
-  function automatic logic [15:0] factor_entry(input logic [255:0] word, input int position);
-    return word[16 * position +: 16];
-  endfunction
-
-  logic [47:0] x0;
-  logic [47:0] x1;
-  logic [47:0] x2;
-  logic [47:0] x3;
-
-  assign x0 = tone_of(tone_words, item_occasion, 0);
-  assign x1 = tone_of(tone_words, item_occasion, 1);
-  assign x2 = tone_of(tone_words, item_occasion, 2);
-  assign x3 = tone_of(tone_words, item_occasion, 3);
-
-  // Unit 0 takes row 3 in full and W00 x0 in its diagonal cycle. Unit 1
-  // takes row 2, then W11 x1 in its diagonal cycle and W10 x0 last.
-  logic [47:0] unit_tone [2][2];
-  logic [15:0] unit_factor [2][2];
-  logic        unit_diagonal [2];
+  logic [1:0]  first_antenna;
+  logic [1:0]  second_antenna;
+  logic [39:0] first_sum;
+  logic [39:0] second_sum;
 
   always_comb begin
-    unit_tone[0][1] = x0;
-    unit_factor[0][1] = factor_entry(item_factor, 0);
-    unit_tone[1][1] = x1;
-    unit_factor[1][1] = factor_entry(item_factor, 1);
-    unit_diagonal[0] = item_cycle == 2'd3;
-    unit_diagonal[1] = item_cycle == 2'd2;
-    case (item_cycle)
-      2'd0: begin
-        unit_tone[0][0] = x0;
-        unit_factor[0][0] = factor_entry(item_factor, 10);
-        unit_factor[0][1] = factor_entry(item_factor, 11);
-        unit_tone[1][0] = x0;
-        unit_factor[1][0] = factor_entry(item_factor, 6);
-        unit_factor[1][1] = factor_entry(item_factor, 7);
+    case (phase[2:0])
+      3'd3, 3'd6: first_antenna = 2'd1;
+      3'd4, 3'd7: first_antenna = 2'd2;
+      default: first_antenna = 2'd0;
+    endcase
+    case (phase[2:0])
+      3'd0, 3'd3, 3'd6: second_antenna = 2'd1;
+      3'd4: second_antenna = 2'd3;
+      3'd7: second_antenna = 2'd2;
+      default: second_antenna = 2'd0;
+    endcase
+  end
+
+  assign first_sum = tone_sum[phase[3]][first_antenna];
+  assign second_sum = tone_sum[phase[3]][second_antenna];
+
+  // Register the operands
+  logic [19:0] first_re;
+  logic [19:0] first_im;
+  logic [19:0] second_re;
+  logic [19:0] second_im;
+
+  always_ff @(posedge datapath_clk) begin
+    first_re <= first_sum[19:0];
+    first_im <= first_sum[39:20];
+    second_re <= second_sum[19:0];
+    second_im <= second_sum[39:20];
+  end
+
+  // Multiply
+  // A single step gives re = p0 - p1 and im = p2 + p3. A paired step gives
+  // the first tone's term in p0 and p2 and the second's in p3 and p1.
+  logic signed [35:0] product [4];
+  logic [19:0]        operand [4];
+
+  assign operand[0] = first_re;
+  assign operand[1] = second_im;
+  assign operand[2] = first_im;
+  assign operand[3] = second_re;
+
+  for (genvar m = 0; m < 4; m++) begin : g_mult
+    maizet_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (20)
+    ) u_mult (
+      .clk     (datapath_clk),
+      .enable  (1'b1),
+      .a       (m % 2 == 0 ? factor[15:0] : factor[31:16]),
+      .b       (operand[m]),
+      .product (product[m])
+    );
+  end
+
+  // Decode the step of each stage
+  logic [1:0] term_step;
+  logic [2:0] sum_step;
+  logic [3:0] finish_step;
+
+  assign term_step = phase[1:0] - 2'd3;
+  assign sum_step = phase[2:0] - 3'd4;
+  assign finish_step = phase - 4'd6;
+
+  // Form the terms
+  logic               term_paired;
+  logic signed [36:0] term_re;
+  logic signed [36:0] term_im;
+  logic signed [35:0] held_re;
+  logic signed [35:0] held_im;
+
+  assign term_paired = term_step == 2'd0;
+
+  always_ff @(posedge datapath_clk) begin
+    term_re <= 37'(product[0]) - (term_paired ? 37'sd0 : 37'(product[1]));
+    term_im <= 37'(product[2]) + (term_paired ? 37'sd0 : 37'(product[3]));
+    if (term_paired) begin
+      held_re <= product[3];
+      held_im <= product[1];
+    end
+  end
+
+  // Accumulate the rows
+  // Rows 0 and 2 start from zero, rows 1 and 3 from the held diagonal term.
+  // A finished row stays in the sum for one cycle.
+  logic signed [37:0] base_re;
+  logic signed [37:0] base_im;
+  logic signed [37:0] sum_re;
+  logic signed [37:0] sum_im;
+
+  always_comb begin
+    case (sum_step)
+      3'd0, 3'd2: begin
+        base_re = '0;
+        base_im = '0;
       end
-      2'd1: begin
-        unit_tone[0][0] = x1;
-        unit_factor[0][0] = factor_entry(item_factor, 12);
-        unit_factor[0][1] = factor_entry(item_factor, 13);
-        unit_tone[1][0] = x1;
-        unit_factor[1][0] = factor_entry(item_factor, 8);
-        unit_factor[1][1] = factor_entry(item_factor, 9);
-      end
-      2'd2: begin
-        unit_tone[0][0] = x2;
-        unit_factor[0][0] = factor_entry(item_factor, 14);
-        unit_factor[0][1] = factor_entry(item_factor, 15);
-        unit_tone[1][0] = x2;
-        unit_factor[1][0] = factor_entry(item_factor, 2);
+      3'd1, 3'd5: begin
+        base_re = 38'(held_re);
+        base_im = 38'(held_im);
       end
       default: begin
-        unit_tone[0][0] = x3;
-        unit_factor[0][0] = factor_entry(item_factor, 3);
-        unit_tone[1][0] = x0;
-        unit_factor[1][0] = factor_entry(item_factor, 4);
-        unit_factor[1][1] = factor_entry(item_factor, 5);
+        base_re = sum_re;
+        base_im = sum_im;
       end
     endcase
   end
 
-  // Full cycle: m0 = x.re W.re, m1 = x.im W.im, m2 = x.im W.re, m3 = x.re W.im.
-  // Diagonal cycle: m0 and m2 take tone a with factor a, m1 and m3 tone b with factor b.
-  logic signed [39:0] product [2][4];
-
-  for (genvar unit = 0; unit < 2; unit++) begin : g_unit
-    logic [23:0] operand_a [4];
-    logic [15:0] operand_b [4];
-
-    always_comb begin
-      if (unit_diagonal[unit]) begin
-        operand_a[0] = unit_tone[unit][0][23:0];
-        operand_b[0] = unit_factor[unit][0];
-        operand_a[1] = unit_tone[unit][1][23:0];
-        operand_b[1] = unit_factor[unit][1];
-        operand_a[2] = unit_tone[unit][0][47:24];
-        operand_b[2] = unit_factor[unit][0];
-        operand_a[3] = unit_tone[unit][1][47:24];
-        operand_b[3] = unit_factor[unit][1];
-      end else begin
-        operand_a[0] = unit_tone[unit][0][23:0];
-        operand_b[0] = unit_factor[unit][0];
-        operand_a[1] = unit_tone[unit][0][47:24];
-        operand_b[1] = unit_factor[unit][1];
-        operand_a[2] = unit_tone[unit][0][47:24];
-        operand_b[2] = unit_factor[unit][0];
-        operand_a[3] = unit_tone[unit][0][23:0];
-        operand_b[3] = unit_factor[unit][1];
-      end
-    end
-
-    for (genvar m = 0; m < 4; m++) begin : g_mult
-      maizet_multiplier #(
-        .A_WIDTH (24),
-        .B_WIDTH (16)
-      ) u_mult (
-        .clk     (datapath_clk),
-        .enable  (1'b1),
-        .a       (operand_a[m]),
-        .b       (operand_b[m]),
-        .product (product[unit][m])
-      );
-    end
+  always_ff @(posedge datapath_clk) begin
+    sum_re <= base_re + 38'(term_re);
+    sum_im <= base_im + 38'(term_im);
   end
 
-  // cycle index follows the products
-  logic [1:0] cycle_d1;
-  logic [1:0] cycle_d2;
-  logic [1:0] cycle_d3;
+  // Scale in two steps: t = (sum << 3) >>> shift, then (t + 1) >>> 1 with
+  // saturation. This equals round_shift(sum, -n) for n < 0 and sum << n for
+  // n >= 0, both saturated to 16 bits.
+  logic signed [40:0] shifted_re;
+  logic signed [40:0] shifted_im;
+  logic [17:0]        scaled_re;
+  logic [17:0]        scaled_im;
+  logic [1:0]         above;
+  logic [1:0]         below;
+
+  assign shifted_re = signed'({sum_re, 3'b000}) >>> scale_shift;
+  assign shifted_im = signed'({sum_im, 3'b000}) >>> scale_shift;
 
   always_ff @(posedge datapath_clk) begin
-    cycle_d1 <= item_cycle;
-    cycle_d2 <= cycle_d1;
-    cycle_d3 <= cycle_d2;
+    scaled_re <= shifted_re[17:0];
+    scaled_im <= shifted_im[17:0];
+    above[0] <= !shifted_re[40] & (shifted_re[39:17] != '0);
+    above[1] <= !shifted_im[40] & (shifted_im[39:17] != '0);
+    below[0] <= shifted_re[40] & (shifted_re[39:17] != '1);
+    below[1] <= shifted_im[40] & (shifted_im[39:17] != '1);
   end
 
-  // complex sums, or two separate terms in the diagonal cycle
-  logic signed [40:0] term_a_re [2];
-  logic signed [40:0] term_a_im [2];
-  logic signed [40:0] term_b_re [2];
-  logic signed [40:0] term_b_im [2];
-
-  always_ff @(posedge datapath_clk) begin
-    for (int unit = 0; unit < 2; unit++) begin
-      if (cycle_d2 == 2'(3 - unit)) begin
-        term_a_re[unit] <= 41'(product[unit][0]);
-        term_a_im[unit] <= 41'(product[unit][2]);
-        term_b_re[unit] <= 41'(product[unit][1]);
-        term_b_im[unit] <= 41'(product[unit][3]);
-      end else begin
-        term_a_re[unit] <= 41'(product[unit][0]) - 41'(product[unit][1]);
-        term_a_im[unit] <= 41'(product[unit][2]) + 41'(product[unit][3]);
-        term_b_re[unit] <= '0;
-        term_b_im[unit] <= '0;
-      end
-    end
-  end
-
-  // row sums
-  logic signed [42:0] row_re [4];
-  logic signed [42:0] row_im [4];
-
-  always_ff @(posedge datapath_clk) begin
-    if (cycle_d3 == 2'd0) begin
-      row_re[3] <= 43'(term_a_re[0]);
-      row_im[3] <= 43'(term_a_im[0]);
-      row_re[2] <= 43'(term_a_re[1]);
-      row_im[2] <= 43'(term_a_im[1]);
-    end else begin
-      row_re[3] <= row_re[3] + 43'(term_a_re[0]);
-      row_im[3] <= row_im[3] + 43'(term_a_im[0]);
-    end
-    if (cycle_d3 == 2'd1 || cycle_d3 == 2'd2) begin
-      row_re[2] <= row_re[2] + 43'(term_a_re[1]);
-      row_im[2] <= row_im[2] + 43'(term_a_im[1]);
-    end
-    if (cycle_d3 == 2'd2) begin
-      row_re[1] <= 43'(term_b_re[1]);
-      row_im[1] <= 43'(term_b_im[1]);
-    end
-    if (cycle_d3 == 2'd3) begin
-      row_re[1] <= row_re[1] + 43'(term_a_re[1]);
-      row_im[1] <= row_im[1] + 43'(term_a_im[1]);
-      row_re[0] <= 43'(term_b_re[0]);
-      row_im[0] <= 43'(term_b_im[0]);
-    end
-  end
-
-  // Scale in two steps: t = (acc << 3) >>> shift, clamped to [-65536, 65534],
-  // then (t + 1) >>> 1. This equals round_shift(acc, -n) for n < 0 and acc << n
-  // for n >= 0, both saturated to 16 bits.
-  logic              scale_occasion;
-  logic [17:0]       scaled [8];
-  logic              above [8];
-  logic              below [8];
-  logic signed [45:0] widened [8];
-  logic signed [45:0] shifted [8];
-
-  assign scale_occasion = step[2];
-
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      widened[2 * row] = 46'(row_re[row]) <<< 3;
-      widened[2 * row + 1] = 46'(row_im[row]) <<< 3;
-    end
-    for (int n = 0; n < 8; n++) begin
-      shifted[n] = widened[n] >>> shift[scale_occasion];
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    for (int n = 0; n < 8; n++) begin
-      scaled[n] <= shifted[n][17:0];
-      above[n] <= !shifted[n][45] & (shifted[n][44:17] != '0);
-      below[n] <= shifted[n][45] & (shifted[n][44:17] != '1);
-    end
-  end
-
-  function automatic logic [31:0] finish(input logic [17:0] value, input logic high, input logic low);
+  // Round and saturate
+  function automatic logic [15:0] finish(input logic [17:0] value, input logic high, input logic low);
     logic signed [18:0] halved;
     halved = (19'(signed'(value)) + 19'sd1) >>> 1;
-    if (high || (!low && halved > 19'sd32767)) begin
-      return 32'sh7FFF;
+    if (high || (!low && (halved > 19'sd32767))) begin
+      return 16'h7FFF;
     end
-    if (low || halved < -19'sd32768) begin
-      return -32'sh8000;
+    if (low || (halved < -19'sd32768)) begin
+      return 16'h8000;
     end
-    return 32'(signed'(halved));
+    return halved[15:0];
   endfunction
 
-  // write the whitened tones into the outgoing words
-  logic       finish_first;
-  logic       finish_second;
+  logic [15:0] whitened_re;
+  logic [15:0] whitened_im;
 
-  assign finish_first = (step[2:0] == 3'd4) & occupied_q[0];
-  assign finish_second = (step[2:0] == 3'd0) & occupied_q[1];
+  assign whitened_re = finish(scaled_re, above[0], below[0]);
+  assign whitened_im = finish(scaled_im, above[1], below[1]);
 
-  always_ff @(posedge datapath_clk) begin
-    if (step[2:0] == 3'd2) begin
-      write_words <= tone_words;
-    end
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      if (finish_first) begin
-        write_words[128 * antenna +: 32] <= finish(scaled[2 * antenna], above[2 * antenna], below[2 * antenna]);
-        write_words[128 * antenna + 32 +: 32] <= finish(scaled[2 * antenna + 1], above[2 * antenna + 1], below[2 * antenna + 1]);
+  // Decode the finished row
+  logic       row_valid;
+  logic [1:0] row;
+
+  always_comb begin
+    row_valid = 1'b1;
+    case (finish_step[2:0])
+      3'd0: row = 2'd0;
+      3'd1: row = 2'd1;
+      3'd4: row = 2'd2;
+      3'd7: row = 2'd3;
+      default: begin
+        row = 2'd0;
+        row_valid = 1'b0;
       end
-      if (finish_second) begin
-        write_words[128 * antenna + 64 +: 32] <= finish(scaled[2 * antenna], above[2 * antenna], below[2 * antenna]);
-        write_words[128 * antenna + 96 +: 32] <= finish(scaled[2 * antenna + 1], above[2 * antenna + 1], below[2 * antenna + 1]);
+    endcase
+  end
+
+  // Hold the half words
+  // Each field is 20 bits. It takes a whitened result, or for an empty
+  // occasion the tone sum, which never exceeds 12 x 2^15.
+  logic copy_phase;
+
+  assign copy_phase = phase == 4'd8;
+
+  for (genvar o = 0; o < 2; o++) begin : g_result_occasion
+    for (genvar a = 0; a < 4; a++) begin : g_result_antenna
+      logic [19:0] result_re;
+      logic [19:0] result_im;
+      logic        capture;
+
+      assign capture = occupied_q[o] ? (row_valid & (finish_step[3] == 1'(o)) & (row == 2'(a))) : copy_phase;
+
+      always_ff @(posedge datapath_clk) begin
+        if (capture) begin
+          result_re <= occupied_q[o] ? 20'(signed'(whitened_re)) : tone_sum[o][a][19:0];
+          result_im <= occupied_q[o] ? 20'(signed'(whitened_im)) : tone_sum[o][a][39:20];
+        end
+      end
+
+      assign write_words[128 * a + 64 * o +: 32] = 32'(signed'(result_re));
+      assign write_words[128 * a + 64 * o + 32 +: 32] = 32'(signed'(result_im));
+    end
+  end
+
+  // Check the factor protocol and ranges
+  always_ff @(posedge clk) begin
+    if (rst_n && busy && fac_rd_valid) begin
+      assert (phase[2:0] == 3'd0);
+      assert ((signed'(fac_rd_exp) >= -5'sd2) && (signed'(fac_rd_exp) <= 5'sd14));
+    end
+    if (rst_n && busy && copy_phase && (block >= 8'd1) && (block <= LAST_TONE + 8'd1)) begin
+      for (int field = 0; field < 16; field++) begin
+        assert ((tone_words[32 * field + 19 +: 13] == '0) || (tone_words[32 * field + 19 +: 13] == '1));
       end
     end
   end

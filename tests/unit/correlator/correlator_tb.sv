@@ -439,6 +439,15 @@ module correlator_tb;
       $display("corrupting one expected whitened word");
     end
 
+    if (corrupt == "range") begin
+      bank_init[256 + 20][31:0] = 32'h0008_0000;
+      $display("loading a tone sum outside the 20-bit range");
+    end
+    if (corrupt == "exponent") begin
+      exponents[3] = 8'h0F;
+      $display("loading a factor exponent outside -2 to 14");
+    end
+
     for (int a = 0; a < 4; a++) begin
       for (int k = 0; k < 256; k++) begin
         tone_memory[1][a][k] = bank_init[a * 256 + k];
@@ -489,7 +498,11 @@ module correlator_tb;
         if (!flip_allow) begin
           fail("flip_allow low while the slot needs the next bank");
         end
-        flip_count <= 2'd1;
+        // Drive the count between edges like the other inputs. Verilator can show
+        // a change made just after an edge to that edge's flops, while the gated
+        // whitener clock has already decided whether to pulse.
+        @(negedge clk);
+        flip_count = 2'd1;
         repeat (50) @(posedge clk);
         if (flip_allow) begin
           fail("flip_allow high while a slot waits for whitening");
@@ -545,32 +558,48 @@ module correlator_tb;
     end
     $display("slot 2 checked in %0d cycles", slot_cycles);
 
-    // abort in the middle of a slot drops it
-    items.delete();
-    checking = 1'b0;
-    $display("slot 3: aborted during its transforms");
-    slot_desc <= slot_desc_t'({1'b1, 1'b0, 2'b00, 6'd7, 2'd1, CONFIG_DEFAULT});
-    offer_slot();
-    repeat (1500) @(posedge clk);
-    if (bank_busy != 2'b10) begin
-      fail("slot 3 does not hold its bank before the abort");
-    end
-    abort_n <= 1'b0;
-    @(posedge clk);
-    abort_n <= 1'b1;
-    items_at_abort = items.size();
-    bins_after_abort = 0;
-    @(posedge clk);
-    repeat (3000) begin
-      @(posedge clk);
-      if (bin_valid) begin
-        bins_after_abort++;
+    // abort a slot while it is whitened, then another during its transforms
+    for (int trial = 0; trial < 2; trial++) begin
+      items.delete();
+      checking = 1'b0;
+      if (trial == 0) begin
+        $display("slot 3: aborted while it is whitened");
+      end else begin
+        $display("slot 4: aborted during its transforms");
       end
+      slot_desc <= slot_desc_t'({1'b1, 1'b0, 2'b00, 6'(7 + trial), 2'd1, CONFIG_DEFAULT});
+      offer_slot();
+      if (trial == 0) begin
+        repeat (1000) @(posedge clk);
+      end else begin
+        while (!dut.whitener_done) begin
+          @(posedge clk);
+        end
+        repeat (300) @(posedge clk);
+      end
+      if (bank_busy != 2'b10) begin
+        fail($sformatf("slot %0d does not hold its bank before the abort", 3 + trial));
+      end
+      if (dut.whitener_busy != (trial == 0)) begin
+        fail($sformatf("slot %0d is not at the intended point before the abort", 3 + trial));
+      end
+      abort_n <= 1'b0;
+      @(posedge clk);
+      abort_n <= 1'b1;
+      items_at_abort = items.size();
+      bins_after_abort = 0;
+      @(posedge clk);
+      repeat (3000) begin
+        @(posedge clk);
+        if (bin_valid) begin
+          bins_after_abort++;
+        end
+      end
+      if (bank_busy != 2'b00 || busy || bins_after_abort != 0 || items.size() != items_at_abort) begin
+        fail($sformatf("abort left the slot in flight: bank_busy %b busy %b bins %0d items %0d", bank_busy, busy, bins_after_abort, items.size() - items_at_abort));
+      end
+      $display("slot %0d checked: %0d items before the abort, none after", 3 + trial, items_at_abort);
     end
-    if (bank_busy != 2'b00 || busy || bins_after_abort != 0 || items.size() != items_at_abort) begin
-      fail($sformatf("abort left the slot in flight: bank_busy %b busy %b bins %0d items %0d", bank_busy, busy, bins_after_abort, items.size() - items_at_abort));
-    end
-    $display("slot 3 checked: %0d items before the abort, none after", items_at_abort);
 
     if (errors == 0) begin
       $display("PASS correlator LANES %0d", LANES);

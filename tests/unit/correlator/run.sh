@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 ROOT=$(pwd)
-BUILD=$ROOT/build/correlator
+BUILD=${BUILD_DIR:-$ROOT/build/correlator}
 mkdir -p "$BUILD"
 
 SOURCES="rtl/maizet_pkg.sv rtl/maizet_correlator.sv rtl/maizet_whitener.sv rtl/maizet_correlator_sequencer.sv
@@ -17,7 +17,7 @@ failed=0
 build() {
   local lanes=$1
   echo "building LANES=$lanes"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module correlator_tb \
+  verilator --binary --timing --assert -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style --top-module correlator_tb \
     -GLANES="$lanes" -Mdir "$BUILD/obj_lanes$lanes" -o correlator_tb $SOURCES > "$BUILD/build_lanes$lanes.log" 2>&1 \
     || { echo "FAIL: build of LANES=$lanes, see $BUILD/build_lanes$lanes.log"; exit 1; }
 }
@@ -28,15 +28,17 @@ case_of() {
   python3 tests/unit/correlator/gen_case.py --out "$BUILD/case_$name" "$@" || { echo "FAIL: case $name"; exit 1; }
 }
 
-# run one bench; expect is PASS, or FAIL for a deliberately bad input
+# run one bench; expect is PASS, or FAIL or ASSERT for a deliberately bad input
 run() {
   local lanes=$1 name=$2 expect=$3
   shift 3
-  local log="$BUILD/run_${name}_lanes$lanes${1:+_bad}.log"
+  local log="$BUILD/run_${name}_lanes${lanes}_${expect}_${1#+seed=}.log"
   echo "running $name at LANES=$lanes $*"
   "$BUILD/obj_lanes$lanes/correlator_tb" +case="$BUILD/case_$name" "$@" > "$log" 2>&1
-  grep -E "ERROR|FIGURE|checked" "$log" | head -8
-  if grep -q "^$expect correlator" "$log"; then
+  grep -E "ERROR|FIGURE|checked|Assertion" "$log" | head -8
+  local verdict="^$expect correlator"
+  [ "$expect" = ASSERT ] && verdict="Assertion failed in .*u_whitener"
+  if grep -q "$verdict" "$log"; then
     echo "  ok: $expect as expected"
     passed=$((passed + 1))
   else
@@ -59,10 +61,14 @@ run 2 extreme PASS +seed=2
 run 2 occasion1 PASS +seed=3
 run 2 occasion0 PASS +seed=4
 run 1 occasion1 PASS +seed=5
+run 1 random PASS +seed=12
+run 1 extreme PASS +seed=13
 run 4 random PASS +seed=6
 run 3 extreme PASS +seed=9
 run 2 random FAIL +seed=7 +corrupt=bins
 run 2 occasion1 FAIL +seed=8 +corrupt=whitened
+run 2 random ASSERT +seed=10 +corrupt=range
+run 2 random ASSERT +seed=11 +corrupt=exponent
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
