@@ -19,29 +19,41 @@ tone has been taken.
 
 .. table:: Operations
 
-   ==== ========== =========================================================================
-   Code Name       Operands
-   ==== ========== =========================================================================
-   0x00 END        the case ends once every expected report has arrived; then BENCH PASS
-   0x01 APB_WRITE  [43:32] address, [31:0] data, [48] 1 if ``apb_pslverr`` is expected
-   0x02 APB_READ   [43:32] address, [31:0] expected data, [95:64] mask of the bits compared,
-                   [48] 1 if ``apb_pslverr`` is expected (data is then not compared)
-   0x03 TONE       [141:0] {empty, occasion, symbol[3:0], index[7:0], data[127:0]}
-   0x04 REPORT     [63:0] the next expected report, in order
-   0x05 SYNC       wait until every expected report so far has arrived, then [31:0] more
-                   ``clk_fe`` cycles
-   0x06 RESET      [2:0] resets to pulse (bit 0 ``rst_core_n``, bit 1 ``rst_fe_n``, bit 2
-                   ``rst_apb_n``), [47:16] length in ps; all named resets are asserted
-                   together, and any report still expected is dropped from the scoreboard
-   0x07 PLL_START  write ``PLL_CONTROL.ENABLE`` = 1 and poll ``PLL_CONTROL.CORE_READY``
-                   until it reads 1, at most [31:0] microseconds
-   0x08 READY_MODE [1:0] ``report_ready`` pattern: 0 always 1, 1 random with 50% ones,
-                   2 held at 0 for [47:16] ``clk_fe`` cycles then always 1
-   0x09 FIGURE     [7:0] figure: 0 starts the ``slot_cycles`` timer at the next tone's
-                   transfer, 1 stops it at the next end-of-slot report, 2 reads
-                   ``REFRESH_MAX_CYCLES`` and prints it as ``refresh_cycles``
-   0x0A TONE_MODE  [1:0] gaps between tones: 0 none, 1 random with 50% valid
-   ==== ========== =========================================================================
+   ==== ============== =========================================================================
+   Code Name           Operands
+   ==== ============== =========================================================================
+   0x00 END            the case ends once every expected report has arrived; then BENCH PASS
+   0x01 APB_WRITE      [43:32] address, [31:0] data, [48] 1 if ``apb_pslverr`` is expected
+   0x02 APB_READ       [43:32] address, [31:0] expected data, [95:64] mask of the bits compared,
+                       [48] 1 if ``apb_pslverr`` is expected (data is then not compared)
+   0x03 TONE           [141:0] {empty, occasion, symbol[3:0], index[7:0], data[127:0]}
+   0x04 REPORT         [63:0] the next expected report, in order
+   0x05 SYNC           wait until every expected report so far has arrived, then [31:0] more
+                       ``clk_fe`` cycles
+   0x06 RESET          [2:0] resets to pulse (bit 0 ``rst_core_n``, bit 1 ``rst_fe_n``, bit 2
+                       ``rst_apb_n``), [47:16] length in ps; all named resets are asserted
+                       together, and any report still expected is dropped from the scoreboard
+   0x07 PLL_START      write ``PLL_CONTROL.ENABLE`` = 1 and poll ``PLL_CONTROL.CORE_READY``
+                       until it reads 1, at most [31:0] microseconds
+   0x08 READY_MODE     [1:0] ``report_ready`` pattern: 0 always 1, 1 random with 50% ones,
+                       2 held at 0 for [47:16] ``clk_fe`` cycles then always 1, 3 at 1 in one
+                       ``clk_fe`` cycle out of every [47:16] (2 or more)
+   0x09 FIGURE         [7:0] figure: 0 starts the ``slot_cycles`` timer at the next tone's
+                       transfer, 1 stops it at the next end-of-slot report, 2 reads
+                       ``REFRESH_MAX_CYCLES`` and prints it as ``refresh_cycles``
+   0x0A TONE_MODE      [1:0] gaps between tones: 0 none, 1 random with 50% valid
+   0x0B APB_READ_RANGE [43:32] address, [31:0] least and [95:64] greatest value accepted,
+                       unsigned, [48] 1 if ``apb_pslverr`` is expected (the value is then not
+                       compared)
+   ==== ============== =========================================================================
+
+APB_READ_RANGE checks a register whose value depends on the timing of the crossings and so
+cannot be predicted to the cycle. The generator uses it for ``REFRESH_MAX_CYCLES`` wherever a
+case reads the status counters. Until a slot with an empty occasion has been
+refreshed after the last core reset, the register must read 0. From then on it must lie
+between 24 and 3,000. The lower bound holds because a refresh writes 24 factor words
+through the single port of the factor SRAM, and the upper bound is the refresh deadline of
+the specification, section "Budgets".
 
 A timer started by FIGURE 0 stops at the end-of-slot report of the slot that the next
 tone belongs to, and the testbench prints ``FIGURE slot_cycles N`` with N the elapsed time
@@ -65,8 +77,10 @@ random gaps. Runs stay short, because the gate-level and mutant checks repeat th
    empty        core reset, then one occasion empty and the other occupied (R2), and
                 back-to-back empty occasions with N = 1 (R10)
    sequence     a missing tone, an out-of-order tone, a core reset in mid-slot, and a
-                resynchronization at tone 58 with N = 1 (R3)
-   backpressure ``report_ready`` held low for long stretches while every window detects (R4)
+                resynchronization at tone 58 with N = 1 (R3), with random ``report_ready``
+   backpressure ``report_ready`` held low for long stretches while every window detects (R4),
+                then released for one cycle in 48 with an odd window count, so that the
+                report FIFO waits full at each of its pointer values
    fullscale    full-scale peaks on all four antennas (R5)
    resets       each reset alone in mid-traffic, an access in the first cycle after each
                 reset, resets at minimum length alone and together, an APB reset in
@@ -79,3 +93,17 @@ random gaps. Runs stay short, because the gate-level and mutant checks repeat th
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
 (R1) and that a refresh takes at most 120 cycles per sub-band (R10). The PLL model flags
 any configuration change while it is enabled (R6).
+
+Mutants that the ports cannot show
+----------------------------------
+
+The sign-off mutation check can draw mutants that change nothing at the ports, and no test
+can catch them. With each of the following, every run gives the same log as without it,
+including the time of every operation and the ``refresh_cycles`` figure.
+
+- The inverter front's clock gate is fed the inverted clock. The front's data registers
+  then load on the falling edge, half a cycle early, but the rising-edge control takes
+  their results only after they have settled, so the factors and their timing do not
+  change.
+- The chip enable of a profile SRAM or of the factor SRAM is stuck at 1. The SRAM then
+  also reads in idle cycles, and no unit registers the words of those reads.

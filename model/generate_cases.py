@@ -33,6 +33,7 @@ PLL_START = 0x07
 READY_MODE = 0x08
 FIGURE = 0x09
 TONE_MODE = 0x0A
+APB_READ_RANGE = 0x0B
 
 # Reset masks and minimum lengths in ps
 CORE = 1
@@ -151,6 +152,11 @@ class Case:
         return error
 
     def read(self, address, force=False):
+        bounds = self.model.apb_read_range(address)
+        if bounds is not None:
+            least, greatest, error = bounds
+            self.emit(APB_READ_RANGE, (greatest << 64) | (int(error) << 48) | (address << 32) | least)
+            return least, 0, error
         data, mask, error = self.model.apb_read(address)
         if error:
             data, mask = 0, 0
@@ -296,7 +302,8 @@ def case_workload():
 
 
 def read_counters(case):
-    for address in (blk.SLOTS_GOOD, blk.SLOTS_ERROR, blk.DETECTIONS, blk.REFRESHES, blk.STATUS):
+    for address in (blk.SLOTS_GOOD, blk.SLOTS_ERROR, blk.DETECTIONS, blk.REFRESHES, blk.REFRESH_MAX_CYCLES,
+                    blk.STATUS):
         case.read(address)
 
 
@@ -358,6 +365,7 @@ def case_sequence():
     scene = Scene(case.rng, noise=250.0, preamble=250.0)
     case.pll_start()
     case.tone_mode(1)
+    case.ready_mode(1)
     case.configure(repetitions=1, roots=1, gain=1)
     case.load_roots(1)
     case.sync(BUNDLE_CYCLES)
@@ -400,8 +408,11 @@ def case_backpressure():
     case.ready_mode(2, 6000)
     case.send_slot(scene, 1, (case.preambles(scene, [(0, 10)], 4), case.preambles(scene, [(1, 40)], 4)), width=4)
     case.sync(0)
-    case.comment("random report_ready, occasion 1 empty")
-    case.ready_mode(1)
+    case.comment("odd window count, and report_ready 1 in one cycle of 48, so that the report FIFO waits full "
+                 "at every pointer value")
+    case.configure(repetitions=1, roots=2, gain=1, scale=0, width=4, count=63)
+    case.sync(BUNDLE_CYCLES)
+    case.ready_mode(3, 48)
     case.send_slot(scene, 1, (case.preambles(scene, [(1, 20)], 4), None), width=4)
     case.sync(SETTLE_CYCLES)
     read_counters(case)

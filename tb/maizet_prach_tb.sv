@@ -3,17 +3,18 @@
 module maizet_prach_tb;
 
   // operation codes of the case file
-  localparam logic [7:0] OP_END        = 8'h00;
-  localparam logic [7:0] OP_APB_WRITE  = 8'h01;
-  localparam logic [7:0] OP_APB_READ   = 8'h02;
-  localparam logic [7:0] OP_TONE       = 8'h03;
-  localparam logic [7:0] OP_REPORT     = 8'h04;
-  localparam logic [7:0] OP_SYNC       = 8'h05;
-  localparam logic [7:0] OP_RESET      = 8'h06;
-  localparam logic [7:0] OP_PLL_START  = 8'h07;
-  localparam logic [7:0] OP_READY_MODE = 8'h08;
-  localparam logic [7:0] OP_FIGURE     = 8'h09;
-  localparam logic [7:0] OP_TONE_MODE  = 8'h0A;
+  localparam logic [7:0] OP_END            = 8'h00;
+  localparam logic [7:0] OP_APB_WRITE      = 8'h01;
+  localparam logic [7:0] OP_APB_READ       = 8'h02;
+  localparam logic [7:0] OP_TONE           = 8'h03;
+  localparam logic [7:0] OP_REPORT         = 8'h04;
+  localparam logic [7:0] OP_SYNC           = 8'h05;
+  localparam logic [7:0] OP_RESET          = 8'h06;
+  localparam logic [7:0] OP_PLL_START      = 8'h07;
+  localparam logic [7:0] OP_READY_MODE     = 8'h08;
+  localparam logic [7:0] OP_FIGURE         = 8'h09;
+  localparam logic [7:0] OP_TONE_MODE      = 8'h0A;
+  localparam logic [7:0] OP_APB_READ_RANGE = 8'h0B;
 
   localparam int MAX_OPERATIONS = 65536;
   localparam int MAX_ERRORS = 8;
@@ -314,6 +315,7 @@ module maizet_prach_tb;
   // report_ready patterns
   int unsigned ready_mode = 0;
   int unsigned ready_hold = 0;
+  int unsigned ready_phase = 0;
 
   always @(posedge clk_fe) begin
     case (ready_mode)
@@ -321,6 +323,15 @@ module maizet_prach_tb;
       1: begin
         ready_random = next_random(ready_random);
         report_ready <= #(DRIVE_NS) ready_random[16];
+      end
+      3: begin
+        ready_phase++;
+        if (ready_phase >= ready_hold) begin
+          ready_phase = 0;
+          report_ready <= #(DRIVE_NS) 1'b1;
+        end else begin
+          report_ready <= #(DRIVE_NS) 1'b0;
+        end
       end
       default: begin
         if (ready_hold > 0) begin
@@ -682,6 +693,19 @@ module maizet_prach_tb;
                            rdata, op[31:0], op[95:64], number + 1));
         end
 
+        OP_APB_READ_RANGE: begin
+          progress(number, $sformatf("APB_READ_RANGE 0x%03h, %0d to %0d", op[43:32], op[31:0], op[95:64]));
+          apb_read(op[43:32], rdata, slverr);
+          if (slverr !== op[48])
+            fail($sformatf("APB read 0x%03h: apb_pslverr %0d, expected %0d (case operation %0d)", op[43:32], slverr,
+                           op[48], number + 1));
+          else if (!op[48] && (rdata < op[31:0] || rdata > op[95:64]))
+            fail($sformatf("APB read 0x%03h: %0d, outside %0d to %0d (case operation %0d)", op[43:32], rdata,
+                           op[31:0], op[95:64], number + 1));
+          else if (!op[48])
+            $display("%s: 0x%03h reads %0d, within %0d to %0d", now(), op[43:32], rdata, op[31:0], op[95:64]);
+        end
+
         OP_SYNC: begin
           progress(number, $sformatf("SYNC, then %0d cycles", op[31:0]));
           wait_reports("SYNC");
@@ -703,9 +727,10 @@ module maizet_prach_tb;
 
         OP_READY_MODE: begin
           progress(number, $sformatf("READY_MODE %0d, %0d cycles", op[1:0], op[47:16]));
-          if (op[1:0] == 2'd3)
-            fail($sformatf("READY_MODE 3 on case operation %0d is not defined", number + 1));
+          if (op[1:0] == 2'd3 && op[47:16] < 2)
+            fail($sformatf("READY_MODE 3 on case operation %0d needs a period of 2 or more cycles", number + 1));
           ready_hold = op[47:16];
+          ready_phase = 0;
           ready_mode = op[1:0];
         end
 

@@ -7,6 +7,9 @@ from . import arith
 ID_VALUE = 0x4D5A0001
 LAST_TONE = 138
 SUBBANDS = 24
+REFRESH_LIMIT_CYCLES = 3000
+# A refresh writes 24 factor words through one SRAM port, so it cannot take fewer cycles.
+REFRESH_LEAST_CYCLES = SUBBANDS
 
 # Register addresses
 ID = 0x000
@@ -253,6 +256,19 @@ class Block:
         if address == REFRESH_MAX_CYCLES:
             return 0, 0 if self.refresh_measured else 0xFFFFFFFF, False
         return 0, 0, True
+
+    def apb_read_range(self, address):
+        """Return (least, greatest, pslverr) for a register that is bounded rather than predicted, else None."""
+        address &= 0xFFC
+        if address != REFRESH_MAX_CYCLES:
+            return None
+        if not self.core_ready:
+            return 0, 0, True
+
+        # The time of a refresh depends on the crossings, so only its bounds are known.
+        if self.refresh_measured:
+            return REFRESH_LEAST_CYCLES, REFRESH_LIMIT_CYCLES, False
+        return 0, 0, False
 
     # Tone stream
 

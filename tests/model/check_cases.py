@@ -13,7 +13,7 @@ EXPECTED_CASES = ["workload", "basic", "empty", "sequence", "backpressure", "ful
 
 MINIMUM_LENGTH = {1: 16276, 2: 16276, 4: 80000}
 OPERAND_BITS = {0x00: 0, 0x01: 49, 0x02: 96, 0x03: 142, 0x04: 64, 0x05: 32, 0x06: 48, 0x07: 32, 0x08: 48,
-                0x09: 8, 0x0A: 2}
+                0x09: 8, 0x0A: 2, 0x0B: 96}
 SLOT_CONFIG = 0x010
 TONE_LIMIT = 2000
 TRANSFORM_LIMIT = 24
@@ -139,6 +139,14 @@ def check_case(path):
                 problems.append(f"line {number}: APB_READ expects data outside its mask")
             if error and (data or mask):
                 problems.append(f"line {number}: APB_READ expects an error and data")
+        elif code == 0x0B:
+            least, greatest, error = bits(operand, 31, 0), bits(operand, 95, 64), bits(operand, 48, 48)
+            if bits(operand, 63, 49) or bits(operand, 47, 44):
+                problems.append(f"line {number}: APB_READ_RANGE reserved bits set")
+            if least > greatest:
+                problems.append(f"line {number}: APB_READ_RANGE accepts no value")
+            if error and (least or greatest):
+                problems.append(f"line {number}: APB_READ_RANGE expects an error and data")
         elif code == 0x03:
             empty, occasion = bits(operand, 141, 141), bits(operand, 140, 140)
             symbol, index = bits(operand, 139, 136), bits(operand, 135, 128)
@@ -182,7 +190,7 @@ def check_case(path):
             detections_seen = []
         elif code == 0x07 and operand == 0:
             problems.append(f"line {number}: PLL_START with no time-out")
-        elif code == 0x08 and (bits(operand, 1, 0) > 2 or bits(operand, 15, 2)):
+        elif code == 0x08 and (bits(operand, 15, 2) or (bits(operand, 1, 0) == 3 and bits(operand, 47, 16) < 2)):
             problems.append(f"line {number}: READY_MODE fields")
         elif code == 0x09 and bits(operand, 7, 0) > 2:
             problems.append(f"line {number}: FIGURE {bits(operand, 7, 0)}")
