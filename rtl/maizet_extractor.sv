@@ -152,7 +152,13 @@ module maizet_extractor
     if (!abort_n) begin
       slot_active <= 1'b0;
       closing <= 1'b0;
+      closing_error <= 1'b0;
       sequence_count <= '0;
+      slot_bank <= 1'b0;
+      slot_empty <= '0;
+      expect_symbol <= '0;
+      expect_index <= '0;
+      expect_occasion <= 1'b0;
     end else if (take_open) begin
       slot_active <= 1'b1;
       slot_bank <= open_bank;
@@ -311,6 +317,8 @@ module maizet_extractor
     if (!abort_n) begin
       queue_valid <= '0;
       queue_done <= '0;
+      queue_desc[0] <= '0;
+      queue_desc[1] <= '0;
     end else begin
       queue_valid <= queue_valid_next;
       queue_done <= queue_done_next;

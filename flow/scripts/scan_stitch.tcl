@@ -1,0 +1,253 @@
+# Scan chain stitching
+set block [ord::get_db_block]
+set chain_count 8
+
+# Remove a released net, and the tie cells and buffers left driving nothing
+proc remove_dangling {block net_name} {
+  set net [$block findNet $net_name]
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIELO|TIEHI|BUF|INV)x} $master]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr ::scan_removed_cells
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling $block $input
+  }
+}
+
+# Collect scan registers at their centers
+set scan_enable [[$block findBTerm scan_en] getNet]
+set registers {}
+set unhooked 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm SE] getNet] != $scan_enable} {
+    incr unhooked
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend registers [list [$inst getName] $x $y]
+}
+set total [llength $registers]
+if {$unhooked > 0} {
+  error "scan_stitch: $unhooked scan registers have SE off scan_en"
+}
+if {$unplaced > 0} {
+  error "scan_stitch: $unplaced scan registers are not placed"
+}
+if {$total < $chain_count} {
+  error "scan_stitch: only $total scan registers"
+}
+puts "Scan stitch: $total scan registers into $chain_count chains"
+
+# Sort by y, then x, then name, so that a rerun gives the same order
+set registers [lsort -index 0 $registers]
+set registers [lsort -integer -index 1 $registers]
+set registers [lsort -integer -index 2 $registers]
+
+# Order the chains by the height of their ports on the west edge
+set port_heights {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set height $chain
+  set bpins [[$block findBTerm "scan_in\[$chain\]"] getBPins]
+  if {[llength $bpins] > 0} {
+    set height [[[lindex $bpins 0] getBBox] yMin]
+  }
+  lappend port_heights [list $chain $height]
+}
+set chain_order {}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $port_heights]] {
+  lappend chain_order [lindex $entry 0]
+}
+
+# Band height for the serpentine, from the mean spacing of the registers
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set band_target [expr {sqrt(2.0 * $core_area / $total)}]
+
+# Cut the rows into one horizontal slab per chain with equal counts. Each slab is
+# walked as an even number of bands, east then west, so that every chain starts
+# and ends near its ports on the west edge.
+set chains {}
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+set first 0
+for {set slab 0} {$slab < $chain_count} {incr slab} {
+  set length [expr {$base + ($slab < $extra ? 1 : 0)}]
+  set members [lrange $registers $first [expr {$first + $length - 1}]]
+  incr first $length
+
+  set height [expr {[lindex $members end 2] - [lindex $members 0 2]}]
+  set pairs [expr {max(1, int(round($height / (2.0 * $band_target))))}]
+  set bands [expr {min(2 * $pairs, $length)}]
+  set order {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set low [expr {$band * $length / $bands}]
+    set high [expr {($band + 1) * $length / $bands - 1}]
+    set row [lsort -index 0 [lrange $members $low $high]]
+    if {$band % 2 == 0} {
+      set row [lsort -integer -index 1 $row]
+    } else {
+      set row [lsort -integer -decreasing -index 1 $row]
+    }
+    foreach member $row {
+      lappend order [lindex $member 0]
+    }
+  }
+
+  # Keep a synchronizer's first stage off the end of the chain
+  if {[string match *meta_q* [lindex $order end]]} {
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      if {![string match *meta_q* [lindex $order $index]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan_stitch: slab $slab holds only synchronizer first stages"
+    }
+    set moved [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $moved
+    puts "Scan stitch: slab $slab ends on $moved instead of a synchronizer first stage"
+  }
+  lappend chains [lindex $chain_order $slab] $order
+}
+
+# Connect scan_in, SI to the previous QN, and the last QN through a gate to scan_out
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set released {}
+set ::scan_removed_cells 0
+set report {}
+foreach {chain order} [lsort -stride 2 -integer -index 0 $chains] {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous == "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
+
+  set wire 0
+  set last_x ""
+  set position 0
+  foreach name $order {
+    set inst [$block findInst $name]
+    set scan_input [$inst findITerm SI]
+    set old [$scan_input getNet]
+    if {$old != "NULL"} {
+      if {$old != $previous} {
+        lappend released [$old getName]
+      }
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous == "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_$position"]
+      $output connect $previous
+    }
+    incr position
+
+    set box [$inst getBBox]
+    if {$last_x ne ""} {
+      incr wire [expr {abs([$box xMin] - $last_x) + abs([$box yMin] - $last_y)}]
+    }
+    set last_x [$box xMin]
+    set last_y [$box yMin]
+  }
+
+  # Gate the chain end with scan_mode. In functional mode scan_out then stays at 0, as
+  # in the RTL, instead of showing a register that may have no reset.
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if {$gate == "NULL"} {
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    [$gate findITerm B] connect $scan_mode
+  }
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  set gate_input [$gate findITerm A]
+  $gate_input disconnect
+  $gate_input connect $previous
+
+  set gated [[$gate findITerm Y] getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  if {$old != $gated} {
+    if {$old != "NULL"} {
+      lappend released [$old getName]
+      $port disconnect
+    }
+    $port connect $gated
+  }
+
+  set microns [expr {$wire / double([$block getDefUnits])}]
+  puts [format "Scan chain %d: %d registers, first %s, last %s, %.0f um register to register" \
+    $chain [llength $order] [lindex $order 0] [lindex $order end] $microns]
+  lappend report $chain $order
+}
+
+# Remove the ties that held SI and scan_out low
+foreach net_name [lsort -unique $released] {
+  remove_dangling $block $net_name
+}
+
+# Remove the SE ties that the scan enable hookup left driving nothing
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE(LO|HI)x} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        remove_dangling $block [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+puts "Scan stitch: removed $::scan_removed_cells tie cells and buffers"
+
+# Write the chain order. Every SDFHx1 has only QN, so each register inverts.
+if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+  set chain_file $::env(SCAN_CHAIN_FILE)
+} else {
+  set chain_file $::env(REPORTS_DIR)/scan_chains.txt
+}
+set stream [open $chain_file w]
+foreach {chain order} $report {
+  puts $stream "chain $chain length [llength $order] inversions [llength $order]"
+  foreach name $order {
+    puts $stream $name
+  }
+}
+close $stream
+puts "Scan stitch: chain order written to $chain_file"
