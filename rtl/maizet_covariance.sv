@@ -132,22 +132,23 @@ module maizet_covariance
     end
   end
 
-  // Register samples and their pre-sums
-  logic [3:0][15:0] sample_i;
-  logic [3:0][15:0] sample_q;
-  logic [3:0][16:0] sample_sum;
-  logic [3:0][16:0] sample_diff;
+  // Split the incoming samples and form their pre-sums
+  logic [3:0][15:0] in_i;
+  logic [3:0][15:0] in_q;
+  logic [3:0][16:0] in_sum;
+  logic [3:0][16:0] in_diff;
   logic [3:0]       close_shift;
 
-  always_ff @(posedge clk) begin
-    if (accept_tone) begin
-      for (int a = 0; a < 4; a++) begin
-        sample_i[a] <= in_item.data[32*a +: 16];
-        sample_q[a] <= in_item.data[32*a+16 +: 16];
-        sample_sum[a] <= 17'(signed'(in_item.data[32*a +: 16])) + 17'(signed'(in_item.data[32*a+16 +: 16]));
-        sample_diff[a] <= 17'(signed'(in_item.data[32*a +: 16])) - 17'(signed'(in_item.data[32*a+16 +: 16]));
-      end
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      in_i[a] = in_item.data[32*a +: 16];
+      in_q[a] = in_item.data[32*a+16 +: 16];
+      in_sum[a] = 17'(signed'(in_item.data[32*a +: 16])) + 17'(signed'(in_item.data[32*a+16 +: 16]));
+      in_diff[a] = 17'(signed'(in_item.data[32*a +: 16])) - 17'(signed'(in_item.data[32*a+16 +: 16]));
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (accept && in_item.close) begin
       close_shift <= in_item.load_shift;
     end
@@ -173,16 +174,21 @@ module maizet_covariance
   );
 
   // Square the samples of antennas 0 and 1, then 2 and 3
-  logic                      phase;
   logic [3:0][15:0]          square_operand;
+  logic [3:0][15:0]          square_next;
   logic [3:0][24:0]          square_low;
   logic [3:0][23:0]          square_high;
 
-  assign phase = multiply_token.group;
-  assign square_operand[0] = phase ? sample_i[2] : sample_i[0];
-  assign square_operand[1] = phase ? sample_q[2] : sample_q[0];
-  assign square_operand[2] = phase ? sample_i[3] : sample_i[1];
-  assign square_operand[3] = phase ? sample_q[3] : sample_q[1];
+  // Load both groups' operands with the tone and move group 1 up after one cycle
+  // The operands of the second cycle wait in *_next, so no select sits in front of the multipliers.
+  always_ff @(posedge clk) begin
+    if (accept_tone) begin
+      square_operand <= {in_q[1], in_i[1], in_q[0], in_i[0]};
+      square_next <= {in_q[3], in_i[3], in_q[2], in_i[2]};
+    end else if (samples_busy) begin
+      square_operand <= square_next;
+    end
+  end
 
   for (genvar m = 0; m < 4; m++) begin : g_square
     maizet_covariance_multiplier #(
@@ -209,16 +215,39 @@ module maizet_covariance
   logic [2:0][15:0] cross_b_high_operand;
   logic [2:0][16:0] cross_c_low_operand;
   logic [2:0][15:0] cross_c_high_operand;
+  logic [2:0][16:0] cross_a_low_next;
+  logic [2:0][15:0] cross_a_high_next;
+  logic [2:0][16:0] cross_b_low_next;
+  logic [2:0][15:0] cross_b_high_next;
+  logic [2:0][16:0] cross_c_low_next;
+  logic [2:0][15:0] cross_c_high_next;
   logic [2:0][2:0][25:0] cross_low;
   logic [2:0][2:0][24:0] cross_high;
 
   for (genvar k = 0; k < 3; k++) begin : g_pair
-    assign cross_a_low_operand[k] = phase ? sample_sum[ROW1[k]] : sample_sum[ROW0[k]];
-    assign cross_a_high_operand[k] = phase ? sample_i[COLUMN1[k]] : sample_i[COLUMN0[k]];
-    assign cross_b_low_operand[k] = phase ? sample_sum[COLUMN1[k]] : sample_sum[COLUMN0[k]];
-    assign cross_b_high_operand[k] = phase ? sample_i[ROW1[k]] : sample_i[ROW0[k]];
-    assign cross_c_low_operand[k] = phase ? sample_diff[COLUMN1[k]] : sample_diff[COLUMN0[k]];
-    assign cross_c_high_operand[k] = phase ? sample_q[ROW1[k]] : sample_q[ROW0[k]];
+    always_ff @(posedge clk) begin
+      if (accept_tone) begin
+        cross_a_low_operand[k] <= in_sum[ROW0[k]];
+        cross_a_high_operand[k] <= in_i[COLUMN0[k]];
+        cross_b_low_operand[k] <= in_sum[COLUMN0[k]];
+        cross_b_high_operand[k] <= in_i[ROW0[k]];
+        cross_c_low_operand[k] <= in_diff[COLUMN0[k]];
+        cross_c_high_operand[k] <= in_q[ROW0[k]];
+        cross_a_low_next[k] <= in_sum[ROW1[k]];
+        cross_a_high_next[k] <= in_i[COLUMN1[k]];
+        cross_b_low_next[k] <= in_sum[COLUMN1[k]];
+        cross_b_high_next[k] <= in_i[ROW1[k]];
+        cross_c_low_next[k] <= in_diff[COLUMN1[k]];
+        cross_c_high_next[k] <= in_q[ROW1[k]];
+      end else if (samples_busy) begin
+        cross_a_low_operand[k] <= cross_a_low_next[k];
+        cross_a_high_operand[k] <= cross_a_high_next[k];
+        cross_b_low_operand[k] <= cross_b_low_next[k];
+        cross_b_high_operand[k] <= cross_b_high_next[k];
+        cross_c_low_operand[k] <= cross_c_low_next[k];
+        cross_c_high_operand[k] <= cross_c_high_next[k];
+      end
+    end
 
     maizet_covariance_multiplier #(
       .A_WIDTH (17),

@@ -39,3 +39,25 @@ model = ["views/pll/fracn_pll_model.sv"]
 [[mutants.keep]]
 module = "fracn_pll"
 reason = "the behavioral PLL makes the core clock from its delays, which Yosys drops"
+
+# Clock and reset ports carry no budget, only the drive and load of the specification's ports
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Shift mode: every port is timed on scan_clk with a tester budget of 2 ns each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
