@@ -68,9 +68,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports rst_apb_n]
 
 # PLL lock
-# The lock flag is asynchronous and only feeds synchronizers, bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/locked]
-set_false_path -hold -from [get_pins u_pll/locked]
+# The lock flag is asynchronous. It feeds synchronizers and, through the core reset,
+# the port gates of tone_ready and report_valid, so it has the bound of the reset
+# inputs. Its detector is clocked by ref_clk, so the paths start at that pin.
+set_max_delay 2034.5 -ignore_clock_latency -from [get_pins u_pll/ref_clk]
+set_false_path -hold -from [get_pins u_pll/ref_clk]
 
 # PLL control
 # enable and cfg are static while the PLL runs. The APB slave drops enable at least
@@ -123,11 +125,16 @@ set_false_path -hold -from [get_cells *acc_rdata_xq*] -to [get_clocks apb_clk]
 
 # Reset crossings
 # A domain's early reset enters the other domains' synchronizers and port gates
-# asynchronously. Each is bounded to one core period, the shortest destination.
-set reset_outputs [get_pins -of_objects [get_cells u_clock_reset*sync_q*] -filter "direction == output"]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_outputs -to [get_clocks {fe_clk apb_clk}]
+# asynchronously. Each is bounded to one period of the fastest destination clock.
+# The core reset also gates tone_ready and report_valid at the south ports, where
+# the output delay takes 900 ps of the fe_clk period.
+# The synchronized lock flag of the APB domain clears the front-end resets too.
+set reset_outputs [get_pins -of_objects [get_cells {u_clock_reset*sync_q* u_apb.u_locked_sync.sync_q*}] -filter "direction == output"]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_outputs -to [get_clocks {fe_clk apb_clk}]
 set_false_path -hold -from [get_clocks core_clk] -through $reset_outputs -to [get_clocks {fe_clk apb_clk}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -through $reset_outputs -to [get_clocks {core_clk apb_clk}]
 set_false_path -hold -from [get_clocks fe_clk] -through $reset_outputs -to [get_clocks {core_clk apb_clk}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks {core_clk fe_clk}]
-set_false_path -hold -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks {core_clk fe_clk}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks core_clk]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks fe_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks fe_clk]

@@ -10,6 +10,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds every reset released while the chains shift.
 set_case_analysis 1 [get_ports {rst_core_n rst_fe_n rst_apb_n}]
 
+# The PLL is disabled in shift, and the tester holds its reference low, so the
+# lock detector and the control pins see no clock edge.
+set_case_analysis 0 [get_ports clk_ref]
+
 # Scan clock
 # One clock through all three muxes, so every chain hop between the trees is timed.
 create_clock -name scan_clk -period 10000 [get_ports clk_scan]
@@ -33,18 +37,12 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_2
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# Scan ports
-set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
-
-# Functional outputs
-# The tester does not observe them while the chains shift.
-set_false_path -to [get_ports {tone_ready report_valid report_data[*] apb_prdata[*] apb_pready apb_pslverr}]
-
-# PLL lock
-# The lock flag is asynchronous and only feeds synchronizers. It stays bounded in
-# shift because the PLL can still be settling when shift starts.
-set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/locked]
-set_false_path -hold -from [get_pins u_pll/locked]
+# Scan and functional ports
+# The tester drives and samples every data port on the scan clock while the chains
+# shift, with the budget of the scan ports.
+set shift_inputs [get_ports {scan_in[*] tone_valid tone_data[*] tone_index[*] tone_symbol[*] tone_occasion tone_empty report_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set shift_outputs [get_ports {scan_out[*] tone_ready report_valid report_data[*] apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 $shift_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 $shift_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_outputs

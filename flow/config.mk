@@ -56,9 +56,13 @@ export POST_PDN_TCL ?= $(FLOW_SCRIPTS)/power_pads.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# Stages after placement
+include $(PROJECT_ROOT)/flow/backend.mk

@@ -14,7 +14,7 @@ FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/maizet_prach/$(FLOW_VARIANT)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-ci flow-gui flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-ci flow-gui flow-image flow-clean
 
 flow-synth:
 	$(FLOW_MAKE) synth
@@ -31,5 +31,13 @@ flow-check: flow-place
 
 flow-ci: flow-check
 
+flow-image: flow-place
+	echo "read_db $(FLOW_RESULTS)/3_3_place_gp.odb" > $(FLOW_WORK)/placement_def.tcl
+	echo "write_def $(FLOW_WORK)/placement.def" >> $(FLOW_WORK)/placement_def.tcl
+	openroad -no_init -no_splash -exit -threads 2 $(FLOW_WORK)/placement_def.tcl
+	python3 flow/scripts/placement_image.py $(FLOW_WORK)/placement.def runs/placement.png
+
 flow-clean:
 	$(FLOW_MAKE) clean_all
+
+include $(dir $(FLOW_CONFIG))backend_targets.mk

@@ -44,24 +44,40 @@ if {[$core dx] == 0 || [$core dy] == 0} {
   exit 1
 }
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set used 0.0
+set macro_area 0.0
+set cell_area 0.0
 set plain 0
 set scan 0
+set tree 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
     continue
   }
-  set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {[regexp {^DFF[HL]Q} [$master getName]]} {
     incr plain
   } elseif {[string match SDFH* [$master getName]]} {
     incr scan
   }
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr tree
+  }
 }
-set utilization [expr {100.0 * $used / $core_area}]
+
+# Before the clock tree the cells still grow by FLOOR_GROWTH for tree and repair,
+# so a placed database is held to the utilization that the outline was sized for.
+set growth [expr {$tree ? 1.0 : [dict get $settings FLOOR_GROWTH]}]
+set utilization [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
+set projected [expr {100.0 * ($macro_area + $growth * $cell_area) / $core_area}]
 set target [expr {100.0 * [dict get $settings FLOOR_UTILIZATION]}]
-report utilization [expr {abs($utilization - $target) <= 4.0}] [format "%.1f%% against %.0f%% +- 4" $utilization $target]
+report utilization [expr {abs($projected - $target) <= 4.0}] \
+  [format "%.1f%% with cells grown by %.2f against %.0f%% +- 4, %.1f%% as placed" $projected $growth $target $utilization]
 
 # Aspect ratio
 set aspect [expr {double([$core dx]) / [$core dy]}]

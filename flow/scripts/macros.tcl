@@ -51,31 +51,35 @@ proc place_slot {slots slot x y orientation} {
 }
 
 # South row, tone buffers
-# Each antenna's banks face across an 18 um channel that holds its accumulation
-# logic: bank 0 mirrored with pins east, bank 1 with pins west. Pairs stand back
-# to back with a 0.56 um gap, because place_macro snaps to the track grid.
+# Each antenna's banks face across a channel that holds its accumulation logic:
+# bank 0 mirrored with pins east, bank 1 with pins west. The pairs share the row
+# west of the lane and profile columns at an even pitch, so the row spans the core.
 set south_y 12.15
+set back_gap 8.0
+set lane_channel 30.0
+set column_width [expr {16.72 + $lane_channel + 8.36}]
+set pair_pitch [expr {floor(($core_width - $column_width - $back_gap - 30.0) / 4.0)}]
+set pair_channel [expr {$pair_pitch - 2 * 16.72 - $back_gap}]
 for {set antenna 0} {$antenna < 4} {incr antenna} {
-  set x [expr {10.0 + 52.0 * $antenna}]
+  set x [expr {$pair_pitch * $antenna}]
   place_slot $slots tone_${antenna}_0 $x $south_y MY
-  place_slot $slots tone_${antenna}_1 [expr {$x + 34.72}] $south_y R0
+  place_slot $slots tone_${antenna}_1 [expr {$x + 16.72 + $pair_channel}] $south_y R0
 }
 
-# South row, lane stores
-# Each lane's two stores are stacked in a column, and the two columns face across
-# an 18 um channel.
-set lane_x {218.0 252.72}
-set lane_orientation {MY R0}
+# South row, lane stores and profile SRAMs
+# The lane's two stores are stacked in a column with pins east, and the two
+# profile SRAMs are stacked facing them across a channel that holds the lane and
+# detector logic.
+set lane_x [expr {4 * $pair_pitch + $back_gap}]
 set lanes [llength [lsearch -all -glob [dict keys $slots] lane_*_0]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  place_slot $slots lane_${lane}_0 [lindex $lane_x $lane] $south_y [lindex $lane_orientation $lane]
-  place_slot $slots lane_${lane}_1 [lindex $lane_x $lane] [expr {$south_y + 42.12}] [lindex $lane_orientation $lane]
+  set x [expr {$lane_x + $lane * (16.72 + $back_gap)}]
+  place_slot $slots lane_${lane}_0 $x $south_y MY
+  place_slot $slots lane_${lane}_1 $x [expr {$south_y + 42.12}] MY
 }
-
-# South row, profile SRAMs
-# Stacked at the east end with pins facing the east channel.
-place_slot $slots profile_0 270.0 $south_y MY
-place_slot $slots profile_1 270.0 [expr {$south_y + 42.12}] MY
+set profile_x [expr {$lane_x + $lanes * 16.72 + ($lanes - 1) * $back_gap + $lane_channel}]
+place_slot $slots profile_0 $profile_x $south_y R0
+place_slot $slots profile_1 $profile_x [expr {$south_y + 42.12}] R0
 
 # North row, covariance and factors
 # The two 64x256 SRAMs face across the 40 um inverter channel. The covariance SRAM

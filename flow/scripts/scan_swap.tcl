@@ -1,6 +1,7 @@
 # Scan enable hookup
 # Synthesis mapped every register to SDFHx1 and every inferred clock gate with SE
-# tied low. Both take scan_en now. SI stays low until the chains are stitched.
+# unconnected. Both take scan_en now. SI stays unconnected until the chains are
+# stitched.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 

@@ -1,0 +1,108 @@
+# Clock tree completion and repair
+set block [ord::get_db_block]
+
+# Hang the SRAM clock pins on the register tree
+# Each SRAM gets a tree buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest leaf buffer. Its arrival then matches the registers
+# around it, and the leaf keeps its slew.
+set sram_count 0
+foreach {inst_name net_name} $::sram_clock_pins {
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Find the nearest leaf buffer below the old net
+  set leaf_driver "NULL"
+  set best_distance -1
+  set pending [list [$block findNet $net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [$load getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] != "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        set has_register 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$has_register || $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set location [[$driver getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set leaf_driver [$driver getInst]
+      set best_distance $distance
+    }
+  }
+
+  # Without a buffered tree the pin goes back on its old net
+  if {$leaf_driver == "NULL"} {
+    $clock_pin connect [$block findNet $net_name]
+    puts "SRAM clock $inst_name back on $net_name, no leaf buffer found"
+    continue
+  }
+
+  # Add a buffer of the leaf's own size beside the pin
+  set master [$leaf_driver getMaster]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_count]
+  set net [odb::dbNet_create $block clknet_sram_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set macro_box [$inst getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - [$master getWidth]}]
+  } else {
+    set x [$macro_box xMax]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock %s on %s from %s, beside leaf %s" $inst_name [$net getName] \
+    [$parent getName] [$leaf_driver getName]]
+  incr sram_count
+}
+global_connect
+
+# Read the constraints again on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# Release the hold delay cells
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree after repair
+report_clock_skew
+report_clock_latency
+report_tns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,6 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
+synth_l2,1133571,synth,,,,,,207015,28420,first synthesis at two lanes; 194708 logic cells; crossing register names lost; SE and SI tied low
+power_grid_probe,1133571,floorplan_pdn,,,,,,,,PSM-0069 on VDD from off-row tie cells; VDDA and VSSA overlapped on M9; fixed and shown to fail on two bad inputs
+floorplan_l2,1133571,floorplan,-0.297,-551.880,,,,,,wire-load repair; 48535 tie cells; outline 422.9 x 264.3 um; placement stopped for the new RTL
+synth_l1_booth,3db2d97,synth,,,,,,143805,19599,one lane; Booth multipliers and Kogge-Stone carry; 132885 logic cells; 159 registers renamed
+place_l1,3db2d97,place_gp,-0.263,-326.664,-0.016,0.119,,170968,21449,core 373.25 x 233.28 um; worst paths in covariance shared multipliers; 0.78% routing tiles overflowed; floorplan check PASS
