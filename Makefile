@@ -34,7 +34,7 @@ unit:
 
 # sign-off groups that need only the sources
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # constraints and taps on the placed database
 signoff-early: flow-place

@@ -37,6 +37,24 @@ proc remove_dangling {block net_name} {
   }
 }
 
+# Follow a net back through buffers to its source net
+# Placement buffers the scan_en tree, so SE pins hang on buffered copies of it.
+proc source_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match BUFx* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # Collect scan registers at their centers
 set scan_enable [[$block findBTerm scan_en] getNet]
 set registers {}
@@ -46,7 +64,8 @@ foreach inst [$block getInsts] {
   if {![string match SDFH*_ASAP7_75t_* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[[$inst findITerm SE] getNet] != $scan_enable} {
+  set enable_net [[$inst findITerm SE] getNet]
+  if {$enable_net == "NULL" || [source_net $enable_net] != $scan_enable} {
     incr unhooked
   }
   if {![$inst isPlaced]} {
