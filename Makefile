@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test model-check cases bench unit signoff-ci signoff-early signoff clean
+.PHONY: all test model-check cases bench unit four-state signoff-ci signoff-early signoff own-checks clean
 
 all: bench
 
@@ -39,6 +39,27 @@ signoff-ci:
 # constraints and taps on the placed database
 signoff-early: flow-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# four-state reset simulation on the RTL
+four-state:
+	bash scripts/four_state/run.sh rtl
+
+# the project's own checks on the final layout
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+own-checks:
+	bash scripts/four_state/run.sh rtl
+	bash scripts/four_state/run.sh netlist $(FLOW_RESULTS)/6_final.v
+	SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAIN_FILE=$(FLOW_WORK)/reports/asap7/maizet_prach/$(FLOW_VARIANT)/scan_chains.txt \
+	  bash scripts/scan_shift/run.sh
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+	$(MAKE) clock-slew VIEWS_VARIANT=$(FLOW_VARIANT)
+
+# whole sign-off from a clean checkout: layout, views, the command and the own checks
+signoff: flow-final views
+	$(SIGNOFF) --out build/signoff/maizet_prach; \
+	status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # everything CI runs
 test: model-check signoff-ci flow-check signoff-early

@@ -26,7 +26,7 @@ export CORE_CLOCK_SOURCE ?= u_pll/clk_out
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route_prepare.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15

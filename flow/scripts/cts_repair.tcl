@@ -1,4 +1,4 @@
-# Clock tree completion and repair
+# Clock tree completion
 set block [ord::get_db_block]
 
 # Hang the SRAM clock pins on the register tree
@@ -85,24 +85,8 @@ read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Report the tree before repair
+# Report the tree
 report_clock_skew
 report_clock_latency
-report_worst_slack -max
-report_worst_slack -min
-
-# Release the hold delay cells
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-
-# Repair setup and hold
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report the tree after repair
-report_clock_skew
-report_clock_latency
-report_tns
 report_worst_slack -max
 report_worst_slack -min
