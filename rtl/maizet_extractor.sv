@@ -81,10 +81,7 @@ module maizet_extractor
   logic         s2_forward;
   logic         s3_valid;
   logic         s3_bank;
-  logic         s3_forward;
   logic [7:0]   s3_addr;
-  logic         s3_occasion;
-  logic         s3_first;
   logic [127:0] s3_sample;
   logic [511:0] rdata_q;
   logic         sram_ce;
@@ -368,31 +365,54 @@ module maizet_extractor
     end
     if (s2_valid) begin
       s3_bank <= s2_bank;
-      s3_forward <= s2_forward;
       s3_addr <= item.index;
-      s3_occasion <= item.occasion;
-      s3_first <= item.symbol == 4'd0;
       s3_sample <= item.data;
       rdata_q <= fill_rdata;
     end
   end
 
   // Merge the sample into its occasion half
-  for (genvar a = 0; a < 4; a++) begin : g_merge
-    logic [127:0] word;
-    logic [63:0]  half;
-    logic [31:0]  base_i;
-    logic [31:0]  base_q;
-    logic [31:0]  sum_i;
-    logic [31:0]  sum_q;
+  //
+  // Every 32-bit field has its own copy of the selects, kept apart so that none fans
+  // out beyond 32 loads. The field of the tone's own occasion always adds onto the SRAM
+  // read, because two consecutive tones at one word belong to different occasions, so
+  // only the other half takes a forwarded word and the forward mux stays off the adder.
+  logic [15:0] s3_own;
+  logic [15:0] s3_use_read;
+  logic [15:0] s3_use_forward;
 
-    assign word = s3_forward ? sram_wdata[128*a +: 128] : rdata_q[128*a +: 128];
-    assign half = s3_occasion ? word[127:64] : word[63:0];
-    assign base_i = s3_first ? 32'd0 : half[31:0];
-    assign base_q = s3_first ? 32'd0 : half[63:32];
-    assign sum_i = base_i + {{16{s3_sample[32*a+15]}}, s3_sample[32*a +: 16]};
-    assign sum_q = base_q + {{16{s3_sample[32*a+31]}}, s3_sample[32*a+16 +: 16]};
-    assign merged[128*a +: 128] = s3_occasion ? {sum_q, sum_i, word[63:0]} : {word[127:64], sum_q, sum_i};
+  for (genvar f = 0; f < 16; f++) begin : g_select
+    localparam logic HALF = f[1];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (s2_valid) begin
+        s3_own[f] <= item.occasion == HALF;
+        s3_use_read[f] <= (item.occasion == HALF) ? (item.symbol != 4'd0) : !s2_forward;
+        s3_use_forward[f] <= (item.occasion != HALF) && s2_forward;
+      end
+    end
+  end
+
+  for (genvar f = 0; f < 16; f++) begin : g_merge
+    localparam int ANTENNA = f / 4;
+    localparam int COMPONENT = f % 2;
+    localparam int WORD_BIT = 128 * ANTENNA + 32 * (f % 4);
+    localparam int SAMPLE_BIT = 32 * ANTENNA + 16 * COMPONENT;
+    logic [31:0] base;
+    logic [31:0] addend;
+
+    assign base = (rdata_q[WORD_BIT +: 32] & {32{s3_use_read[f]}})
+                  | (sram_wdata[WORD_BIT +: 32] & {32{s3_use_forward[f]}});
+    assign addend = {{16{s3_sample[SAMPLE_BIT+15]}}, s3_sample[SAMPLE_BIT +: 16]} & {32{s3_own[f]}};
+    assign merged[WORD_BIT +: 32] = base + addend;
+  end
+
+  // Check the forwarding rule above. Field 2 holds the occasion of the tone in stage 3.
+  always_ff @(posedge clk) begin
+    if (abort_n && s1_valid && s3_valid && (s3_addr == item.index) && (s3_bank == s1_bank)) begin
+      assert (s3_own[2] != item.occasion);
+    end
   end
 
   // Drive the SRAM port from flops

@@ -182,7 +182,9 @@ module maizet_inverter (
   logic         write_issue;
   logic         writing;
   logic         result_valid;
-  logic [255:0] result_word;
+  logic [63:0]  result_high;
+  logic [31:0]  result_w30;
+  logic [159:0] result_low;
   logic [4:0]   result_exponent;
   logic [4:0]   result_sb;
   logic         result_sb_valid;
@@ -217,7 +219,9 @@ module maizet_inverter (
     .front_seed_t1   (front_seed_t1),
     .result_free     (!write_full || writing),
     .result_valid    (result_valid),
-    .result_word     (result_word),
+    .result_high     (result_high),
+    .result_w30      (result_w30),
+    .result_low      (result_low),
     .result_exponent (result_exponent),
     .result_sb       (result_sb),
     .result_sb_valid (result_sb_valid),
@@ -229,23 +233,41 @@ module maizet_inverter (
   logic [255:0] write_word;
   logic [4:0]   write_exponent;
   logic [4:0]   write_sb;
+  logic         write_sb_valid;
+  logic         w30_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w30_load <= 1'b0;
+    end else begin
+      w30_load <= result_valid;
+    end
+  end
 
   maizet_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (result_valid),
+    .enable      (result_valid || w30_load),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
 
+  // W30 arrives one cycle after the rest of the word, so it is loaded on the next edge.
   always_ff @(posedge write_clk) begin
-    write_word <= result_sb_valid ? result_word : IDENTITY_WORD;
-    write_exponent <= result_sb_valid ? result_exponent : IDENTITY_EXPONENT;
-    write_sb <= result_sb;
+    if (result_valid) begin
+      write_word[255:192] <= result_sb_valid ? result_high : IDENTITY_WORD[255:192];
+      write_word[159:0] <= result_sb_valid ? result_low : IDENTITY_WORD[159:0];
+      write_exponent <= result_sb_valid ? result_exponent : IDENTITY_EXPONENT;
+      write_sb <= result_sb;
+      write_sb_valid <= result_sb_valid;
+    end
+    if (w30_load) begin
+      write_word[191:160] <= write_sb_valid ? result_w30 : IDENTITY_WORD[191:160];
+    end
   end
 
-  // Whitener reads take the port first, and a write waits for a free cycle. The write register
-  // may be reloaded on the edge that completes its write.
-  assign write_issue = write_full && !writing && !fac_rd_req;
+  // Whitener reads take the port first, and a write waits for a free cycle and for W30. The
+  // write register may be reloaded on the edge that completes its write.
+  assign write_issue = write_full && !w30_load && !writing && !fac_rd_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

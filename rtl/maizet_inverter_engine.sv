@@ -29,7 +29,9 @@ module maizet_inverter_engine (
   input  logic [17:0]        front_seed_t1,
   input  logic               result_free,
   output logic               result_valid,
-  output logic [255:0]       result_word,
+  output logic [63:0]        result_high,
+  output logic [31:0]        result_w30,
+  output logic [159:0]       result_low,
   output logic [4:0]         result_exponent,
   output logic [4:0]         result_sb,
   output logic               result_sb_valid,
@@ -101,16 +103,32 @@ module maizet_inverter_engine (
     return 20'(shifted);
   endfunction
 
-  function automatic logic signed [15:0] short_w(input logic signed [39:0] p, input logic [2:0] s);
+  // Off-diagonal inverse entries are shifted and range-checked in P, then negated and
+  // saturated in S1.
+  typedef struct packed {
+    logic        over;
+    logic        under;
+    logic [15:0] low;
+  } w_part_t;
+
+  function automatic w_part_t prescale_w(input logic signed [39:0] p, input logic [2:0] s);
     logic signed [39:0] shifted;
+    w_part_t part;
     shifted = p >>> (5'd17 - 5'(s));
-    if (shifted > 40'sd32768) begin
+    part.over = shifted > 40'sd32768;
+    part.under = shifted < -40'sd32767;
+    part.low = shifted[15:0];
+    return part;
+  endfunction
+
+  function automatic logic signed [15:0] finish_w(input w_part_t part);
+    if (part.over) begin
       return -16'sd32768;
     end
-    if (shifted < -40'sd32767) begin
+    if (part.under) begin
       return 16'sd32767;
     end
-    return -shifted[15:0];
+    return -signed'(part.low);
   endfunction
 
   function automatic logic signed [15:0] diagonal_w(input logic [17:0] y, input logic [2:0] s);
@@ -211,7 +229,7 @@ module maizet_inverter_engine (
 
   maizet_inverter_seed u_seed (
     .clk     (gated_clk),
-    .d       (ring_s1.dval),
+    .d       (ring_s2.dval),
     .s       (seed_s),
     .u_short (seed_u),
     .y_seed  (seed_y),
@@ -229,8 +247,6 @@ module maizet_inverter_engine (
   logic signed [19:0] t_new;
   logic signed [19:0] a_new;
   logic signed [19:0] b_new;
-  logic signed [15:0] w30_re;
-  logic signed [15:0] w30_im;
 
   assign p0 = prod[0];
   assign p1 = prod[1];
@@ -239,8 +255,6 @@ module maizet_inverter_engine (
   assign load = front_ready && !stall && (!active_p || step_p == 5'(LAST_STEP));
   assign y_new = 18'(p0 >>> 17);
   assign y20 = signed'({2'b00, y_new});
-  assign w30_re = short_w(p0, ring_p.sj);
-  assign w30_im = short_w(p1, ring_p.sj);
 
   always_comb begin
     next = ring_p;
@@ -319,7 +333,6 @@ module maizet_inverter_engine (
           next_b[3] = signed'({2'b00, ring_p.yj});
         end
         5'd7: begin
-          next.dval = 38'(ring_p.dval - p0 - p1);
           next.l30_re = short_l(p2, ring_p.sj);
           next.l30_im = short_l(p3, ring_p.sj);
           next_a[0] = ring_p.l20_re;
@@ -334,8 +347,6 @@ module maizet_inverter_engine (
 
         // column 0 updates under the second square root
         5'd8: begin
-          next.dacc2 = 38'(ring_p.dacc2 - p0 - p1);
-          next.c21_re = 38'(ring_p.c21_re - p2 - p3);
           next_a[1] = ring_p.l20_im;
           next_b[1] = ring_p.l10_re;
           next_a[2] = ring_p.l20_re;
@@ -344,8 +355,6 @@ module maizet_inverter_engine (
           next_b[3] = ring_p.l30_re;
         end
         5'd9: begin
-          next.c21_im = 38'(ring_p.c21_im - p1 + p2);
-          next.dacc3 = 38'(ring_p.dacc3 - p3);
           next_a[1] = ring_p.l30_im;
           next_b[1] = ring_p.l30_im;
           next_a[2] = ring_p.l30_re;
@@ -354,8 +363,6 @@ module maizet_inverter_engine (
           next_b[3] = ring_p.l10_im;
         end
         5'd10: begin
-          next.dacc3 = 38'(ring_p.dacc3 - p1);
-          next.c31_re = 38'(ring_p.c31_re - p2 - p3);
           next_a[1] = ring_p.l30_im;
           next_b[1] = ring_p.l10_re;
           next_a[2] = ring_p.l30_re;
@@ -364,8 +371,6 @@ module maizet_inverter_engine (
           next_b[3] = ring_p.l20_re;
         end
         5'd11: begin
-          next.c31_im = 38'(ring_p.c31_im - p1 + p2);
-          next.c32_re = 38'(ring_p.c32_re - p3);
           next_a[1] = ring_p.l30_im;
           next_b[1] = ring_p.l20_im;
           next_a[2] = ring_p.l30_im;
@@ -374,8 +379,6 @@ module maizet_inverter_engine (
           next_b[3] = ring_p.l20_im;
         end
         5'd12: begin
-          next.c32_re = 38'(ring_p.c32_re - p1);
-          next.c32_im = 38'(ring_p.c32_im - p2 + p3);
           next_a[1] = ring_p.l10_re;
           next_b[1] = 20'(ring_p.w00);
           next_a[2] = ring_p.l10_im;
@@ -414,9 +417,6 @@ module maizet_inverter_engine (
           next_b[3] = signed'({2'b00, ring_p.yj});
         end
         5'd15: begin
-          next.dval = 38'(ring_p.dacc2 - p0 - p1);
-          next.w10_re = short_w(p2, ring_p.sj);
-          next.w10_im = short_w(p3, ring_p.sj);
           next_a[0] = 20'(ring_p.c31_re);
           next_b[0] = 20'(ring_p.c31_re);
           next_a[1] = 20'(ring_p.c31_im);
@@ -429,8 +429,6 @@ module maizet_inverter_engine (
 
         // column 1 updates under the third square root
         5'd16: begin
-          next.dacc3 = 38'(ring_p.dacc3 - p0 - p1);
-          next.c32_re = 38'(ring_p.c32_re - p2 - p3);
           next_a[1] = 20'(ring_p.c31_im);
           next_b[1] = 20'(ring_p.c21_re);
           next_a[2] = 20'(ring_p.c31_re);
@@ -439,7 +437,6 @@ module maizet_inverter_engine (
           next_b[3] = 20'(ring_p.w11);
         end
         5'd17: begin
-          next.c32_im = 38'(ring_p.c32_im - p1 + p2);
           next.va_re = 36'(short14(36'(p3)));
           next_a[1] = 20'(ring_p.c21_im);
           next_b[1] = 20'(ring_p.w11);
@@ -450,7 +447,6 @@ module maizet_inverter_engine (
         end
         5'd18: begin
           next.va_im = 36'(short14(36'(p1)));
-          next.vb_re = 36'(p2 + p3);
           next_a[1] = 20'(ring_p.c21_im);
           next_b[1] = 20'(ring_p.w10_im);
           next_a[2] = ring_p.l20_im;
@@ -459,8 +455,6 @@ module maizet_inverter_engine (
           next_b[3] = 20'(ring_p.w10_im);
         end
         5'd19: begin
-          next.vb_re = 36'(ring_p.vb_re - p1);
-          next.vb_im = 36'(p2 + p3);
           next_a[1] = 20'(ring_p.c21_im);
           next_b[1] = 20'(ring_p.w10_re);
           next_a[2] = 20'(ring_p.c31_re);
@@ -469,7 +463,6 @@ module maizet_inverter_engine (
           next_b[3] = 20'(ring_p.w11);
         end
         5'd20: begin
-          next.vb_im = 36'(ring_p.vb_im + p1);
           next.vc_re = 36'(p2);
           next.vc_im = 36'(p3);
           next_a[1] = ring_p.l30_re;
@@ -484,7 +477,6 @@ module maizet_inverter_engine (
         5'd21: begin
           next.yj = y_new;
           next.w22 = diagonal_w(y_new, ring_p.sj);
-          next.vd_re = 36'(p1 + p3);
           next.vd_im = 36'(p2);
           next_a[0] = short12(ring_p.c32_re);
           next_b[0] = y20;
@@ -500,8 +492,6 @@ module maizet_inverter_engine (
           b_new = short_l(p1, ring_p.sj);
           next.c32_re = 38'(a_new);
           next.c32_im = 38'(b_new);
-          next.w21_re = short_w(p2, ring_p.sj);
-          next.w21_im = short_w(p3, ring_p.sj);
           next_a[0] = a_new;
           next_b[0] = a_new;
           next_a[1] = b_new;
@@ -512,9 +502,6 @@ module maizet_inverter_engine (
           next_b[3] = signed'({2'b00, ring_p.yj});
         end
         5'd23: begin
-          next.dval = 38'(ring_p.dacc3 - p0 - p1);
-          next.w20_re = short_w(p2, ring_p.sj);
-          next.w20_im = short_w(p3, ring_p.sj);
           next_a[0] = 20'(ring_p.c31_im);
           next_b[0] = 20'(ring_p.w10_im);
           next_a[1] = 20'(ring_p.c31_re);
@@ -527,8 +514,6 @@ module maizet_inverter_engine (
 
         // inverse sums under the last square root
         5'd24: begin
-          next.vd_re = 36'(ring_p.vd_re - p0);
-          next.vd_im = 36'(ring_p.vd_im + p1 + p2);
           next.va_re = 36'(short14(36'(p3)));
           next_a[1] = 20'(ring_p.c32_im);
           next_b[1] = 20'(ring_p.w22);
@@ -539,7 +524,6 @@ module maizet_inverter_engine (
         end
         5'd25: begin
           next.va_im = 36'(short14(36'(p1)));
-          next.vc_re = 36'(ring_p.vc_re + p2 - p3);
           next_a[1] = 20'(ring_p.c32_re);
           next_b[1] = 20'(ring_p.w21_im);
           next_a[2] = 20'(ring_p.c32_im);
@@ -548,18 +532,12 @@ module maizet_inverter_engine (
           next_b[3] = 20'(ring_p.w20_re);
         end
         5'd26: begin
-          next.vc_im = 36'(ring_p.vc_im + p1 + p2);
-          next.vd_re = 36'(ring_p.vd_re + p3);
           next_a[1] = 20'(ring_p.c32_im);
           next_b[1] = 20'(ring_p.w20_im);
           next_a[2] = 20'(ring_p.c32_re);
           next_b[2] = 20'(ring_p.w20_im);
           next_a[3] = 20'(ring_p.c32_im);
           next_b[3] = 20'(ring_p.w20_re);
-        end
-        5'd27: begin
-          next.vd_re = 36'(ring_p.vd_re - p1);
-          next.vd_im = 36'(ring_p.vd_im + p2 + p3);
         end
 
         // column 3
@@ -576,10 +554,6 @@ module maizet_inverter_engine (
           next_b[3] = y20;
         end
         5'd30: begin
-          next.w32_re = short_w(p0, ring_p.sj);
-          next.w32_im = short_w(p1, ring_p.sj);
-          next.w31_re = short_w(p2, ring_p.sj);
-          next.w31_im = short_w(p3, ring_p.sj);
           next_a[0] = short14(ring_p.vd_re);
           next_b[0] = signed'({2'b00, ring_p.yj});
           next_a[1] = short14(ring_p.vd_im);
@@ -626,6 +600,139 @@ module maizet_inverter_engine (
 
   assign front_taken = load;
 
+  // Accumulations and inverse entries that only update the context are formed in P and
+  // applied in S1, so that no product meets a wide add and a saturation in one cycle. Every
+  // field is read again no earlier than the next step, two cycles after S1.
+  logic signed [37:0] sum_a;
+  logic signed [37:0] sum_b;
+
+  always_comb begin
+    sum_a = '0;
+    sum_b = '0;
+    case (step_p)
+      5'd7, 5'd8, 5'd15, 5'd16, 5'd23: sum_a = 38'(p0 + p1);
+      5'd9, 5'd11, 5'd17: sum_a = 38'(p2 - p1);
+      5'd10, 5'd12, 5'd19, 5'd20, 5'd27: sum_a = 38'(p1);
+      5'd21: sum_a = 38'(p1 + p3);
+      5'd24: sum_a = 38'(p0);
+      5'd26: sum_a = 38'(p1 + p2);
+      default: begin
+      end
+    endcase
+    case (step_p)
+      5'd8, 5'd10, 5'd16, 5'd18, 5'd19, 5'd27: sum_b = 38'(p2 + p3);
+      5'd9, 5'd11, 5'd26: sum_b = 38'(p3);
+      5'd12: sum_b = 38'(p3 - p2);
+      5'd24: sum_b = 38'(p1 + p2);
+      5'd25: sum_b = 38'(p2 - p3);
+      default: begin
+      end
+    endcase
+  end
+
+  logic [4:0]         settle_step;
+  logic signed [37:0] settle_a;
+  logic signed [37:0] settle_b;
+  w_part_t            settle_w [4];
+
+  always_ff @(posedge gated_clk) begin
+    settle_step <= (active_p && !load) ? step_p : 5'd0;
+    settle_a <= sum_a;
+    settle_b <= sum_b;
+    for (int m = 0; m < 4; m++) begin
+      settle_w[m] <= prescale_w(prod[m], ring_p.sj);
+    end
+  end
+
+  // apply the deferred updates in S1
+  context_t settled;
+
+  always_comb begin
+    settled = ring_s1;
+    case (settle_step)
+      5'd7: begin
+        settled.dval = ring_s1.dval - settle_a;
+      end
+      5'd8: begin
+        settled.dacc2 = ring_s1.dacc2 - settle_a;
+        settled.c21_re = ring_s1.c21_re - settle_b;
+      end
+      5'd9: begin
+        settled.c21_im = ring_s1.c21_im + settle_a;
+        settled.dacc3 = ring_s1.dacc3 - settle_b;
+      end
+      5'd10: begin
+        settled.dacc3 = ring_s1.dacc3 - settle_a;
+        settled.c31_re = ring_s1.c31_re - settle_b;
+      end
+      5'd11: begin
+        settled.c31_im = ring_s1.c31_im + settle_a;
+        settled.c32_re = ring_s1.c32_re - settle_b;
+      end
+      5'd12: begin
+        settled.c32_re = ring_s1.c32_re - settle_a;
+        settled.c32_im = ring_s1.c32_im + settle_b;
+      end
+      5'd15: begin
+        settled.dval = ring_s1.dacc2 - settle_a;
+        settled.w10_re = finish_w(settle_w[2]);
+        settled.w10_im = finish_w(settle_w[3]);
+      end
+      5'd16: begin
+        settled.dacc3 = ring_s1.dacc3 - settle_a;
+        settled.c32_re = ring_s1.c32_re - settle_b;
+      end
+      5'd17: begin
+        settled.c32_im = ring_s1.c32_im + settle_a;
+      end
+      5'd18: begin
+        settled.vb_re = 36'(settle_b);
+      end
+      5'd19: begin
+        settled.vb_re = ring_s1.vb_re - 36'(settle_a);
+        settled.vb_im = 36'(settle_b);
+      end
+      5'd20: begin
+        settled.vb_im = ring_s1.vb_im + 36'(settle_a);
+      end
+      5'd21: begin
+        settled.vd_re = 36'(settle_a);
+      end
+      5'd22: begin
+        settled.w21_re = finish_w(settle_w[2]);
+        settled.w21_im = finish_w(settle_w[3]);
+      end
+      5'd23: begin
+        settled.dval = ring_s1.dacc3 - settle_a;
+        settled.w20_re = finish_w(settle_w[2]);
+        settled.w20_im = finish_w(settle_w[3]);
+      end
+      5'd24: begin
+        settled.vd_re = ring_s1.vd_re - 36'(settle_a);
+        settled.vd_im = ring_s1.vd_im + 36'(settle_b);
+      end
+      5'd25: begin
+        settled.vc_re = ring_s1.vc_re + 36'(settle_b);
+      end
+      5'd26: begin
+        settled.vc_im = ring_s1.vc_im + 36'(settle_a);
+        settled.vd_re = ring_s1.vd_re + 36'(settle_b);
+      end
+      5'd27: begin
+        settled.vd_re = ring_s1.vd_re - 36'(settle_a);
+        settled.vd_im = ring_s1.vd_im + 36'(settle_b);
+      end
+      5'd30: begin
+        settled.w32_re = finish_w(settle_w[0]);
+        settled.w32_im = finish_w(settle_w[1]);
+        settled.w31_re = finish_w(settle_w[2]);
+        settled.w31_im = finish_w(settle_w[3]);
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // advance the ring
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -644,7 +751,7 @@ module maizet_inverter_engine (
     step_s2 <= step_s1;
     step_p <= step_s2;
     ring_s1 <= next;
-    ring_s2 <= ring_s1;
+    ring_s2 <= settled;
     ring_p <= ring_s2;
     for (int m = 0; m < 4; m++) begin
       op_a[m] <= next_a[m];
@@ -657,9 +764,12 @@ module maizet_inverter_engine (
   assign result_sb = ring_p.sb;
   assign result_sb_valid = ring_p.sb_valid;
   assign result_exponent = ring_p.exponent;
-  assign result_word = {ring_p.w32_im, ring_p.w32_re, ring_p.w31_im, ring_p.w31_re, w30_im, w30_re,
-                        ring_p.w21_im, ring_p.w21_re, ring_p.w20_im, ring_p.w20_re,
-                        ring_p.w10_im, ring_p.w10_re, ring_p.w33, ring_p.w22, ring_p.w11, ring_p.w00};
+  assign result_high = {ring_p.w32_im, ring_p.w32_re, ring_p.w31_im, ring_p.w31_re};
+  assign result_low = {ring_p.w21_im, ring_p.w21_re, ring_p.w20_im, ring_p.w20_re,
+                       ring_p.w10_im, ring_p.w10_re, ring_p.w33, ring_p.w22, ring_p.w11, ring_p.w00};
+
+  // W30 is ready one cycle after result_valid, from the products of the last step.
+  assign result_w30 = {finish_w(settle_w[1]), finish_w(settle_w[0])};
 
   // ask for the next sub-band while a context is idle or about to finish
   assign read_soon = !active_s1 || !active_s2 || !active_p

@@ -184,31 +184,38 @@ module maizet_inverter_front (
     return 35'(signed'(word[32*position+31 -: 32]));
   endfunction
 
+  // Select the entries one cycle ahead of their scaling, so that the run select and its
+  // fanout stay out of the shifter path.
   logic signed [34:0] scale_in [4];
   logic signed [31:0] scaled [4];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      scale_in[i] = 35'(loaded[i]);
+  always_ff @(posedge gated_clk) begin
+    if (run[3]) begin
+      for (int i = 0; i < 4; i++) begin
+        scale_in[i] <= 35'(loaded[i]);
+      end
+    end
+    if (run[4]) begin
+      scale_in[0] <= entry(word0, 4);
+      scale_in[1] <= entry(word0, 5);
+      scale_in[2] <= entry(word0, 6);
+      scale_in[3] <= entry(word0, 7);
     end
     if (run[5]) begin
-      scale_in[0] = entry(word0, 4);
-      scale_in[1] = entry(word0, 5);
-      scale_in[2] = entry(word0, 6);
-      scale_in[3] = entry(word0, 7);
+      scale_in[0] <= entry(word1, 2);
+      scale_in[1] <= entry(word1, 3);
+      scale_in[2] <= entry(word1, 0);
+      scale_in[3] <= entry(word1, 1);
     end
     if (run[6]) begin
-      scale_in[0] = entry(word1, 2);
-      scale_in[1] = entry(word1, 3);
-      scale_in[2] = entry(word1, 0);
-      scale_in[3] = entry(word1, 1);
+      scale_in[0] <= entry(word1, 4);
+      scale_in[1] <= entry(word1, 5);
+      scale_in[2] <= entry(word1, 6);
+      scale_in[3] <= entry(word1, 7);
     end
-    if (run[7]) begin
-      scale_in[0] = entry(word1, 4);
-      scale_in[1] = entry(word1, 5);
-      scale_in[2] = entry(word1, 6);
-      scale_in[3] = entry(word1, 7);
-    end
+  end
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
       scaled[i] = scale(scale_in[i], half_exponent);
     end

@@ -12,8 +12,6 @@ module maizet_inverter_seed (
   logic        above_range;
   logic [29:0] clamped_d;
   logic [2:0]  clamped_s;
-  logic [29:0] d_q;
-  logic [2:0]  s_q;
   logic [29:0] u;
   logic [5:0]  index;
 
@@ -48,16 +46,11 @@ module maizet_inverter_seed (
     end
   end
 
-  always_ff @(posedge clk) begin
-    d_q <= clamped_d;
-    s_q <= clamped_s;
-  end
-
   // normalise
-  assign u = d_q << (2 * s_q);
+  assign u = clamped_d << (2 * clamped_s);
 
   always_ff @(posedge clk) begin
-    s <= s_q;
+    s <= clamped_s;
     u_short <= u[29:11];
     index <= u[29:24];
   end

@@ -22,9 +22,9 @@ module maizet_whitener (
 
   // With step = 16 block + phase, tone k is read at phase 13 of block k,
   // multiplied in phases 0 to 15 of block k + 1 (occasion 0 first) and
-  // written back at phase 6 of block k + 2.
+  // written back at phase 7 of block k + 2.
   localparam logic [11:0] FIRST_STEP = 12'd13;
-  localparam logic [11:0] LAST_STEP = 12'd2245;
+  localparam logic [11:0] LAST_STEP = 12'd2246;
   localparam logic [7:0]  LAST_TONE = 8'd138;
 
   logic [11:0] step;
@@ -76,7 +76,7 @@ module maizet_whitener (
 
   // Request tone words for the next cycle
   assign read_next = busy & (phase == 4'd13) & (block <= LAST_TONE);
-  assign write_next = busy & (phase == 4'd5) & (block >= 8'd2) & (block <= LAST_TONE + 8'd2);
+  assign write_next = busy & (phase == 4'd6) & (block >= 8'd2) & (block <= LAST_TONE + 8'd2);
   assign address_next = read_next ? block : block - 8'd2;
 
   // Request one factor per occupied occasion and tone
@@ -118,17 +118,33 @@ module maizet_whitener (
   end
 
   // Queue the factor by multiply step
-  // The multipliers read slot 0 with no select, and the queue moves down one
-  // slot a cycle. The top slot is read only in the cycle after a load, so it
-  // takes the SRAM output on every edge and needs no hold.
-  logic [255:0] factor;
+  // The queue holds slots 1 to 7 and moves down one slot a cycle. The top slot
+  // is read only in the cycle after a load, so it takes the SRAM output on
+  // every edge and needs no hold.
+  logic [223:0] factor;
 
   always_ff @(posedge datapath_clk) begin
-    factor[255:224] <= fac_rd_data[255:224];
+    factor[223:192] <= fac_rd_data[255:224];
     if (fac_rd_valid) begin
-      factor[223:0] <= {fac_rd_data[223:160], fac_rd_data[63:32], fac_rd_data[159:64], fac_rd_data[31:0]};
+      factor[191:0] <= {fac_rd_data[223:160], fac_rd_data[63:32], fac_rd_data[159:64]};
     end else begin
-      factor[223:0] <= factor[255:32];
+      factor[191:0] <= factor[223:32];
+    end
+  end
+
+  // Copy slot 0 once per product
+  // Each copy drives two multipliers instead of four. Synthesis would merge
+  // the copies without keep, and the placer then buffers the shared net ahead
+  // of the partial products.
+  logic [63:0] factor_operand;
+
+  for (genvar m = 0; m < 4; m++) begin : g_factor_operand
+    (* keep *) always_ff @(posedge datapath_clk) begin
+      if (fac_rd_valid) begin
+        factor_operand[16 * m +: 16] <= fac_rd_data[16 * (m % 2) +: 16];
+      end else begin
+        factor_operand[16 * m +: 16] <= factor[16 * (m % 2) +: 16];
+      end
     end
   end
 
@@ -140,7 +156,7 @@ module maizet_whitener (
     if (fac_rd_valid) begin
       shift_loaded <= 5'(7'sd29 - 7'(signed'(fac_rd_exp)) - 7'(signed'({1'b0, gain_q})));
     end
-    if (phase[2:0] == 3'd4) begin
+    if (phase[2:0] == 3'd5) begin
       scale_shift <= shift_loaded;
     end
   end
@@ -195,6 +211,8 @@ module maizet_whitener (
   // Multiply
   // A single step gives re = p0 - p1 and im = p2 + p3. A paired step gives
   // the first tone's term in p0 and p2 and the second's in p3 and p1.
+  // Each product is split at bit 10 of the tone sum into two multipliers,
+  // and the halves are added in a third stage.
   logic signed [35:0] product [4];
   logic [19:0]        operand [4];
 
@@ -204,16 +222,37 @@ module maizet_whitener (
   assign operand[3] = second_re;
 
   for (genvar m = 0; m < 4; m++) begin : g_mult
+    logic signed [26:0] lower_part;
+    logic signed [25:0] upper_part;
+    logic signed [35:0] whole;
+
     maizet_multiplier #(
       .A_WIDTH (16),
-      .B_WIDTH (20)
-    ) u_mult (
+      .B_WIDTH (11)
+    ) u_lower (
       .clk     (datapath_clk),
       .enable  (1'b1),
-      .a       (m % 2 == 0 ? factor[15:0] : factor[31:16]),
-      .b       (operand[m]),
-      .product (product[m])
+      .a       (factor_operand[16 * m +: 16]),
+      .b       ({1'b0, operand[m][9:0]}),
+      .product (lower_part)
     );
+
+    maizet_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (10)
+    ) u_upper (
+      .clk     (datapath_clk),
+      .enable  (1'b1),
+      .a       (factor_operand[16 * m +: 16]),
+      .b       (operand[m][19:10]),
+      .product (upper_part)
+    );
+
+    always_ff @(posedge datapath_clk) begin
+      whole <= (36'(upper_part) <<< 10) + 36'(lower_part);
+    end
+
+    assign product[m] = whole;
   end
 
   // Decode the step of each stage
@@ -221,9 +260,9 @@ module maizet_whitener (
   logic [2:0] sum_step;
   logic [3:0] finish_step;
 
-  assign term_step = phase[1:0] - 2'd3;
-  assign sum_step = phase[2:0] - 3'd4;
-  assign finish_step = phase - 4'd6;
+  assign term_step = phase[1:0];
+  assign sum_step = phase[2:0] - 3'd5;
+  assign finish_step = phase - 4'd7;
 
   // Form the terms
   logic               term_paired;

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Extractor and tone buffer unit test
 #
-# Usage: tests/unit/extractor/run.sh [--seed N] [--corrupt]
+# Usage: tests/unit/extractor/run.sh [--seed N] [--corrupt] [--work DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -13,6 +13,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --seed) seed=$2; shift 2 ;;
     --corrupt) generate_options+=(--corrupt); shift ;;
+    --work) work=$2; shift 2 ;;
     *) echo "unknown option $1"; echo "EXTRACTOR FAIL"; exit 1 ;;
   esac
 done
