@@ -154,7 +154,7 @@ module maizet_covariance
     end
   end
 
-  // Gate the product and term registers
+  // Gate the product and partial sum registers
   // Both load on every tick and each stage is read only in the cycle after its own tick.
   logic multiply_clk;
   logic term_clk;
@@ -181,12 +181,47 @@ module maizet_covariance
 
   // Load both groups' operands with the tone and move group 1 up after one cycle
   // The operands of the second cycle wait in *_next, so no select sits in front of the multipliers.
+  // The operands load with every offered item, so that the select comes from registers and not
+  // from the late accept. The product registers load only with a token, so a load that is not
+  // accepted is never used.
+  // Each half product reads its own copy of the multiplicand, to keep the fanout of one flop
+  // low. The copies are kept apart, because synthesis would merge them.
+  logic [3:0][15:0] square_low_operand;
+  logic [3:0][15:0] square_high_operand;
+  logic             operand_load;
+
+  assign operand_load = in_valid && !samples_busy;
+
   always_ff @(posedge clk) begin
-    if (accept_tone) begin
-      square_operand <= {in_q[1], in_i[1], in_q[0], in_i[0]};
+    if (operand_load) begin
       square_next <= {in_q[3], in_i[3], in_q[2], in_i[2]};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      square_operand <= {in_q[1], in_i[1], in_q[0], in_i[0]};
     end else if (samples_busy) begin
       square_operand <= square_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      square_low_operand <= {in_q[1], in_i[1], in_q[0], in_i[0]};
+    end else if (samples_busy) begin
+      square_low_operand <= square_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      square_high_operand <= {in_q[1], in_i[1], in_q[0], in_i[0]};
+    end else if (samples_busy) begin
+      square_high_operand <= square_next;
     end
   end
 
@@ -196,7 +231,8 @@ module maizet_covariance
       .B_WIDTH (16)
     ) u_square (
       .clk          (multiply_clk),
-      .a            (square_operand[m]),
+      .a_low        (square_low_operand[m]),
+      .a_high       (square_high_operand[m]),
       .b            (square_operand[m]),
       .low_product  (square_low[m]),
       .high_product (square_high[m])
@@ -210,10 +246,13 @@ module maizet_covariance
   localparam int COLUMN1 [3] = '{1, 1, 2};
 
   logic [2:0][16:0] cross_a_low_operand;
+  logic [2:0][16:0] cross_a_split_operand;
   logic [2:0][15:0] cross_a_high_operand;
   logic [2:0][16:0] cross_b_low_operand;
+  logic [2:0][16:0] cross_b_split_operand;
   logic [2:0][15:0] cross_b_high_operand;
   logic [2:0][16:0] cross_c_low_operand;
+  logic [2:0][16:0] cross_c_split_operand;
   logic [2:0][15:0] cross_c_high_operand;
   logic [2:0][16:0] cross_a_low_next;
   logic [2:0][15:0] cross_a_high_next;
@@ -224,21 +263,28 @@ module maizet_covariance
   logic [2:0][2:0][25:0] cross_low;
   logic [2:0][2:0][24:0] cross_high;
 
+  // Give the multiplicands a second copy (*_split) for the high half products
   for (genvar k = 0; k < 3; k++) begin : g_pair
     always_ff @(posedge clk) begin
-      if (accept_tone) begin
-        cross_a_low_operand[k] <= in_sum[ROW0[k]];
-        cross_a_high_operand[k] <= in_i[COLUMN0[k]];
-        cross_b_low_operand[k] <= in_sum[COLUMN0[k]];
-        cross_b_high_operand[k] <= in_i[ROW0[k]];
-        cross_c_low_operand[k] <= in_diff[COLUMN0[k]];
-        cross_c_high_operand[k] <= in_q[ROW0[k]];
+      if (operand_load) begin
         cross_a_low_next[k] <= in_sum[ROW1[k]];
         cross_a_high_next[k] <= in_i[COLUMN1[k]];
         cross_b_low_next[k] <= in_sum[COLUMN1[k]];
         cross_b_high_next[k] <= in_i[ROW1[k]];
         cross_c_low_next[k] <= in_diff[COLUMN1[k]];
         cross_c_high_next[k] <= in_q[ROW1[k]];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (operand_load) begin
+        cross_a_low_operand[k] <= in_sum[ROW0[k]];
+        cross_a_high_operand[k] <= in_i[COLUMN0[k]];
+        cross_b_low_operand[k] <= in_sum[COLUMN0[k]];
+        cross_b_high_operand[k] <= in_i[ROW0[k]];
+        cross_c_low_operand[k] <= in_diff[COLUMN0[k]];
+        cross_c_high_operand[k] <= in_q[ROW0[k]];
       end else if (samples_busy) begin
         cross_a_low_operand[k] <= cross_a_low_next[k];
         cross_a_high_operand[k] <= cross_a_high_next[k];
@@ -249,12 +295,26 @@ module maizet_covariance
       end
     end
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (operand_load) begin
+        cross_a_split_operand[k] <= in_sum[ROW0[k]];
+        cross_b_split_operand[k] <= in_sum[COLUMN0[k]];
+        cross_c_split_operand[k] <= in_diff[COLUMN0[k]];
+      end else if (samples_busy) begin
+        cross_a_split_operand[k] <= cross_a_low_next[k];
+        cross_b_split_operand[k] <= cross_b_low_next[k];
+        cross_c_split_operand[k] <= cross_c_low_next[k];
+      end
+    end
+
     maizet_covariance_multiplier #(
       .A_WIDTH (17),
       .B_WIDTH (16)
     ) u_cross_a (
       .clk          (multiply_clk),
-      .a            (cross_a_low_operand[k]),
+      .a_low        (cross_a_low_operand[k]),
+      .a_high       (cross_a_split_operand[k]),
       .b            (cross_a_high_operand[k]),
       .low_product  (cross_low[k][0]),
       .high_product (cross_high[k][0])
@@ -265,7 +325,8 @@ module maizet_covariance
       .B_WIDTH (16)
     ) u_cross_b (
       .clk          (multiply_clk),
-      .a            (cross_b_low_operand[k]),
+      .a_low        (cross_b_low_operand[k]),
+      .a_high       (cross_b_split_operand[k]),
       .b            (cross_b_high_operand[k]),
       .low_product  (cross_low[k][1]),
       .high_product (cross_high[k][1])
@@ -276,63 +337,76 @@ module maizet_covariance
       .B_WIDTH (16)
     ) u_cross_c (
       .clk          (multiply_clk),
-      .a            (cross_c_low_operand[k]),
+      .a_low        (cross_c_low_operand[k]),
+      .a_high       (cross_c_split_operand[k]),
       .b            (cross_c_high_operand[k]),
       .low_product  (cross_low[k][2]),
       .high_product (cross_high[k][2])
     );
   end
 
-  // Add four half products in carry-save form and one carry-propagate adder
+  // Compress four half products and the running sum into two vectors
   // Subtracting a product inverts both its halves and adds two, which fills the free carry bits.
-  function automatic logic [32:0] combine(input logic [32:0] low_0, input logic [32:0] high_0,
-                                          input logic [32:0] low_1, input logic [32:0] high_1,
-                                          input logic subtract);
-    logic [32:0] addend_low;
-    logic [32:0] addend_high;
-    logic [32:0] sum_0;
-    logic [32:0] carry_0;
-    logic [32:0] sum_1;
-    logic [32:0] carry_1;
+  // The vectors are 36 bits wide like the sums, so the carry-propagate adder of the accumulate
+  // stage gives the exact sum.
+  function automatic logic [71:0] compress(input logic [35:0] low_0, input logic [35:0] high_0,
+                                           input logic [35:0] low_1, input logic [35:0] high_1,
+                                           input logic [35:0] base, input logic subtract);
+    logic [35:0] addend_low;
+    logic [35:0] addend_high;
+    logic [35:0] sum_0;
+    logic [35:0] carry_0;
+    logic [35:0] sum_1;
+    logic [35:0] carry_1;
+    logic [35:0] sum_2;
+    logic [35:0] carry_2;
     addend_low = subtract ? ~low_1 : low_1;
     addend_high = subtract ? ~high_1 : high_1;
     sum_0 = low_0 ^ high_0 ^ addend_low;
-    carry_0 = {(low_0[31:0] & high_0[31:0]) | (low_0[31:0] & addend_low[31:0]) | (high_0[31:0] & addend_low[31:0]),
+    carry_0 = {(low_0[34:0] & high_0[34:0]) | (low_0[34:0] & addend_low[34:0]) | (high_0[34:0] & addend_low[34:0]),
                subtract};
     sum_1 = sum_0 ^ carry_0 ^ addend_high;
-    carry_1 = {(sum_0[31:0] & carry_0[31:0]) | (sum_0[31:0] & addend_high[31:0]) | (carry_0[31:0] & addend_high[31:0]),
+    carry_1 = {(sum_0[34:0] & carry_0[34:0]) | (sum_0[34:0] & addend_high[34:0]) | (carry_0[34:0] & addend_high[34:0]),
                subtract};
-    return sum_1 + carry_1;
+    sum_2 = sum_1 ^ carry_1 ^ base;
+    carry_2 = {(sum_1[34:0] & carry_1[34:0]) | (sum_1[34:0] & base[34:0]) | (carry_1[34:0] & base[34:0]), 1'b0};
+    return {carry_2, sum_2};
   endfunction
 
-  logic [7:0][32:0] term;
-
-  always_ff @(posedge term_clk) begin
-    for (int d = 0; d < 2; d++) begin
-      term[d] <= combine(33'(signed'(square_low[2*d])), (33'(signed'(square_high[2*d])) << 8),
-                         33'(signed'(square_low[2*d+1])), (33'(signed'(square_high[2*d+1])) << 8), 1'b0);
-    end
-    for (int k = 0; k < 3; k++) begin
-      term[2+2*k] <= combine(33'(signed'(cross_low[k][0])), (33'(signed'(cross_high[k][0])) << 8),
-                             33'(signed'(cross_low[k][2])), (33'(signed'(cross_high[k][2])) << 8), 1'b1);
-      term[3+2*k] <= combine(33'(signed'(cross_low[k][0])), (33'(signed'(cross_high[k][0])) << 8),
-                             33'(signed'(cross_low[k][1])), (33'(signed'(cross_high[k][1])) << 8), 1'b1);
-    end
-  end
-
-  // Accumulate one group of one occasion per cycle
+  // Pick the running sum one stage ahead of the accumulate
+  // The same group of one occasion comes back at most every other cycle, so the sum register
+  // read here already holds the previous update.
   // A sub-band has at most 12 tones and each term is at most 2^31 in magnitude, so 36 bits hold
   // every sum exactly.
   logic [1:0][1:0][7:0][35:0] sum_q;
   logic [1:0][1:0][7:0][23:0] hold_q;
-  logic [7:0][35:0]           sum_selected;
+  logic [7:0][35:0]           sum_base;
+  logic [7:0][35:0]           partial_sum;
+  logic [7:0][35:0]           partial_carry;
   logic [7:0][35:0]           sum_next;
 
-  assign sum_selected = sum_q[term_token.occasion][term_token.group];
+  assign sum_base = product_token.first ? '0 : sum_q[product_token.occasion][product_token.group];
 
+  always_ff @(posedge term_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      {partial_carry[d], partial_sum[d]} <= compress(36'(signed'(square_low[2*d])), (36'(signed'(square_high[2*d])) << 8),
+                                                     36'(signed'(square_low[2*d+1])), (36'(signed'(square_high[2*d+1])) << 8),
+                                                     sum_base[d], 1'b0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      {partial_carry[2+2*k], partial_sum[2+2*k]} <= compress(36'(signed'(cross_low[k][0])), (36'(signed'(cross_high[k][0])) << 8),
+                                                             36'(signed'(cross_low[k][2])), (36'(signed'(cross_high[k][2])) << 8),
+                                                             sum_base[2+2*k], 1'b1);
+      {partial_carry[3+2*k], partial_sum[3+2*k]} <= compress(36'(signed'(cross_low[k][0])), (36'(signed'(cross_high[k][0])) << 8),
+                                                             36'(signed'(cross_low[k][1])), (36'(signed'(cross_high[k][1])) << 8),
+                                                             sum_base[3+2*k], 1'b1);
+    end
+  end
+
+  // Accumulate one group of one occasion per cycle
   always_comb begin
     for (int f = 0; f < 8; f++) begin
-      sum_next[f] = (term_token.first ? 36'd0 : sum_selected[f]) + 36'(signed'(term[f]));
+      sum_next[f] = partial_sum[f] + partial_carry[f];
     end
   end
 
@@ -394,8 +468,6 @@ module maizet_covariance
   logic [2:0]   step;
   logic [4:0]   op_subband;
   logic         op_occasion;
-  logic         op_repetition0;
-  logic         op_valid;
   logic         op_last;
   logic         engine_free;
   logic [1:0]   update_ok;
@@ -446,8 +518,6 @@ module maizet_covariance
       op_read <= 1'b0;
       op_subband <= hold_subband[start_occasion];
       op_occasion <= start_occasion;
-      op_repetition0 <= hold_repetition0[start_occasion];
-      op_valid <= valid_bits[hold_subband[start_occasion]];
     end
   end
 
@@ -592,32 +662,50 @@ module maizet_covariance
 
   assign inv_rd_data = rdata_q;
 
-  // Pick the held sums of the word being written
+  // Stage the held sums of the next word one cycle before it is updated
+  // Steps 1 and 2 load the sums of words 2b and 2b+1, which steps 2 and 3 then use.
   logic [1:0][7:0][23:0] hold_word;
-  logic [7:0][23:0]      selected_sums;
-  logic                  weight_word;
+  logic [7:0][23:0]      update_addend;
+  logic                  addend_step;
+  logic                  second_word;
 
-  assign weight_word = step == 3'd3;
+  assign addend_step = op_active && !op_read && ((step == 3'd1) || (step == 3'd2));
+  assign second_word = step == 3'd2;
 
   for (genvar o = 0; o < 2; o++) begin : g_hold_word
-    assign hold_word[o] = weight_word
+    assign hold_word[o] = second_word
                           ? {hold_q[o][1][7], hold_q[o][1][6], hold_q[o][1][5], hold_q[o][1][4],
                              hold_q[o][0][7], hold_q[o][0][6], hold_q[o][1][3], hold_q[o][1][2]}
                           : {hold_q[o][0][5], hold_q[o][0][4], hold_q[o][0][3], hold_q[o][0][2],
                              hold_q[o][1][1], hold_q[o][1][0], hold_q[o][0][1], hold_q[o][0][0]};
   end
 
-  assign selected_sums = hold_word[op_occasion];
+  always_ff @(posedge clk) begin
+    if (addend_step) begin
+      update_addend <= hold_word[op_occasion];
+    end
+  end
+
+  // Register the entry masks once per field
+  // Each field has its own pair of mask registers, kept apart from the others, so that no mask
+  // drives more than one field through a buffer tree.
+  logic [7:0] keep_entry;
+  logic [7:0] weight_entry;
+
+  for (genvar f = 0; f < 8; f++) begin : g_entry_mask
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (start_update) begin
+        keep_entry[f] <= !hold_repetition0[start_occasion] || valid_bits[hold_subband[start_occasion]];
+        weight_entry[f] <= hold_repetition0[start_occasion] && valid_bits[hold_subband[start_occasion]];
+      end
+    end
+  end
 
   // Weight the stored entry, add the new sums and saturate
   // R - floor(R / 16) + T is formed as R + ~(R >>> 4) + T + 1 in carry-save form, so one
   // carry-propagate adder follows the read register.
   logic update_clk;
-  logic keep_entry;
-  logic weight_entry;
-
-  assign keep_entry = !op_repetition0 || op_valid;
-  assign weight_entry = op_repetition0 && op_valid;
 
   maizet_clock_gate u_update_gate (
     .clk         (clk),
@@ -631,16 +719,16 @@ module maizet_covariance
       logic [32:0] entry;
       logic [32:0] decay;
       logic [32:0] addend;
-      logic [32:0] partial_sum;
-      logic [32:0] partial_carry;
+      logic [32:0] update_sum;
+      logic [32:0] update_carry;
       logic [32:0] total;
-      entry = keep_entry ? 33'(signed'(rdata_q[32*f +: 32])) : 33'd0;
-      decay = weight_entry ? ~33'(signed'(rdata_q[32*f+4 +: 28])) : 33'd0;
-      addend = 33'(signed'(selected_sums[f]));
-      partial_sum = entry ^ decay ^ addend;
-      partial_carry = {(entry[31:0] & decay[31:0]) | (entry[31:0] & addend[31:0]) | (decay[31:0] & addend[31:0]),
-                       weight_entry};
-      total = partial_sum + partial_carry;
+      entry = keep_entry[f] ? 33'(signed'(rdata_q[32*f +: 32])) : 33'd0;
+      decay = weight_entry[f] ? ~33'(signed'(rdata_q[32*f+4 +: 28])) : 33'd0;
+      addend = 33'(signed'(update_addend[f]));
+      update_sum = entry ^ decay ^ addend;
+      update_carry = {(entry[31:0] & decay[31:0]) | (entry[31:0] & addend[31:0]) | (decay[31:0] & addend[31:0]),
+                      weight_entry[f]};
+      total = update_sum + update_carry;
       if (total[32] != total[31]) begin
         sram_wdata[32*f +: 32] <= total[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
       end else begin
