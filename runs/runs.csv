@@ -4,3 +4,4 @@ power_grid_probe,1133571,floorplan_pdn,,,,,,,,PSM-0069 on VDD from off-row tie c
 floorplan_l2,1133571,floorplan,-0.297,-551.880,,,,,,wire-load repair; 48535 tie cells; outline 422.9 x 264.3 um; placement stopped for the new RTL
 synth_l1_booth,3db2d97,synth,,,,,,143805,19599,one lane; Booth multipliers and Kogge-Stone carry; 132885 logic cells; 159 registers renamed
 place_l1,3db2d97,place_gp,-0.263,-326.664,-0.016,0.119,,170968,21449,core 373.25 x 233.28 um; worst paths in covariance shared multipliers; 0.78% routing tiles overflowed; floorplan check PASS
+place_l1_b,b2d7174,place_gp,-0.183,-172.207,,,,,,functional worst in covariance accumulate; SI scan hops at -0.187 made false between functional clocks
