@@ -149,17 +149,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -through $re
 set_false_path -hold -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks core_clk]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks apb_clk] -through $reset_outputs -to [get_clocks fe_clk]
-
-# Scan data between functional domains
-# Chains are stitched by location, so a chain can hop from a register of one
-# functional clock to one of another. SI carries data only in shift mode, where
-# every chain runs on scan_clk, so such a hop is never a functional path. The
-# shift paths themselves stay timed on scan_clk.
-set scan_inputs [get_pins -hierarchical */SI]
-foreach launch {core_clk fe_clk apb_clk} {
-  foreach capture {core_clk fe_clk apb_clk} {
-    if {$launch ne $capture} {
-      set_false_path -from [get_clocks $launch] -through $scan_inputs -to [get_clocks $capture]
-    }
-  }
-}

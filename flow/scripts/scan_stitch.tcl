@@ -55,6 +55,43 @@ proc source_net {net} {
   return $net
 }
 
+# Find the clock domain of every register from its clock mux
+# Chains stay inside one domain, so that no chain hop crosses between the trees of
+# two functional clocks, which skew apart in shift mode.
+set register_domain {}
+foreach {domain mux_name} {core u_clock_reset.u_core_clock_mux.u_mux fe u_clock_reset.u_fe_clock_mux.u_mux apb u_clock_reset.u_apb_clock_mux.u_mux} {
+  set mux [$block findInst $mux_name]
+  if {$mux == "NULL"} {
+    error "scan_stitch: no clock mux $mux_name"
+  }
+  set pending [list [[$mux findITerm Y] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net == "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master_name [[$load getMaster] getName]
+      if {[string match SDFH* $master_name]} {
+        dict set register_domain [$load getName] $domain
+      } elseif {[regexp {^(ICG|BUF|CKINV|INV)} $master_name]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
 # Collect scan registers at their centers
 set scan_enable [[$block findBTerm scan_en] getNet]
 set registers {}
@@ -74,7 +111,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend registers [list [$inst getName] $x $y]
+  set domain other
+  if {[dict exists $register_domain [$inst getName]]} {
+    set domain [dict get $register_domain [$inst getName]]
+  }
+  lappend registers [list [$inst getName] $x $y $domain]
 }
 set total [llength $registers]
 if {$unhooked > 0} {
@@ -116,14 +157,50 @@ set band_target [expr {sqrt(2.0 * $core_area / $total)}]
 # Cut the rows into one horizontal slab per chain with equal counts. Each slab is
 # walked as an even number of bands, east then west, so that every chain starts
 # and ends near its ports on the west edge.
-set chains {}
-set base [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
+# Give the front-end and APB domains one chain each and the core the rest
+set groups {}
+set other 0
+foreach domain {fe apb core} {
+  set members {}
+  foreach register $registers {
+    if {[lindex $register 3] eq $domain} {
+      lappend members $register
+    }
+  }
+  dict set groups $domain $members
+}
+foreach register $registers {
+  if {[lindex $register 3] eq "other"} {
+    incr other
+  }
+}
+if {$other > 0} {
+  error "scan_stitch: $other scan registers reach no clock mux"
+}
+set slab_members {}
+set core_chains $chain_count
+foreach domain {fe apb} {
+  if {[llength [dict get $groups $domain]] > 0} {
+    lappend slab_members [dict get $groups $domain]
+    incr core_chains -1
+  }
+}
+set core_members [dict get $groups core]
+set core_total [llength $core_members]
 set first 0
-for {set slab 0} {$slab < $chain_count} {incr slab} {
-  set length [expr {$base + ($slab < $extra ? 1 : 0)}]
-  set members [lrange $registers $first [expr {$first + $length - 1}]]
+for {set slab 0} {$slab < $core_chains} {incr slab} {
+  set length [expr {$core_total / $core_chains + ($slab < $core_total % $core_chains ? 1 : 0)}]
+  lappend slab_members [lrange $core_members $first [expr {$first + $length - 1}]]
   incr first $length
+}
+foreach domain {fe apb core} {
+  puts "Scan stitch: [llength [dict get $groups $domain]] registers on the $domain clock"
+}
+
+set chains {}
+for {set slab 0} {$slab < $chain_count} {incr slab} {
+  set members [lindex $slab_members $slab]
+  set length [llength $members]
 
   set height [expr {[lindex $members end 2] - [lindex $members 0 2]}]
   set pairs [expr {max(1, int(round($height / (2.0 * $band_target))))}]
