@@ -10,12 +10,16 @@ register and clock gate to ``scan_en``. After global placement,
 ``flow/scripts/scan_stitch.tcl`` connects the scan registers into eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``.
 
-The registers are sorted by height and cut into eight horizontal slabs of equal count,
-and the chain lengths differ by at most one. Each slab is walked as an even number of
-bands, east along the first band, west along the next, and so on. Every chain therefore
-starts and ends near the west edge, where its ports are. The band height is about
-sqrt(2 A / n) for a core area A and n scan registers, or 1.4 times the mean register
-spacing. The chain whose ports are lowest on the west edge takes the lowest slab.
+Each chain stays inside one clock domain, which the script finds by following the
+clock nets from the three clock muxes through the clock gates. The front-end and APB
+registers get one chain each (1,226 and 331 registers in the current layout) and the
+core registers the other six (about 2,850 each). A chain that crossed from one tree to
+another would be timed across two unrelated clocks in the flow, and in shift mode the
+trees skew apart. The core registers are sorted by height and cut into six horizontal
+slabs of equal count. Each slab is walked as an even number of bands, east along the
+first band, west along the next, and so on, so every chain starts and ends near the
+west edge, where its ports are. The band height is about sqrt(2 A / n) for a core
+area A and n scan registers, or 1.4 times the mean register spacing.
 
 The script follows these rules:
 
