@@ -15,18 +15,18 @@ flow SDC (``build/lead/timing_gp.tcl``)::
 
 .. table:: Worst endpoints by group
 
-   ====================================================== ======== =========
-   Endpoint group                                         Slack ps Endpoints
-   ====================================================== ======== =========
-   tone FIFO storage, SI pins (scan hop core to fe)       -187.2   35
-   covariance ``hold_local``, ``sum_local``               -182.5   720
-   extractor ``fill_wdata``                               -167.1   296
-   report FIFO storage, SI pins                           -140.1   37
-   inverter ``u_engine.ring_s1``                          -114.2   301
-   whitener multiplier products                           -102.0   52
-   inverter front registers                               -76.2    about 300
-   covariance ``sram_wdata``                              -74.3    256
-   ====================================================== ======== =========
+   ================================================ ================== =========
+   Endpoint group                                   Slack ps Endpoints
+   ================================================ ================== =========
+   tone FIFO storage, SI pins (scan hop core to fe) -187.2             35
+   covariance ``hold_local``, ``sum_local``         -182.5             720
+   extractor ``fill_wdata``                         -167.1             296
+   report FIFO storage, SI pins                     -140.1             37
+   inverter ``u_engine.ring_s1``                    -114.2             301
+   whitener multiplier products                     -102.0             52
+   inverter front registers                         -76.2              about 300
+   covariance ``sram_wdata``                        -74.3              256
+   ================================================ ================== =========
 
 The SI endpoints are chain hops from a core_clk register into an fe_clk register,
 timed over the two clocks' common period because the flow SDC leaves ``scan_en``

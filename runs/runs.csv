@@ -5,3 +5,4 @@ floorplan_l2,1133571,floorplan,-0.297,-551.880,,,,,,wire-load repair; 48535 tie 
 synth_l1_booth,3db2d97,synth,,,,,,143805,19599,one lane; Booth multipliers and Kogge-Stone carry; 132885 logic cells; 159 registers renamed
 place_l1,3db2d97,place_gp,-0.263,-326.664,-0.016,0.119,,170968,21449,core 373.25 x 233.28 um; worst paths in covariance shared multipliers; 0.78% routing tiles overflowed; floorplan check PASS
 place_l1_b,b2d7174,place_gp,-0.183,-172.207,,,,,,functional worst in covariance accumulate; SI scan hops at -0.187 made false between functional clocks
+place_l1_c,1e91ba3,place_gp,-0.170,,,,,,,RTL timing fixes; 1184 endpoints below -30 ps; inverter ring_s2 worst; chains by clock domain
