@@ -82,9 +82,12 @@ set pll_controls [get_pins {u_pll/enable u_pll/cfg[*]}]
 set_max_delay 10000 -ignore_clock_latency -to $pll_controls
 set_false_path -hold -to $pll_controls
 
-# Scan chain ports
-# The chains carry no functional data. Shift mode times them.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan inputs
+# In functional mode scan_in reaches only the SI pin of a chain's first register,
+# which scan_en holds off. The pins are bounded like the asynchronous resets, and
+# shift mode gives them their budget. scan_out is held at 0 by scan_mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Tone FIFO crossings
 # Gray pointers change one bit per write or read, so a bound of one source period

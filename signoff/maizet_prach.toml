@@ -53,6 +53,12 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Shift mode: every port is timed on scan_clk with a tester budget of 2 ns each way
 [[timing.port]]
 name = "*"
