@@ -75,7 +75,9 @@ random gaps. Runs stay short, because the gate-level and mutant checks repeat th
    basic        one slot per occasion with detections, occasions interleaved tone by tone
                 (review R7), all eight roots written and read back (R8)
    empty        core reset, then one occasion empty and the other occupied (R2), and
-                back-to-back empty occasions with N = 1 (R10)
+                back-to-back empty occasions with N = 1 (R10), then a lightly loaded
+                refresh (LOAD_SHIFT 10) whose pivots need the largest reciprocal square
+                root shift
    sequence     a missing tone, an out-of-order tone, a core reset in mid-slot, and a
                 resynchronization at tone 58 with N = 1 (R3), with random ``report_ready``
    backpressure ``report_ready`` held low for long stretches while every window detects (R4),

@@ -4,7 +4,7 @@ export DESIGN_NAME = maizet_prach
 export PLATFORM = asap7
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 
 # Sources and constraints
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
