@@ -8,7 +8,7 @@ front of the shared multipliers, is gone, and the worst core path moved to the
 accumulate stage of the same unit.
 
 Timing was read at the slow corner with ideal clocks, placement parasitics and the
-flow SDC (``build/lead/timing_gp.tcl``)::
+flow SDC (``scripts/placement_timing.sh``)::
 
    worst slack max -187.2
    tns max -172206.8

@@ -6,7 +6,7 @@ timing changes of the extractor, inverter, whitener and covariance accumulator
 (run record "Placement after the covariance operand fix"), with the scan chains now
 kept inside one clock domain. Timing was read in a session of its own at the slow
 corner, with ideal clocks, placement parasitics and ``constraints/maizet_prach_flow.sdc``
-(``build/lead/timing_gp.tcl``)::
+(``scripts/placement_timing.sh``)::
 
    worst slack max -169.5
 
