@@ -13,8 +13,9 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 **Status: not signed off.** The RTL, the bit-exact reference model and the independent
 testbench agree on all ten cases, and `signoff run --only lock,design,bench,coverage,mutants`
 passes. The layout reaches global placement with the core clock 0.17 ns short of the
-placement target, and the first clock tree and routing run is in progress. No whole
-sign-off run has been made yet. Every open item, with its figure, is listed in
+placement target, and a clock tree, whose core skew of 528 ps from nested clock gates
+is the next thing to fix (runs/08_clock_tree.rst). There is no routed layout and no
+whole sign-off run yet. Every open item, with its figure, is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -28,6 +29,7 @@ sign-off run has been made yet. Every open item, with its figure, is listed in
 | Outline | 1.6:1 at 52% utilization | 373.25 x 233.28 um core, 54.7% with growth 1.3 | place_l1 |
 | SLVT share | at most 35% of cells | 17% after synthesis | synth_l1_booth |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 19 of 20 caught | sign-off CI groups |
+| Core clock tree | skew at port registers within 5% or 30 ps | 528 ps core setup skew after the tree | cts_l1_c |
 | Signal routing | M1 to M7 | not routed yet | |
 | Static IR drop | under 2% per rail | not measured yet | |
 
