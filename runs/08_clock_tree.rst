@@ -5,8 +5,8 @@ Run ``cts_l1_c`` built the clock trees on the placement of run ``place_l1_c`` (c
 1e91ba3) with the back-end settings of ``flow/backend.mk`` (BUFx12 tree, clusters of
 20 sinks within 25 um, SRAM clock pins hung on the register tree after the tree was
 built), and then started the timing repair that opens the global route stage. The
-session was still repairing when the work stopped, so this run reached no routed
-layout.
+repair was stopped after about 25 minutes, because the worst slack had not moved for
+most of that time, so this run reached no routed layout.
 
 The tree step's own report, with propagated clocks and placement parasitics::
 
@@ -20,10 +20,10 @@ At the start of the repair, in a new session on the written database::
    worst slack max -228.58
    worst slack min -441.78
 
-and after about 1,050 repair iterations the setup figure had reached -148 ps, with
-1,861 endpoints still violating::
+and after 2,360 repair iterations, when the run was stopped, the setup figure had
+reached -148 ps, with 1,861 endpoints still violating and the total falling slowly::
 
-   1050* | 6 | 473 | 45 | 0 | 92 | +0.0% | -148.041 | -73807.6 | -98615.2 | 1861 | u_covariance...
+   2360* | 20 | 1061 | 185 | 1 | 246 | +0.1% | -147.627 | -65760.2 | -82477.6 | 1861 | u_inverter...
 
 .. table:: Core clock before and after the tree
 
