@@ -32,6 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PROJECT_ROOT)/views/
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synthesize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ABC_AREA = 0
+export ABC_SCRIPT_FILE = $(FLOW_SCRIPTS)/abc_map.script
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8

@@ -129,11 +129,15 @@ dfflibmap {*}$liberty {*}$dont_use
 opt
 setundef -zero
 
+# Map with one round of structural choices
+# The platform's speed script repeats AIG rewriting and left carry chains of MAJ
+# cells in the adders (eight 36-bit adders at 620 ps in ABC's own estimate). One
+# mapping pass over choices kept the lookahead (366 ps) for 30% more adder area.
 set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
-abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$liberty {*}$dont_use \
+abc -script $::env(ABC_SCRIPT_FILE) {*}$liberty {*}$dont_use \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
 # Swap registers to scan flops
