@@ -10,6 +10,10 @@ export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(BACKEND_SCRIPTS)/cts_repair.tcl
 export CLOCK_TREE_SDC ?= $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_GATE_CLONE_TCL = $(BACKEND_SCRIPTS)/clock_gate_clone.tcl
+export CLOCK_GATE_GROUP ?= 12
+export CLOCK_GATE_SPAN ?= 20
+export CTS_ROOT_NETS ?= core_clk fe_clk apb_clk clk_scan
 
 # The tree builder counts clock gates as macro sinks and then crashed on this
 # block while balancing macro against register latency (signal 11 in

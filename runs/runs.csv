@@ -10,3 +10,4 @@ route_l1_b,b2d7174,grt_repair,-0.576,-85.959,,,,,,stopped: repair stuck on a cro
 cts_l1_c,1e91ba3,cts_repair,-0.148,-65.760,-0.442,,,,,stopped in repair (-0.229 before it); core_clk skew 528 ps from nested clock gates
 cts_l1_c_nogate,1e91ba3,cts,,,,,,159413,,experiment: no inferred clock gates; core_clk skew 372 ps against 528
 place_l1_d,d0fe33a,place_gp,0.021,,,,,128462,,one ABC mapping pass over choices; no endpoint below -30 ps; RTL unchanged
+cts_l1_d,0e0bffa,cts,,,,,,,,clock gates cloned in groups of 12 within 20 um; core register arrival 480 to 685 ps (was 441 to 990)

@@ -1,10 +1,14 @@
 include = "signoff/maizet_prach.limits.toml"
 design = "design.json"
 
+# The layout comes from the base flow, or from the ECO variant with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/maizet_prach/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/maizet_prach/base/6_final.odb"
-gds = "build/flow/results/asap7/maizet_prach/base/6_final.gds"
+odb = "build/flow/results/asap7/maizet_prach/$variant/6_final.odb"
+gds = "build/flow/results/asap7/maizet_prach/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -57,3 +57,6 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "SRAM clock pins: [expr {[llength $::sram_clock_pins] / 2}] disconnected for the tree"
+
+# Split large clock gates
+source $::env(CTS_GATE_CLONE_TCL)

@@ -79,6 +79,45 @@ foreach {inst_name net_name} $::sram_clock_pins {
 }
 global_connect
 
+# Reconnect clock gate clones that the tree left without a clock
+# The tree builder has dropped a clone placed at the core's edge. Such a clone
+# goes on the leaf net of the nearest copy of the same gate.
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] != "NULL"} {
+    continue
+  }
+  if {![regexp {^(.*)_clone_\d+$} [$inst getName] -> base]} {
+    error "clock gate [$inst getName] has no clock"
+  }
+  set location [$inst getLocation]
+  set best_net "NULL"
+  set best_distance -1
+  foreach sibling [$block getInsts] {
+    set name [$sibling getName]
+    if {$name ne $base && [string first ${base}_clone_ $name] != 0} {
+      continue
+    }
+    set net [[$sibling findITerm CLK] getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set other [$sibling getLocation]
+    set distance [expr {abs([lindex $other 0] - [lindex $location 0]) + abs([lindex $other 1] - [lindex $location 1])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_net $net
+      set best_distance $distance
+    }
+  }
+  if {$best_net == "NULL"} {
+    error "clock gate [$inst getName] has no clock and no clocked copy"
+  }
+  [$inst findITerm CLK] connect $best_net
+  puts "Clock gate [$inst getName] reconnected to [$best_net getName]"
+  incr reconnected
+}
+puts "Clock gates reconnected: $reconnected"
+
 # Read the constraints again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)

@@ -11,6 +11,12 @@ puts "Repair on the tree: before"
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffer the clock gate enables
+# Cloning gave some enables hundreds of gate loads, which only repair_design
+# buffers in reasonable time.
+repair_design_helper
+estimate_parasitics -placement
+
 # Release the hold delay cells
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
