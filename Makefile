@@ -47,12 +47,18 @@ four-state:
 # the project's own checks on the final layout
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 own-checks:
-	bash scripts/four_state/run.sh rtl
-	bash scripts/four_state/run.sh netlist $(FLOW_RESULTS)/6_final.v
+	@failed=0; \
+	bash scripts/four_state/run.sh rtl || failed=$$((failed + 1)); \
+	bash scripts/four_state/run.sh netlist $(FLOW_RESULTS)/6_final.v || failed=$$((failed + 1)); \
 	SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAIN_FILE=$(FLOW_WORK)/reports/asap7/maizet_prach/$(FLOW_VARIANT)/scan_chains.txt \
-	  bash scripts/scan_shift/run.sh
-	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
-	$(MAKE) clock-slew VIEWS_VARIANT=$(FLOW_VARIANT)
+	  bash scripts/scan_shift/run.sh || failed=$$((failed + 1)); \
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	$(MAKE) clock-slew VIEWS_VARIANT=$(FLOW_VARIANT) || failed=$$((failed + 1)); \
+	for corner in slow fast; do \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl \
+	    || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: $$failed failed"; exit 1; fi
 
 # whole sign-off from a clean checkout: layout, views, the command and the own checks
 signoff: flow-final views

@@ -346,6 +346,33 @@ Every SRAM output is registered before any logic (the fakeram clock-to-output is
 plus the 10% derate of a view that exists only at the typical corner), and every
 multiplier takes at least two pipeline stages.
 
+Clock trees
+-----------
+
+The core tree starts at the clock mux placed just south of the PLL output and runs as
+an H-tree of ``BUFx12`` cells down to leaf buffers of at most 20 sinks within 25 um.
+Before the tree is built, every clock gate is split into copies of at most 12 sinks
+within 20 um, placed among their sinks and sized to ``ICGx5``, and only the root nets
+get buffers. A register behind a gate therefore arrives one gate delay after the leaf,
+and two behind a nested gate. The SRAM clock pins are taken off before the tree and
+hung on the nearest leaf net after it. The ``fe_clk`` and ``apb_clk`` trees stay
+local to their logic.
+
+.. table:: Clock tree targets at each corner, over every register and macro clock pin
+
+   ========= ================ ===========
+   Clock     Insertion delay  Skew
+   ========= ================ ===========
+   core_clk  500 ps           100 ps
+   fe_clk    1,017 ps         203 ps
+   apb_clk   5,000 ps         1,000 ps
+   ========= ================ ===========
+
+The skew target gives the tree 10% of the period beyond the 30 ps setup uncertainty.
+The insertion delay is held to half the period, so that the 5% early and late derates
+charge a path at most 5% of the period. The clock slew at register clock pins must stay
+under 60 ps at the typical corner.
+
 Floorplan
 ---------
 
