@@ -53,6 +53,7 @@ own-checks:
 	SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAIN_FILE=$(FLOW_WORK)/reports/asap7/maizet_prach/$(FLOW_VARIANT)/scan_chains.txt \
 	  bash scripts/scan_shift/run.sh || failed=$$((failed + 1)); \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 4 scripts/check_exceptions.tcl || failed=$$((failed + 1)); \
 	$(MAKE) clock-slew VIEWS_VARIANT=$(FLOW_VARIANT) || failed=$$((failed + 1)); \
 	for corner in slow fast; do \
 	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl \
