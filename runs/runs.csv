@@ -11,3 +11,4 @@ cts_l1_c,1e91ba3,cts_repair,-0.148,-65.760,-0.442,,,,,stopped in repair (-0.229 
 cts_l1_c_nogate,1e91ba3,cts,,,,,,159413,,experiment: no inferred clock gates; core_clk skew 372 ps against 528
 place_l1_d,d0fe33a,place_gp,0.021,,,,,128462,,one ABC mapping pass over choices; no endpoint below -30 ps; RTL unchanged
 cts_l1_d,0e0bffa,cts,,,,,,,,clock gates cloned in groups of 12 within 20 um; core register arrival 480 to 685 ps (was 441 to 990)
+route_l1_d,3729429,grt,0.000,,0.020,0,,,,setup +0.135 ps and hold at its 20 ps margin after global-route repair; no overflow; 9488 hold buffers
