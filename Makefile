@@ -62,8 +62,13 @@ own-checks:
 	if [ $$failed -eq 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: $$failed failed"; exit 1; fi
 
 # whole sign-off from a clean checkout: layout, views, the command and the own checks
-signoff: flow-final views
-	$(SIGNOFF) --out build/signoff/maizet_prach; \
+# The routed base layout is judged, or the ECO variant with SIGNOFF_VARIANT=eco.
+SIGNOFF_VARIANT ?= base
+SIGNOFF_LAYOUT = $(if $(filter eco,$(SIGNOFF_VARIANT)),flow-eco,flow-final)
+
+signoff: $(SIGNOFF_LAYOUT)
+	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_VARIANT)
+	$(SIGNOFF) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/maizet_prach; \
 	status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
