@@ -1,6 +1,7 @@
 # Reset crossing exceptions
 # Run in openroad with CHECK_ODB set to a placed or routed database, from the project root.
 # CHECK_SDC may name another copy of the functional constraints.
+source [file join [file dirname [info script]] check_common.tcl]
 set root [pwd]
 set failures 0
 set out_dir $root/build/check_exceptions
@@ -15,37 +16,12 @@ proc report {name ok detail} {
   }
 }
 
-# Read the slow corner views
-# The fakeram views exist at the typical corner only and serve every corner.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-set dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  foreach {kind date} $dates {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${kind}_${vt}_SS_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      puts "FAIL  liberty                no single $kind $vt SS view in $lib_dir"
-      puts "FAIL"
-      exit 1
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
-read_liberty $root/views/pll/fracn_pll_slow.lib
-puts "Liberty read for the slow corner"
+# Read the views
+read_corner_views slow
 
 # Load the database
-if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
-  puts "FAIL  database               CHECK_ODB does not name a database"
-  puts "FAIL"
-  exit 1
-}
-read_db $::env(CHECK_ODB)
-set block [ord::get_db_block]
-puts "Database $::env(CHECK_ODB)"
+set block [load_check_database]
+set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Find the reset crossing section
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/maizet_prach_func.sdc"}]

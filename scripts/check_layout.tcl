@@ -1,10 +1,10 @@
 # Layout threshold-voltage and clock tree check
 # Run in openroad with CHECK_ODB set to a clock-tree or routed database and
 # CHECK_CORNER set to slow or fast, from the project root.
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Limits
-# The specification gives no insertion delay or skew target, so the tree limits are
-# derived from its clock budget: the period, 30 ps setup uncertainty and 5% OCV.
+# The tree targets are those of the specification, section "Clock trees".
 # Any limit can be overridden for a run by CHECK_LIMIT_<name> in the environment.
 array set limit {}
 
@@ -54,37 +54,12 @@ if {$corner eq "slow"} {
 }
 puts "Corner $corner ($pvt)"
 
-# Read the Liberty views
-# The fakeram views exist at the typical corner only and serve both corners.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-set dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  foreach {kind date} $dates {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${kind}_${vt}_${pvt}_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      puts "FAIL  liberty                no single $kind $vt $pvt view in $lib_dir"
-      puts "FAIL"
-      exit 1
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
-read_liberty $root/views/pll/fracn_pll_$corner.lib
-puts "Liberty read for the $corner corner"
+# Read the views
+read_corner_views $corner
 
 # Load the database
-if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
-  puts "FAIL  database               CHECK_ODB does not name a database"
-  puts "FAIL"
-  exit 1
-}
-read_db $::env(CHECK_ODB)
-set block [ord::get_db_block]
-puts "Database $::env(CHECK_ODB)"
+set block [load_check_database]
+set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Count cells by threshold voltage
 # Fillers, decaps, taps, tie cells and macros are left out of the count.

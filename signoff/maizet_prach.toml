@@ -1,14 +1,16 @@
 include = "signoff/maizet_prach.limits.toml"
 design = "design.json"
 
-# The layout comes from the base flow, or from the ECO variant with -D variant=eco
+# The layout comes from the base flow, or from the ECO variant with -D variant=eco.
+# work names the flow's folder.
 [vars]
 variant = "base"
+work = "build/flow"
 
 [files]
-synth = "build/flow/results/asap7/maizet_prach/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/maizet_prach/$variant/6_final.odb"
-gds = "build/flow/results/asap7/maizet_prach/$variant/6_final.gds"
+synth = "$work/results/asap7/maizet_prach/base/1_2_yosys.v"
+odb = "$work/results/asap7/maizet_prach/$variant/6_final.odb"
+gds = "$work/results/asap7/maizet_prach/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -71,3 +73,24 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Report bits 37:32 are zero in both report kinds, and bit 63 is zero because only
+# kinds 0 and 1 exist (interface specification, "Reports").
+[[allow]]
+what = "constant_output"
+names = ["report_data[32]", "report_data[33]", "report_data[34]", "report_data[35]", "report_data[36]", "report_data[37]", "report_data[63]"]
+reason = "reserved report bits, zero by the report format"
+
+# APB addresses are byte addresses of 32-bit registers (interface specification, "APB").
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "bits 1:0 of a word-aligned byte address are ignored"
+
+# Scan chains are stitched by location after global placement, and scan_out is tied
+# low in the RTL. The netlists are compared with the functional mode held.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed netlist"

@@ -41,8 +41,8 @@ delete t:\$print
 opt -purge
 
 # Infer clock gates
-# SE stays unconnected here and is taken to scan_en by the scan swap before placement.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# SE is tied low here and taken to scan_en by the scan swap before placement.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Name registers after their outputs
 splitnets
@@ -141,9 +141,9 @@ abc -script $::env(ABC_SCRIPT_FILE) {*}$liberty {*}$dont_use \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
 # Swap registers to scan flops
-# DFFHQNx1 and SDFHx1 have the same inverted output. SE and SI stay unconnected, so
-# that no tie cell is made for each register. SE goes to scan_en before placement,
-# and SI is left for chain stitching.
+# DFFHQNx1 and SDFHx1 have the same inverted output. SE and SI are tied low through
+# one shared tie cell, so that the netlist simulates with no floating input. SE goes
+# to scan_en before placement, and SI is taken by chain stitching.
 techmap -map $::env(FLOW_SCRIPTS)/scan_cells.v
 
 # Tie cells and clean up
