@@ -28,6 +28,11 @@ Views
 The Liberty views are written from an SDC without ``set_driving_cell``, because the timing
 model would otherwise count the clock port's driver into every arc.
 
+The views in ``build/views`` today come from the first routed layout (run ``final_l1_d``),
+which is not signed off. Its open items are listed in the sign-off configuration's
+pending file, and they include a short between ``VDDA`` and ``VSS`` and over-wide M9
+pads, so do not use these views for a chip-level sign-off.
+
 Clocks and resets
 -----------------
 
@@ -45,9 +50,11 @@ Power
 -----
 
 The core grid is fed from the chip's VDD and VSS bumps, assumed every 50 um in each
-direction, staggered, as 16 um pads on M9. The PLL has its own supply pair, VDDA and VSSA,
-fed from an 8 um pad of each inside the PLL's outline and not joined to the core grid. The
-chip's bump map must place those two pads over the PLL (see the LEF for its position).
+direction, staggered. Each bump site is a 16 um length of a 1.6 um M9 strap, because M9
+may be at most 2 um wide. The PLL has its own supply pair, VDDA and VSSA, fed from an
+8 um length of one M9 strap of each inside the PLL's outline and not joined to the core
+grid. The chip's bump map must place those two sites under bumps (see the LEF for their
+position).
 The static IR drop limit of 2% per rail is shared between the block and the chip's
 package and bump network, so the chip must keep its own drop to the bumps small.
 

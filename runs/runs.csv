@@ -12,3 +12,4 @@ cts_l1_c_nogate,1e91ba3,cts,,,,,,159413,,experiment: no inferred clock gates; co
 place_l1_d,d0fe33a,place_gp,0.021,,,,,128462,,one ABC mapping pass over choices; no endpoint below -30 ps; RTL unchanged
 cts_l1_d,0e0bffa,cts,,,,,,,,clock gates cloned in groups of 12 within 20 um; core register arrival 480 to 685 ps (was 441 to 990)
 route_l1_d,3729429,grt,0.000,,0.020,0,,,,setup +0.135 ps and hold at its 20 ps margin after global-route repair; no overflow; 9488 hold buffers
+final_l1_d,3729429,final,-0.023,,0.005,0,0,,41723,detailed route clean in 7 iterations (70 min, 43.9 GB); flow report slow setup -23.2 ps, fast hold +4.7 ps; GDS written

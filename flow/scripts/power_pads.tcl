@@ -10,36 +10,39 @@ foreach obstruction [$block getObstructions] {
 }
 
 # PLL rail
-# Its own grid joins the PLL's M7 pins to an 8 um M9 strap per rail, VDDA over the
-# west half and VSSA over the east half, and touches no core net. Offsets are to
-# strap centers, and a macro grid starts with ground unless told otherwise. pdngen
-# counts the offset against the strap widths, so the M9 pair sits at 0 to 8 um and
-# 12 to 20 um of the PLL rather than centered on each half.
+# Its own grid joins the PLL's M7 pins to two 1.6 um M9 straps per rail, VDDA
+# centered 2 and 14 um and VSSA 8 and 20 um from the PLL's west edge, and touches
+# no core net. M9 may be at most 2 um wide (M9.W.5). Offsets are to strap centers,
+# and a macro grid starts with ground unless told otherwise.
 pdngen -reset
 set_voltage_domain -name CORE -power VDDA -ground VSSA
 define_pdn_grid -name pll_rail -macro -instances u_pll -voltage_domains CORE -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid pll_rail -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6 -starts_with POWER
-add_pdn_stripe -grid pll_rail -layer M9 -width 8.0 -spacing 4.0 -pitch 24.0 -offset 4.0 -starts_with POWER
+add_pdn_stripe -grid pll_rail -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid pll_rail -layers {M7 M8}
 add_pdn_connect -grid pll_rail -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # Pad pins
-# A block pin on M9 marks each supply source: 16 um pads at the crossings of the
-# core M8 and M9 straps of one net, and an 8 um pad on each PLL rail strap.
-proc add_pad {block net x y size} {
+# A block pin on M9 marks each supply source: a 16 um length of strap at each
+# crossing of the core M8 and M9 straps of one net, and 8 um on one strap of each
+# PLL rail. The pins keep the width of the M9 straps, because M9 may be at most
+# 2 um wide; a 16 um square there broke M9.W.5 and, beside the PLL, shorted a core
+# VSS pad to the VDDA rail.
+proc add_pad {block net x y width length} {
   set tech [ord::get_db_tech]
   set layer [$tech findLayer M9]
-  set half [ord::microns_to_dbu [expr {$size / 2.0}]]
+  set half_x [ord::microns_to_dbu [expr {$width / 2.0}]]
+  set half_y [ord::microns_to_dbu [expr {$length / 2.0}]]
   set name [format "%s_%d_%d" [$net getName] [expr {round([ord::dbu_to_microns $x])}] [expr {round([ord::dbu_to_microns $y])}]]
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  odb::dbBox_create $pin $layer [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]
   $pin setPlacementStatus FIRM
   set wire [lindex [$net getSWires] 0]
-  odb::dbSBox_create $wire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
+  odb::dbSBox_create $wire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
 }
 
 set die [$block getDieArea]
@@ -67,7 +70,7 @@ foreach net_name {VDD VSS} {
       if {$x - $reach < [$die xMin] || $y - $reach < [$die yMin] || $x + $reach > [$die xMax] || $y + $reach > [$die yMax]} {
         continue
       }
-      add_pad $block $net $x $y 16.0
+      add_pad $block $net $x $y 1.6 16.0
       incr pads
     }
   }
@@ -76,8 +79,8 @@ foreach net_name {VDD VSS} {
 set pll [$block findInst u_pll]
 set box [$pll getBBox]
 set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-add_pad $block [$block findNet VDDA] [expr {[$box xMin] + [ord::microns_to_dbu 4.0]}] $center_y 8.0
-add_pad $block [$block findNet VSSA] [expr {[$box xMin] + [ord::microns_to_dbu 16.0]}] $center_y 8.0
+add_pad $block [$block findNet VDDA] [expr {[$box xMin] + [ord::microns_to_dbu 2.0]}] $center_y 1.6 8.0
+add_pad $block [$block findNet VSSA] [expr {[$box xMin] + [ord::microns_to_dbu 8.0]}] $center_y 1.6 8.0
 puts "Pads: $pads core bumps, 2 PLL pads"
 
 # Check every supply pin

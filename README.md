@@ -8,53 +8,85 @@ Cholesky-based factor per 12-tone sub-band, correlates against eight roots with 
 inverse DFTs and reports the peaks of each cyclic-shift window. It is one flat ASAP7 block
 with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clock.
 
-![Global placement of maizet_prach](runs/placement.png)
+![Routed layout of maizet_prach, signal metals M2 to M7](runs/layout.png)
 
-**Status: not signed off.** The RTL, the bit-exact reference model and the independent
-testbench agree on all ten cases, and `signoff run --only lock,design,bench,coverage,mutants`
-passes. The layout reaches global placement with the core clock 0.17 ns short of the
-placement target, and a clock tree, whose core skew of 528 ps from nested clock gates
-is the next thing to fix (runs/08_clock_tree.rst). There is no routed layout and no
-whole sign-off run yet. Every open item, with its figure, is listed in
-`signoff/pending`.
+**Status: not signed off.** The block has been taken through every stage to GDS, and
+the whole `signoff run` of that layout has been made (run `signoff_l1_d`, record
+`runs/14_signoff_l1_d.rst`). Its verdict is SIGNOFF FAIL. The failing items, each with
+its figure and cause, are rows of `signoff/pending`. The RTL is frozen (see below).
+
+## RTL freeze
+
+The RTL is frozen at commit 1e91ba3 (the last commit that changed `rtl/`), which is the
+RTL of the routed layout. Later RTL changes need a reason from a report, a review or a
+failing test. At the freeze:
+
+| Figure | Value | Source |
+|---|---|---|
+| Cell area, placed and routed, fill aside | 41,722.7 um2 (21,979.0 um2 standard cells, 19,743.7 um2 macros) | final_l1_d, flow cell type report |
+| Core outline for 52% at 1.6:1 | 358.30 x 223.94 um (80,236 um2) | derived from the area above |
+| Die outline with the present 2.16 um margins | 362.62 x 228.26 um, die_area_um2 = 82,770 | derived |
+| Present outline | 371.088 x 231.930 um core, 375.408 x 236.250 um die (48.5% used) | final_l1_d |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, 30 ps setup uncertainty | WNS -0.170 ns at global placement (target -0.05 ns) | place_l1_c |
+| Core clock at placement, slow corner | WNS no worse than -0.05 ns | +0.021 ns, no endpoint below -30 ps | place_l1_d |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | -0.023 ns in the flow's report; sign-off in the run record | final_l1_d, signoff_l1_d |
+| Hold after routing | 0 | +4.7 ps at the fast corner in the flow's report | final_l1_d |
 | Slot throughput, one lane | 80,000 cycles per slot | 46,597 cycles | bench workload |
 | Refresh of 24 sub-bands | 3,000 cycles | 808 cycles | bench workload |
-| Cells | about 50,000 planned, 100,000 ceiling, 150,000 at synthesis | 132,885 logic cells | synth_l1_booth |
-| Outline | 1.6:1 at 52% utilization | 373.25 x 233.28 um core, 54.7% with growth 1.3 | place_l1 |
-| SLVT share | at most 35% of cells | 17% after synthesis | synth_l1_booth |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 19 of 20 caught | sign-off CI groups |
-| Core clock tree | skew at port registers within 5% or 30 ps | 528 ps core setup skew after the tree | cts_l1_c |
-| Signal routing | M1 to M7 | not routed yet | |
-| Static IR drop | under 2% per rail | not measured yet | |
+| Cells | about 50,000 planned, 150,000 at synthesis | 128,462 cells, 121,443 logic cells | place_l1_d |
+| Outline | 1.6:1 at 52% utilization | 1.60, 48.5% of the core as routed | final_l1_d |
+| SLVT share | at most 35% of cells | see the own checks | own checks |
+| Coverage, mutants | 90% lines and branches | 98.9% lines, 97.9% branches; 28 of 30 and 19 of 20 mutants caught | signoff_l1_d |
+| Core clock tree | 100 ps skew, 500 ps insertion | register arrivals 480 to 685 ps at placement parasitics | cts_l1_d |
+| Detailed route | no violation | 0 violations after 7 iterations | final_l1_d |
+| Static IR drop | under 2% per rail | see the run record | signoff_l1_d |
 
-The run names are rows of `runs/runs.csv`, each with a record in `runs/`. SRAM timing
-comes from the fakeram views, which exist at one corner only, so every timing figure
-that involves an SRAM is an estimate. The picture shows the global placement of run
-place_l1_c: tone buffers in the south row, the lane stores and profile SRAMs at its east
-end, covariance, factor and root SRAMs in the north row and the PLL against the north
-edge.
+The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and each
+sign-off run is a row of `runs/signoff.csv`. SRAM timing comes from the fakeram views,
+which exist at one corner only, so every timing figure that involves an SRAM is an
+estimate. The picture shows the signal metals of the routed block: tone buffers in
+the south row, the lane stores and profile SRAMs at its east end, covariance, factor
+and root SRAMs in the north row and the PLL against the north edge.
+
+## Sign-off and the project's own checks
+
+The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS
+signs the block off. `make signoff` runs it on the layout and then the project's own
+checks, which the command does not make:
+
+| Check | Script | What it holds |
+|---|---|---|
+| Four-state reset | `scripts/four_state/run.sh` | no control output is unknown after reset, in the RTL and the final netlist |
+| Scan shift | `scripts/scan_shift/run.sh` | every chain of the final netlist shifts a pattern through |
+| Floorplan | `scripts/check_floorplan.tcl` | utilization, aspect, macro orientation, PLL keep-out, pin sides, south order, routing layers, scan registers |
+| Clock slew | `scripts/clock_slew.tcl` (make clock-slew) | clock-pin slew at every corner and mode on the extracted layout |
+| Threshold voltage and clock tree | `scripts/check_layout.tcl` | SLVT share, and insertion delay and skew of each clock at the slow and fast corners |
+| Reset-crossing bounds | `scripts/check_exceptions.tcl` | each reset-crossing bound of the functional SDC constrains real paths with positive slack |
+
+The last one stands in for the command's `exceptions` item on these eight bounds,
+which the command reports as matching no path; the pending row starts with `tool:`.
 
 ## Using the repository
 
 You need the machine's installed tools: the `signoff` command (the project's sign-off
 tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog and Python 3.
+`read_slang`, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` |
-| `make signoff` | the layout to GDS, the hand-off views, the whole `signoff run` and the project's own checks (four-state, scan shift, floorplan, clock slew) |
+| `make signoff` | the layout to GDS, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` and the project's own checks |
 | `make bench` | the top-level testbench on the RTL, every case |
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan and global placement in `build/flow` |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
+
+Detailed routing of this block peaks at 44 GB, so it needs a machine of 48 GB to itself.
 
 ## Layout of the repository
 
@@ -66,7 +98,7 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | `constraints/` | SDC for the functional and shift modes and for the flow |
 | `flow/` | flow settings and the stage scripts |
 | `views/` | PLL abstract, timing and behavioral views; SRAM behavioral models |
-| `scripts/` | the project's own checks (floorplan, four-state, scan shift, clock slew) |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and open items |
 | `doc/` | specification, interface, integration notes, RTL structure, verification, review |
-| `runs/` | run table and run records |
+| `runs/` | run tables and run records |
