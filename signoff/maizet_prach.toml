@@ -94,3 +94,62 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist"
+
+# Clock domain crossings (specification, "Clocks, modes and resets"; interface
+# specification, minimum reset lengths)
+# Entries are matched in order, so the named exceptions come first.
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_fe_reset.sync_q", "rst_apb_n"]
+to = ["u_clock_reset.u_core_abort_reset.timed_q", "u_clock_reset.u_apb_reset.timed_q"]
+reason = "a reset asserts at once into the timed register after its synchronizer; release reaches it only through the synchronizer, so a metastable assertion delays the reset by one cycle at most"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.u_locked_sync.sync_q"]
+reason = "the lock synchronized into the APB domain gates the core's synchronous resets; it changes only while the core clock is stopped or the timed reset registers are still 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acc_req_xq", "u_apb.cfg_req_xq", "u_core_access.acc_ack_xq", "u_core_access.cfg_ack_xq", "u_report_fifo.rd_gray_xq", "u_report_fifo.wr_gray_xq", "u_tone_fifo.rd_gray_xq", "u_tone_fifo.wr_gray_xq"]
+reason = "Gray pointers of the two FIFOs and the four-phase requests and acknowledges of the configuration and access handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fe_n"]
+to = ["u_clock_reset.u_core_abort_reset.meta_q", "u_clock_reset.u_core_abort_reset.sync_q", "u_clock_reset.u_fe_port_reset.meta_q", "u_clock_reset.u_fe_port_reset.sync_q", "u_clock_reset.u_fe_reset.meta_q", "u_clock_reset.u_fe_reset.sync_q"]
+reason = "front-end reset port into the reset synchronizers of the front end, its port gate and the core's abort"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_clock_reset.u_apb_reset.meta_q", "u_clock_reset.u_apb_reset.sync_q"]
+reason = "APB reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "u_clock_reset.u_core_abort_reset.sync_q", "u_clock_reset.u_core_reset.sync_q", "u_clock_reset.u_fe_reset.sync_q", "u_pll.locked"]
+reason = "core reset port, PLL lock and the early resets of other domains into the reset synchronizers that clear each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_report_fifo.mem_xq", "u_tone_fifo.mem_xq"]
+reason = "FIFO words, written before the Gray write pointer that the reading side synchronizes moves past them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_bundle_xq", "u_apb.acc_fields_xq", "u_core_access.acc_rdata_xq"]
+reason = "bundles held stable while their request or acknowledge is raised, and captured only after it is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["pll_cfg"]
+to = ["u_pll.cfg"]
+reason = "the PLL configuration is written only while the PLL is disabled, and the bench asserts that it never changes while enabled"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.pin_enable_q"]
+to = ["u_pll.enable"]
+reason = "the PLL enable is a level that the PLL samples in its own reference domain"
