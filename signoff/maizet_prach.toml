@@ -107,8 +107,14 @@ reason = "a reset asserts at once into the timed register after its synchronizer
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.u_locked_sync.sync_q"]
-reason = "the lock synchronized into the APB domain gates the core's synchronous resets; it changes only while the core clock is stopped or the timed reset registers are still 0"
+from = ["u_apb.u_locked_sync.sync_q", "u_pll.locked"]
+reason = "the PLL lock, raw and synchronized into the APB domain, asserts the core resets at once and gates the core's synchronous resets; it changes only while the core clock is stopped or the timed reset registers are still 0"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fe_n"]
+to = ["u_clock_reset.u_core_abort_reset.timed_q", "u_tone_fifo.wr_space_q"]
+reason = "tone_ready falls as soon as rst_fe_n is asserted, so the port reset enters the ready register and the core's abort register at once; their release comes only through the synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,8 +135,8 @@ reason = "APB reset port into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "u_clock_reset.u_core_abort_reset.sync_q", "u_clock_reset.u_core_reset.sync_q", "u_clock_reset.u_fe_reset.sync_q", "u_pll.locked"]
-reason = "core reset port, PLL lock and the early resets of other domains into the reset synchronizers that clear each domain"
+from = ["rst_core_n", "u_clock_reset.u_core_abort_reset.sync_q", "u_clock_reset.u_core_reset.sync_q", "u_clock_reset.u_fe_reset.sync_q"]
+reason = "core reset port and the early resets of other domains into the reset synchronizers that clear each domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -12,8 +12,36 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 **Status: not signed off.** The block has been taken through every stage to GDS, and
 the whole `signoff run` of that layout has been made (run `signoff_l1_d`, record
-`runs/14_signoff_l1_d.rst`). Its verdict is SIGNOFF FAIL. The failing items, each with
-its figure and cause, are rows of `signoff/pending`. The RTL is frozen (see below).
+`runs/14_signoff_l1_d.rst`). Its verdict is SIGNOFF FAIL. The RTL is frozen (see below).
+
+What is closed:
+
+- The RTL of every unit at one transform lane, the bit-exact model and the independent
+  testbench agree on all ten cases; coverage, mutants, design, bench, size, placement,
+  power, parasitics, corners and grid pass in the whole run.
+- Placed core_clk slack at the slow corner is +0.021 ns (target -0.05 ns), after
+  synthesis maps with one ABC pass over structural choices (run `place_l1_d`).
+- The clock gates are cloned into groups of 12 before the tree, which took the core
+  register arrivals from 441 to 990 ps down to 480 to 685 ps (run `cts_l1_d`).
+- Global and detailed routing are clean: no overflow, and no router violation after
+  seven iterations (runs `route_l1_d`, `final_l1_d`).
+- Hand-off views are built (GDS, LEF, Liberty at the slow and fast corners, netlist,
+  SPEF, SDC), and the own checks for four-state reset, scan shift, floorplan and
+  reset-crossing bounds pass on the routed layout.
+
+What is open, each a row of `signoff/pending` with its figure:
+
+- Setup misses by 23.2 ps at SS on 11 endpoints, and output hold in shift mode by up to
+  40 ps at the south ports; no ECO has been run.
+- LVS (VDDA shorted to VSS on M9) and DRC (M9 wider than 2 um at 35 pads) come from the
+  bump pads; the scripts are mended and checked at the floorplan, not yet through a
+  routed layout.
+- Gate simulation and equivalence of the synthesized netlist (floating scan pins; mended
+  in synthesis and checked by gate simulation, not yet through a layout), the RTL
+  comparison of the report path, two crossing items, and slew at the scan enables of
+  the gate copies.
+- Core clock skew of 216.6 ps against 100 ps and one register clock pin at 62.7 ps of
+  slew against 60 ps (own checks).
 
 ## RTL freeze
 
