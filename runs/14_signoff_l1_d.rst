@@ -20,6 +20,10 @@ Checks that passed::
    PASS  parasitics   3 of 3 items passed
    PASS  corners      11 of 11 items passed
    PASS  grid         11 of 11 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  macros       23 of 23 items passed
+   PASS  goals        2 of 2 items passed
    N/A   antenna      the kit has no antenna rules
 
 Checks that failed::
@@ -48,6 +52,25 @@ Checks that failed::
          fail output_hold/shift/SS: -0.04002 ns (at least 0), u_tone_fifo.wr_space_q$_SDFF_PN0_/QN to tone_ready
          fail output_hold/shift/TT: -0.033937 ns ...
          fail output_hold/shift/FF: -0.033492 ns ...
+   FAIL  clocks       12 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.084155 ns (at most 0.05), u_clock_reset.u_core_reset.sync_q$_DFF_PN0_/CLK ...
+         fail slew/func/TT: 62.716 ps (at most 60), u_core_access.access_state_q[1]$_DFF_P_/CLK; 1 of 20200 pins over
+   FAIL  exceptions   2 of 3 items passed
+         fail paths: 8 of 44 exceptions match no path in any mode: set_max_delay at constraints/maizet_prach_func.sdc:136 ...
+   FAIL  ir           2 of 4 items passed
+         fail drop/VDD: 3.7243 % (at most 2), 26.1 mV at clkbuf_sram_2 (127.602, 233.55)
+         fail drop/VSS: 2.1219 % (at most 2), 14.9 mV at clkbuf_sram_2 (127.602, 233.82)
+   FAIL  routing      4 of 5 items passed
+         fail shorts: 1 shorts: VDDA to VSS on M9 at 270.504 218.250 um
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for maizet_prach: run once with --record, and commit it
+
+   figures: bench_slot_cycles=46597 bench_lanes=1 bench_refresh_cycles=808 synth_cells=1.2844e+05
+   die_area_um2=88690 core_area_um2=86066 cell_area_um2=21608 wire_length_um=8.6337e+05
+   power_mw=105.93 period_ns=2.0345 setup_slack_ns=-0.023207 hold_slack_ns=-0.04002
+   timed_endpoints=89005 exceptions=44 excepted_endpoints=1776 max_delays_ns=13.034
+   SIGNOFF FAIL maizet_prach (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, routing, ir, drc, lvs, slack, clocks, electrical, exceptions, record
 
 Setup in the functional mode misses by 23.2 ps at SS on 11 endpoints, the same figure
 as the flow's own final report, and hold in the functional mode is met at every
@@ -83,5 +106,19 @@ Causes and what was done in this session
 * ``electrical`` and ``slack``: not mended. An ECO on the routed database would take a
   detailed route of about an hour here, and it was not run.
 
-The later checks of the run (the remaining timing, layout and exception items) are
-given in the run table and in the section below once read.
+* ``exceptions``: the same eight reset-crossing bounds as in the early run are
+  reported as matching no path. The own check ``scripts/check_exceptions.tcl`` finds
+  paths under every one of them on this layout, with slacks of 662.4, 541.2, 345.0 and
+  509.0 ps, so the row is kept as a ``tool:`` item with the own check standing in.
+* ``ir``: the worst drop, 3.72% on VDD, sits at the SRAM clock buffer hung beside a
+  north-row macro at the core's north edge, with the supplies fed only at the bump
+  pins. Not mended.
+* ``clocks``: one register clock pin at 62.7 ps of slew at TT, and the two core reset
+  synchronizer registers on the ``rst_core_n`` port path 84 ps from the port registers'
+  mean. Not mended.
+* ``record``: there was no row in ``runs/signoff.csv``. A run with ``--record`` of the
+  quicker groups wrote it afterwards (see the run table); the timing and power figures
+  of this run are not in it.
+
+Power at the workload was 105.9 mW. Core area 86,066 um2, die area 88,690 um2 and
+standard cell area 21,608 um2 are the command's own figures for this layout.

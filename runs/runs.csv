@@ -12,4 +12,8 @@ cts_l1_c_nogate,1e91ba3,cts,,,,,,159413,,experiment: no inferred clock gates; co
 place_l1_d,d0fe33a,place_gp,0.021,,,,,128462,,one ABC mapping pass over choices; no endpoint below -30 ps; RTL unchanged
 cts_l1_d,0e0bffa,cts,,,,,,,,clock gates cloned in groups of 12 within 20 um; core register arrival 480 to 685 ps (was 441 to 990)
 route_l1_d,3729429,grt,0.000,,0.020,0,,,,setup +0.135 ps and hold at its 20 ps margin after global-route repair; no overflow; 9488 hold buffers
-final_l1_d,3729429,final,-0.023,,0.005,0,0,,41723,detailed route clean in 7 iterations (70 min, 43.9 GB); flow report slow setup -23.2 ps, fast hold +4.7 ps; GDS written
+final_l1_d,3729429,final,-0.023,,0.005,0,0,,41723,"detailed route clean in 7 iterations (70 min, 43.9 GB); flow report slow setup -23.2 ps, fast hold +4.7 ps; GDS written"
+signoff_l1_d,297584a,signoff,-0.023,,-0.040,,fail,,21608,whole signoff run of final_l1_d: FAIL with 15 checks passed and 14 failed; record in runs/14_signoff_l1_d.rst
+gatesim_s2,6438146,signoff_only,,,,,,,,--only gatesim on a synthesis with the scan pins tied low: all 12 synthesized-netlist runs pass
+logic_l1_d,6438146,signoff_only,,,,,,,,"--only structure,crossings,equiv,rtl of final_l1_d with the first crossing entries: structure passes; rtl leaves 286 report-path registers; crossings 9 of 12"
+crossings_l1_d,a94c0f1,signoff_only,,,,,,,,--only crossings of final_l1_d with the crossing entries of this commit: 11 of 13 items pass
