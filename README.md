@@ -61,17 +61,18 @@ failing test. At the freeze:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at placement, slow corner | WNS no worse than -0.05 ns | +0.021 ns, no endpoint below -30 ps | place_l1_d |
-| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | -0.023 ns in the flow's report; sign-off in the run record | final_l1_d, signoff_l1_d |
-| Hold after routing | 0 | +4.7 ps at the fast corner in the flow's report | final_l1_d |
-| Slot throughput, one lane | 80,000 cycles per slot | 46,597 cycles | bench workload |
-| Refresh of 24 sub-bands | 3,000 cycles | 808 cycles | bench workload |
-| Cells | about 50,000 planned, 150,000 at synthesis | 128,462 cells, 121,443 logic cells | place_l1_d |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | -0.023 ns on 11 of 44,408 endpoints (sign-off and the flow agree) | signoff_l1_d |
+| Hold after routing | 0 | met at every corner in func; -0.040 ns at output ports in shift | signoff_l1_d |
+| Slot throughput, one lane | 80,000 cycles per slot | 46,597 cycles | signoff_l1_d bench |
+| Refresh of 24 sub-bands | 3,000 cycles | 808 cycles | signoff_l1_d bench |
+| Cells | about 50,000 planned, 150,000 at synthesis | 128,462 cells, 121,443 logic cells; size check passes | place_l1_d, signoff_l1_d |
 | Outline | 1.6:1 at 52% utilization | 1.60, 48.5% of the core as routed | final_l1_d |
-| SLVT share | at most 35% of cells | see the own checks | own checks |
-| Coverage, mutants | 90% lines and branches | 98.9% lines, 97.9% branches; 28 of 30 and 19 of 20 mutants caught | signoff_l1_d |
-| Core clock tree | 100 ps skew, 500 ps insertion | register arrivals 480 to 685 ps at placement parasitics | cts_l1_d |
+| SLVT share | at most 35% of cells | 14.1% of 145,676 standard cells | own check on final_l1_d |
+| Coverage, mutants | 90% lines and branches | pass, 98.9% lines and 97.9% branches; mutants pass | signoff_l1_d |
+| Core clock tree | 100 ps skew, 500 ps insertion | 216.6 ps skew and 564.1 ps insertion at SS, 117.8 ps and 334.1 ps at FF | own check on final_l1_d |
 | Detailed route | no violation | 0 violations after 7 iterations | final_l1_d |
-| Static IR drop | under 2% per rail | see the run record | signoff_l1_d |
+| Power at the workload | | 105.9 mW | signoff_l1_d |
+| Static IR drop | under 2% per rail | 3.72% on VDD, 2.12% on VSS | signoff_l1_d |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and each
 sign-off run is a row of `runs/signoff.csv`. SRAM timing comes from the fakeram views,
@@ -97,6 +98,10 @@ checks, which the command does not make:
 
 The last one stands in for the command's `exceptions` item on these eight bounds,
 which the command reports as matching no path; the pending row starts with `tool:`.
+On the routed layout of run `final_l1_d`, `make own-checks` passed the four-state,
+scan shift, floorplan and reset-crossing checks and failed three: clock slew at the
+typical corner (62.7 ps against 60 ps, in both modes), and core_clk skew and
+insertion delay in the threshold-voltage and clock tree check.
 
 ## Using the repository
 
