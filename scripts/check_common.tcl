@@ -1,5 +1,27 @@
 # Shared steps of the own layout checks
 
+# Print one check item and count a failure
+set failures 0
+proc report {name ok detail} {
+  upvar #0 failures failures
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $detail]
+    incr failures
+  }
+}
+
+# Tell a routed database from a placed one
+proc database_is_routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Read one corner's standard cell, SRAM and PLL views
 # The fakeram views exist at the typical corner only and serve every corner.
 proc read_corner_views {corner} {

@@ -3,18 +3,8 @@
 # CHECK_SDC may name another copy of the functional constraints.
 source [file join [file dirname [info script]] check_common.tcl]
 set root [pwd]
-set failures 0
 set out_dir $root/build/check_exceptions
 file mkdir $out_dir
-proc report {name ok detail} {
-  upvar #0 failures failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
 
 # Read the views
 read_corner_views slow
@@ -61,13 +51,7 @@ if {![llength $bounds] || $outputs_line eq ""} {
 
 # Set up the parasitics
 # A routed database is extracted. Before routing the wires are estimated from the placement.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [database_is_routed $block]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   puts "Parasitics extracted from the routing"

@@ -1,16 +1,7 @@
 # Floorplan and scan check
 # Run in openroad with CHECK_ODB set to a placed database, from the project root.
+source [file join [file dirname [info script]] check_common.tcl]
 set root [pwd]
-set failures 0
-proc report {name ok detail} {
-  upvar #0 failures failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
 
 # Read the flow settings
 set settings {}

@@ -22,16 +22,6 @@ set limit(fe_clk_insertion) 1017.0
 set limit(apb_clk_insertion) 5000.0
 
 set root [pwd]
-set failures 0
-proc report {name ok detail} {
-  upvar #0 failures failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
 
 # Apply overrides
 foreach name [lsort [array names limit]] {
@@ -89,13 +79,7 @@ report slvt_share [expr {$share <= $limit(slvt_pct)}] [format "%.1f%% SLVT again
 # Set up the parasitics
 # A routed database is extracted. Before routing the wires are estimated from the
 # placement, so the tree figures are estimates.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [database_is_routed $block]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
