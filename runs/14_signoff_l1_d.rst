@@ -117,10 +117,10 @@ Causes and what was done in this session
   synchronizer registers on the ``rst_core_n`` port path 84 ps from the port registers'
   mean. Not mended.
 * ``record``: there was no row in ``runs/signoff.csv``. The file is written by the
-  command itself: ``signoff run ... --record --only size,design,bench,placement`` on
-  this layout (run ``record_l1_d``) wrote its seven figures. The timing, routing and
-  power figures of this run are not in it, because a recording run of every group
-  takes another 90 minutes.
+  command itself: ``signoff run ... --record --only size,design,bench,placement,routing``
+  on this layout (run ``record_l1_d``) wrote eight figures, the wire length among
+  them. The timing and power figures of this run are not in it, because a recording
+  run of every group takes another 90 minutes.
 
 Power at the workload was 105.9 mW. Core area 86,066 um2, die area 88,690 um2 and
 standard cell area 21,608 um2 are the command's own figures for this layout.

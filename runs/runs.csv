@@ -17,4 +17,4 @@ signoff_l1_d,297584a,signoff,-0.023,,-0.040,,fail,,21608,whole signoff run of fi
 gatesim_s2,6438146,signoff_only,,,,,,,,--only gatesim on a synthesis with the scan pins tied low: all 12 synthesized-netlist runs pass
 logic_l1_d,6438146,signoff_only,,,,,,,,"--only structure,crossings,equiv,rtl of final_l1_d with the first crossing entries: structure passes; rtl leaves 286 report-path registers; crossings 9 of 12"
 crossings_l1_d,a94c0f1,signoff_only,,,,,,,,--only crossings of final_l1_d with the crossing entries of this commit: 11 of 13 items pass
-record_l1_d,809c1ea,signoff_only,,,,,,,21608,"--record --only size,design,bench,placement of final_l1_d: seven figures written to runs/signoff.csv"
+record_l1_d,809c1ea,signoff_only,,,,,,,21608,"--record --only size,design,bench,placement,routing of final_l1_d: eight figures written to runs/signoff.csv"

@@ -6,3 +6,4 @@ maizet_prach,cell_area_um2,21607.8
 maizet_prach,core_area_um2,86066.4
 maizet_prach,die_area_um2,88690.1
 maizet_prach,synth_cells,128443
+maizet_prach,wire_length_um,863373
