@@ -47,7 +47,10 @@ What is open, each a row of `signoff/pending` with its figure:
 
 The RTL is frozen at commit 1e91ba3 (the last commit that changed `rtl/`), which is the
 RTL of the routed layout. Later RTL changes need a reason from a report, a review or a
-failing test. At the freeze:
+failing test. Two such reasons stand already, from the whole sign-off run, and no change
+has been made for them yet: report-FIFO bits that are only ever written with 0 (the
+`rtl` comparison) and resets that reach the FIFO pointers and clock gate enables
+(`crossings`). At the freeze:
 
 | Figure | Value | Source |
 |---|---|---|
