@@ -8,9 +8,20 @@ DESIGN_NAME ?= maizet_prach
 # so that make can always rebuild the base from the frozen scripts.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
-ECO_SPEF_DIR ?= $(BACKEND_ROOT)/build/signoff/$(DESIGN_NAME)/parasitics
 ECO_HOLD_CELL ?= HB4xp67_ASAP7_75t_L
 ECO_SETUP_RESERVE ?= 80
+# The survey times each sign-off mode at each corner on the base layout. The ECO
+# mends hold up to this target and clock pins above this slew, in ps; the
+# sign-off bars are 0 ps of hold and 60 ps of clock slew at typical.
+ECO_SURVEY_MODES ?= func shift
+ECO_SURVEY_CORNERS ?= slow typical fast
+ECO_SURVEYS = $(foreach m,$(ECO_SURVEY_MODES),$(foreach c,$(ECO_SURVEY_CORNERS),eco-survey-$(m)-$(c)))
+ECO_SURVEY_JOBS ?= 3
+ECO_HOLD_TARGET_PS ?= 8
+ECO_CLOCK_SLEW_TARGET_PS ?= 56
+# Margins of the resizer in the ECO, in ps
+ECO_HOLD_MARGIN_PS ?= 5
+ECO_SETUP_MARGIN_PS ?= 5
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 # Detailed route threads
@@ -53,7 +64,7 @@ CLOCK_SLEW_MODES ?= func shift
 CLOCK_SLEW_TYPICAL_PS ?= 60
 CLOCK_SLEW_SDC_DIR ?= $(BACKEND_ROOT)/constraints
 
-.PHONY: flow-cts flow-route flow-final flow-eco views views-abstract views-check views-check-bad \
+.PHONY: flow-cts flow-route flow-final flow-eco eco-extract eco-repair views views-abstract views-check views-check-bad \
   pin-order pin-order-bad pin-table clock-slew
 
 flow-cts:
@@ -71,9 +82,26 @@ flow-eco: flow-final
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_base.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_base.spef
+	$(MAKE) eco-extract
+	$(MAKE) -j $(ECO_SURVEY_JOBS) $(ECO_SURVEYS)
+	$(MAKE) eco-repair
+
+# Each step of the ECO can be run again on its own, from the step before.
+eco-extract:
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+
+eco-survey-%:
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/eco_survey.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_survey_$* CORNERS=$(lastword $(subst -, ,$*)) \
+	  ECO_SURVEY_MODE=$(firstword $(subst -, ,$*)) \
+	  ECO_SURVEY_SDC=$(BACKEND_ROOT)/constraints/$(DESIGN_NAME)_$(firstword $(subst -, ,$*)).sdc \
+	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS)
+
+eco-repair:
 	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE)
+	  ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE) \
+	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_SURVEYS="$(ECO_SURVEYS:eco-survey-%=%)" \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN_PS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_PS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds
 

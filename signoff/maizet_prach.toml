@@ -96,6 +96,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist"
 
+# The seed table of each reciprocal square root (maizet_inverter_seed) reads a
+# registered 6-bit index. Yosys moves that register behind the table when it maps
+# the table (memory_dff), so the netlist registers the table's 35 output bits
+# (named front_seed_y, front_seed_t1, seed_y and seed_t1) in place of the index.
+[[retimed]]
+registers = ["u_inverter.u_front.u_seed.index", "u_inverter.u_engine.u_seed.index"]
+reason = "synthesis moves the seed table's address register to the table's outputs"
+
 # Clock domain crossings (specification, "Clocks, modes and resets"; interface
 # specification, minimum reset lengths)
 # Entries are matched in order, so the named exceptions come first.

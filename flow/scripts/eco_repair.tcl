@@ -1,37 +1,80 @@
-# Timing ECO on the routed block
+# Timing and electrical ECO on the routed block
+# Starts from the routed base layout (6_eco_base.odb), its extracted parasitics
+# (eco_extract.tcl) and the survey lists of every sign-off mode and corner
+# (eco_survey.tcl). In order: clock pins over the slew target get a stronger
+# driver, data pins over their slew limit get a stronger driver, the resizer
+# repairs setup and hold on the flow's constraints, and each hold point of the
+# survey that is still short gets delay cells right at its pin. Only new and
+# resized cells are legalized, only touched nets are rerouted, and the layout is
+# written as 6_1_fill.odb of the ECO variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_base.odb 6_eco_base.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-
-# Read the parasitics
-# Sign-off's extraction is used where it exists, so that the ECO repairs what
-# sign-off saw, and otherwise the final report's. Extraction is never run in this
-# session, because it drops the router's patches and the untouched nets then
-# fail the router's connectivity check. Sign-off names its corners after the
-# libraries.
-set signoff_corners {slow SS typical TT fast FF}
-set spef_dir $::env(ECO_SPEF_DIR)
 foreach corner $::env(CORNERS) {
-  if {![file exists $spef_dir/[dict get $signoff_corners $corner].spef]} {
-    set spef_dir ""
-  }
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_base.spef
 }
-foreach corner $::env(CORNERS) {
-  if {$spef_dir ne ""} {
-    set spef $spef_dir/[dict get $signoff_corners $corner].spef
-  } else {
-    set spef $::env(RESULTS_DIR)/6_eco_base.spef
-  }
-  puts "ECO: reading $spef for $corner"
-  read_spef -corner $corner $spef
-}
+set hold_target [expr {$::env(ECO_HOLD_TARGET_PS) * 1.0}]
+set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
 
-# Report the starting point
-puts "ECO: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc eco_report {title} {
+  puts "ECO: $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before repair"
+
+# Read the survey lists
+# A point's need is the most that any mode and corner lacks against the target.
+set hold_need {}
+set slew_drivers {}
+set clock_drivers {}
+foreach survey $::env(ECO_SURVEYS) {
+  set file $::env(RESULTS_DIR)/eco_survey_[string map {- _} $survey].txt
+  if {![file exists $file]} {
+    error "ECO: survey list $file is missing"
+  }
+  set handle [open $file]
+  set counts {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set kind [lindex $line 0]
+    dict incr counts $kind
+    switch -- $kind {
+      hold {
+        lassign $line - pin slack
+        set need [expr {$hold_target - $slack}]
+        if {![dict exists $hold_need $pin] || [dict get $hold_need $pin] < $need} {
+          dict set hold_need $pin $need
+        }
+      }
+      setup {}
+      slew {
+        lassign $line - pin slew limit driver
+        if {$driver ne "-"} {
+          dict set slew_drivers $driver 1
+        }
+      }
+      clock {
+        lassign $line - pin slew driver
+        if {$driver ne "-"} {
+          dict set clock_drivers $driver 1
+        }
+      }
+      default {
+        error "ECO: unparsed line in $file: $line"
+      }
+    }
+  }
+  close $handle
+  puts "ECO: survey $survey: $counts"
+}
+puts "ECO: [dict size $hold_need] hold points, [dict size $slew_drivers] slew drivers,\
+  [dict size $clock_drivers] clock drivers from the survey"
 
 # Record every cell and connection
 proc connections {block} {
@@ -43,6 +86,9 @@ proc connections {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
     }
     dict set map [$net getName] [lsort $pins]
   }
@@ -56,30 +102,172 @@ foreach inst [$block getInsts] {
 }
 set nets_before [connections $block]
 
-# Repair setup and hold
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing_helper -max_buffer_percent 2
 
-# Mend the last hold endpoints by hand
-# repair_timing can leave a few endpoints in each round. A delay cell right at
-# each pin mends them where the pin has setup slack to give.
+# Stronger drivers
+# The next larger drive of the same function and threshold voltage, by the kit's
+# cell names (FUNCTIONx<drive>[f]_ASAP7_75t_<Vt>), outside the flow's dont-use list
+# unless the cell itself is on it: clock gates are barred from the flow's resizer
+# so that it leaves them alone, and are sized here on purpose.
+set lib_cell_names [lsort -unique [lmap cell [get_lib_cells *] {get_name $cell}]]
+proc drive_of {name} {
+  if {![regexp {^(.+?)x(p?)(\d+)f?_ASAP7_75t_(\w+)$} $name -> base point digits vt]} {
+    return ""
+  }
+  if {$point eq "p"} {
+    set drive [expr {"0.$digits" + 0.0}]
+  } else {
+    set drive [expr {$digits + 0.0}]
+  }
+  return [list $base $vt $drive]
+}
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc upsize {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $inst_name"
+  }
+  set master [[$inst getMaster] getName]
+  set key [drive_of $master]
+  if {$key eq ""} {
+    puts "ECO: $inst_name ($master) has no drive in its name, left as it is"
+    return 0
+  }
+  lassign $key base vt drive
+  set best ""
+  set best_drive 1e9
+  foreach name $::lib_cell_names {
+    set other [drive_of $name]
+    if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 1] ne $vt || ([dont_use $name] && ![dont_use $master])} {
+      continue
+    }
+    set other_drive [lindex $other 2]
+    if {$other_drive > $drive && $other_drive < $best_drive} {
+      set best $name
+      set best_drive $other_drive
+    }
+  }
+  if {$best eq ""} {
+    puts "ECO: $inst_name ($master) is the strongest of its kind, left as it is"
+    return 0
+  }
+  replace_cell $inst_name $best
+  puts "ECO: $inst_name $master -> $best"
+  return 1
+}
+
+set upsized 0
+dict for {driver -} $clock_drivers {
+  incr upsized [upsize $driver]
+}
+puts "ECO: $upsized clock drivers upsized"
+set upsized 0
+dict for {driver -} $slew_drivers {
+  incr upsized [upsize $driver]
+}
+puts "ECO: $upsized data drivers upsized"
+# The flow's slew and capacitance margins (SLEW_MARGIN, CAP_MARGIN) would touch
+# thousands of routed nets that pass; here only true violations are repaired.
+repair_design -slew_margin 0 -cap_margin 0
+
+# Repair setup and hold on the flow's constraints
+# HOLD_SLACK_MARGIN and SETUP_SLACK_MARGIN come from the ECO target, smaller than
+# the flow's, so that the routed block is touched no more than needed.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing_helper -setup -max_buffer_percent 2
+repair_timing_helper -hold -max_buffer_percent 2
+eco_report "after the resizer"
+
+# Mend the remaining hold points with delay cells at their pins
+# Survey points in other modes and at typical, and the flow's own points that the
+# resizer left, each get delay cells right at the pin until the pin's hold slack
+# here has risen by what the survey lacked. The rise is read at the fast corner,
+# where a delay cell is quickest, so slower corners gain more. A pin whose setup
+# slack here is below ECO_SETUP_RESERVE is left and reported.
+# A path end's slack method gives seconds. Path ends are read out before any
+# other timing query, which would free them.
 set hold_cell [get_name [lindex [get_lib_cells $::env(ECO_HOLD_CELL)] 0]]
+set flow_points {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  lappend flow_points [list [get_full_name [[$path vertex] pin]] [expr {$hold_target - [$path slack] * 1e12}]]
+}
+foreach point $flow_points {
+  lassign $point pin need
+  if {![dict exists $hold_need $pin] || [dict get $hold_need $pin] < $need} {
+    dict set hold_need $pin $need
+  }
+}
+proc pin_object {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  return $pin
+}
+proc min_slack {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
 set mended 0
-set paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
-  -group_path_count 200 -endpoint_path_count 1]
-foreach path $paths {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin slack_max] < $::env(ECO_SETUP_RESERVE)} {
+set cells 0
+set left {}
+dict for {name need} $hold_need {
+  if {$need <= 0} {
     continue
   }
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  incr mended
+  set pin [pin_object $name]
+  if {$pin eq ""} {
+    error "ECO: survey point $name is not in the design"
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup eq "INF" || $setup eq ""} {
+    set setup 1e6
+  }
+  set start [min_slack $pin]
+  set gained 0.0
+  set added 0
+  while {$gained < $need && $added < 4 && $setup - $gained > $::env(ECO_SETUP_RESERVE)} {
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets [[[$::block findBTerm $name] getNet] getName]]
+      insert_buffer -buffer_cell $hold_cell -net $net \
+        -buffer_name eco_hold_$cells -net_name eco_hold_net_$cells
+    } else {
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+        -buffer_name eco_hold_$cells -net_name eco_hold_net_$cells
+    }
+    incr cells
+    incr added
+    set gained [expr {[min_slack $pin] - $start}]
+  }
+  if {$gained < $need} {
+    lappend left [format "%s needs %.1f ps, gained %.1f ps with %d cells, setup slack %.1f ps" \
+      $name $need $gained $added $setup]
+  } else {
+    incr mended
+  }
 }
-puts "ECO: $mended hold endpoints mended with $hold_cell"
+puts "ECO: $mended hold points mended with $cells cells of $hold_cell"
+foreach line $left {
+  puts "ECO: hold point left: $line"
+}
+eco_report "after the hold cells"
+if {$dry} {
+  puts "ECO: dry run, nothing written"
+  exit 0
+}
 
 # Legalize only the new and resized cells
 # Every other cell is locked around the placer and freed again after it.
