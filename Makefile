@@ -62,13 +62,15 @@ own-checks:
 	if [ $$failed -eq 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: $$failed failed"; exit 1; fi
 
 # whole sign-off from a clean checkout: layout, views, the command and the own checks
-# The routed base layout is judged, or the ECO variant with SIGNOFF_VARIANT=eco.
-SIGNOFF_VARIANT ?= base
+# The ECO layout is judged with its own configuration, which adds the frozen table
+# against the base layout. SIGNOFF_VARIANT=base judges the base layout.
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_LAYOUT = $(if $(filter eco,$(SIGNOFF_VARIANT)),flow-eco,flow-final)
+SIGNOFF_RUN_CONFIG = $(if $(filter eco,$(SIGNOFF_VARIANT)),signoff/maizet_prach_eco.toml,$(SIGNOFF_CONFIG))
 
 signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_VARIANT)
-	$(SIGNOFF) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/maizet_prach; \
+	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/maizet_prach; \
 	status=$$?; \
 	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) views-check VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \

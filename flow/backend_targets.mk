@@ -19,9 +19,10 @@ ECO_SURVEYS = $(foreach m,$(ECO_SURVEY_MODES),$(foreach c,$(ECO_SURVEY_CORNERS),
 ECO_SURVEY_JOBS ?= 3
 ECO_HOLD_TARGET_PS ?= 8
 ECO_CLOCK_SLEW_TARGET_PS ?= 56
-# Margins of the resizer in the ECO, in ps
-ECO_HOLD_MARGIN_PS ?= 5
-ECO_SETUP_MARGIN_PS ?= 5
+# The ECO's threshold voltage swaps take every endpoint under this setup slack,
+# and leave cells with less hold slack than ECO_SWAP_HOLD_PS at their output, in ps
+ECO_SETUP_TARGET_PS ?= 3
+ECO_SWAP_HOLD_PS ?= 30
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 # Detailed route threads
@@ -82,6 +83,9 @@ flow-eco: flow-final
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_base.sdc
+	mkdir -p $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
+	cp $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)/scan_chains.txt \
+	  $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/scan_chains.txt
 	$(MAKE) eco-extract
 	$(MAKE) -j $(ECO_SURVEY_JOBS) $(ECO_SURVEYS)
 	$(MAKE) eco-repair
@@ -100,8 +104,9 @@ eco-survey-%:
 eco-repair:
 	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE) \
-	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_SURVEYS="$(ECO_SURVEYS:eco-survey-%=%)" \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN_PS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_PS)
+	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) \
+	  ECO_SWAP_HOLD_PS=$(ECO_SWAP_HOLD_PS) \
+	  ECO_SURVEYS="$(ECO_SURVEYS:eco-survey-%=%)"
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds
 

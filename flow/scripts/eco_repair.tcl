@@ -1,16 +1,16 @@
 # Timing and electrical ECO on the routed block
-# Starts from the routed base layout (6_eco_base.odb), its extracted parasitics
-# (eco_extract.tcl) and the survey lists of every sign-off mode and corner
-# (eco_survey.tcl). In order: clock pins over the slew target get a stronger
-# driver, data pins over their slew limit get a stronger driver, the resizer
-# repairs setup and hold on the flow's constraints, and each hold point of the
-# survey that is still short gets delay cells right at its pin. Only new and
-# resized cells are legalized, only touched nets are rerouted, and the layout is
-# written as 6_1_fill.odb of the ECO variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_base.odb 6_eco_base.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# Read the parasitics
+# The resizer's repair commands are not used in this session. With the extracted
+# parasitics alone they built nets from the global router's reading of the
+# detailed wires, which missed pins on some nets (RSZ-0074) or crashed in its
+# database callback, and placement estimates under the extracted parasitics are
+# refused (EST-0104). Cells are swapped and delay cells inserted by the timer's
+# own commands instead, which keep the extracted parasitics of every routed net.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_base.spef
 }
@@ -23,11 +23,13 @@ proc eco_report {title} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 2
 }
 eco_report "before repair"
 
 # Read the survey lists
-# A point's need is the most that any mode and corner lacks against the target.
+# The survey (eco_survey.tcl) times every sign-off mode at every corner. A hold
+# point's need is the most that any mode and corner lacks against the target.
 set hold_need {}
 set slew_drivers {}
 set clock_drivers {}
@@ -102,9 +104,12 @@ foreach inst [$block getInsts] {
 }
 set nets_before [connections $block]
 
+# Set the routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Stronger drivers
 # The next larger drive of the same function and threshold voltage, by the kit's
@@ -132,10 +137,13 @@ proc dont_use {name} {
   return 0
 }
 proc upsize {inst_name} {
-  set inst [$::block findInst $inst_name]
-  if {$inst eq "NULL"} {
+  # The survey gives the timer's names, which the database escapes: look them up
+  # in the timer.
+  set sta_inst [get_cells -quiet $inst_name]
+  if {[llength $sta_inst] != 1} {
     error "ECO: no instance $inst_name"
   }
+  set inst [sta::sta_to_db_inst $sta_inst]
   set master [[$inst getMaster] getName]
   set key [drive_of $master]
   if {$key eq ""} {
@@ -160,7 +168,7 @@ proc upsize {inst_name} {
     puts "ECO: $inst_name ($master) is the strongest of its kind, left as it is"
     return 0
   }
-  replace_cell $inst_name $best
+  replace_cell $sta_inst $best
   puts "ECO: $inst_name $master -> $best"
   return 1
 }
@@ -175,21 +183,94 @@ dict for {driver -} $slew_drivers {
   incr upsized [upsize $driver]
 }
 puts "ECO: $upsized data drivers upsized"
-# The flow's slew and capacitance margins (SLEW_MARGIN, CAP_MARGIN) would touch
-# thousands of routed nets that pass; here only true violations are repaired.
-repair_design -slew_margin 0 -cap_margin 0
 
-# Repair setup and hold on the flow's constraints
-# HOLD_SLACK_MARGIN and SETUP_SLACK_MARGIN come from the ECO target, smaller than
-# the flow's, so that the routed block is touched no more than needed.
+# Speed up the setup paths
+# In each round, every combinational cell on the worst path to each endpoint under
+# the setup target goes one threshold voltage faster (R to L, L to SL), which keeps its
+# footprint, pins and wires. Cells whose output has less than ECO_SWAP_HOLD_PS of
+# hold slack are left. The paths are all read before the first swap, because a
+# swap leaves the timer's extracted parasitics on the cell's nets unusable (the
+# worst slack read -0.8 to -5.6 ns after single swaps), so the parasitics are
+# read again after each round of swaps.
+proc faster_vt {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL ""} $vt]
+  if {$next eq "" || "$stem$next" ni $::lib_cell_names} {
+    return ""
+  }
+  return $stem$next
+}
+proc slack_ps {pin kind} {
+  set slack [get_property $pin $kind]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e6
+  }
+  return $slack
+}
+set setup_target [expr {$::env(ECO_SETUP_TARGET_PS) * 1.0}]
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set path_cells {}
+  set failing 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target \
+                  -group_path_count 500 -endpoint_path_count 1] {
+    incr failing
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [sta::pin_direction $pin] eq "output" && ![sta::is_clock $pin]} {
+        dict set path_cells [get_full_name $inst] 1
+      }
+    }
+  }
+  set swaps {}
+  dict for {cell_name -} $path_cells {
+    set cell [get_cells $cell_name]
+    set clocked 0
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        set clocked 1
+      }
+    }
+    set master [get_property $cell ref_name]
+    set faster [faster_vt $master]
+    if {$clocked || $faster eq "" || ([dont_use $faster] && ![dont_use $master])} {
+      continue
+    }
+    set hold 1e6
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set hold [expr {min($hold, [slack_ps $output slack_min])}]
+    }
+    if {$hold < $::env(ECO_SWAP_HOLD_PS)} {
+      continue
+    }
+    lappend swaps [list $cell $master $faster]
+  }
+  foreach swap $swaps {
+    lassign $swap cell master faster
+    replace_cell $cell $faster
+    puts "ECO: [get_full_name $cell] $master -> $faster"
+  }
+  puts "ECO: setup round $round, $failing endpoints under $setup_target ps,\
+    [dict size $path_cells] cells on their worst paths, [llength $swaps] swapped"
+  incr swapped [llength $swaps]
+
+  # Read the parasitics again
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_base.spef
+  }
+  report_worst_slack -max
+  if {![llength $swaps]} {
+    break
+  }
+}
+puts "ECO: $swapped cells swapped to a faster threshold voltage"
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing_helper -setup -max_buffer_percent 2
-repair_timing_helper -hold -max_buffer_percent 2
-eco_report "after the resizer"
+eco_report "after the setup swaps"
 
-# Mend the remaining hold points with delay cells at their pins
-# Survey points in other modes and at typical, and the flow's own points that the
-# resizer left, each get delay cells right at the pin until the pin's hold slack
+# Mend the hold points with delay cells at their pins
+# Survey points in every mode and corner, and the flow's own points here, each get delay cells right at the pin until the pin's hold slack
 # here has risen by what the survey lacked. The rise is read at the fast corner,
 # where a delay cell is quickest, so slower corners gain more. A pin whose setup
 # slack here is below ECO_SETUP_RESERVE is left and reported.
@@ -269,12 +350,31 @@ if {$dry} {
   exit 0
 }
 
+# A swap to another threshold voltage in place keeps the footprint, pins and
+# wires, so its nets stay routed.
+proc same_footprint {before now} {
+  set stem {^(.+_ASAP7_75t_)(R|L|SL)$}
+  if {[lrange $before 1 end] ne [lrange $now 1 end]} {
+    return 0
+  }
+  if {![regexp $stem [lindex $before 0] -> old] || ![regexp $stem [lindex $now 0] -> new]} {
+    return 0
+  }
+  return [expr {$old eq $new}]
+}
+
 # Legalize only the new and resized cells
-# Every other cell is locked around the placer and freed again after it.
+# Every other cell, those swapped in place included, is locked around the placer
+# and freed again after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {[lindex $before 0] ne [lindex $now 0] && ![same_footprint $before $now]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -297,10 +397,15 @@ dict for {name pins} [connections $block] {
   }
 }
 set touched_cells 0
+set swapped_in_place 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  if {[dict exists $cells_before $name] && [same_footprint [dict get $cells_before $name] $now]} {
+    incr swapped_in_place
     continue
   }
   incr touched_cells
@@ -311,19 +416,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $touched_cells cells new, resized or moved, [dict size $touched_nets] nets to reroute"
+puts "ECO: $swapped_in_place cells swapped in place, $touched_cells cells new, resized or moved,\
+  [dict size $touched_nets] nets to reroute"
 
 # Reroute only the touched nets
+# Global routing skips every net that still has its wires, so it routes exactly the
+# touched nets.
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Route in detail with the flow's route settings
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args -verbose 1
+if {![design_is_routed]} {
+  error "ECO: nets are left unrouted"
+}
 
 # Refill and reconnect the supplies
 filler_placement $::env(FILL_CELLS)
