@@ -109,3 +109,23 @@ including the time of every operation and the ``refresh_cycles`` figure.
   change.
 - The chip enable of a profile SRAM or of the factor SRAM is stuck at 1. The SRAM then
   also reads in idle cycles, and no unit registers the words of those reads.
+- The inverter's third refresh measurement never opens (``meas_open == '0`` stuck at 0).
+  A third measurement is needed only when two are already open at a slot's last tone.
+  Normal traffic never gets there, because a slot's covariance updates wait for a
+  pending refresh. Only a front-end reset in a window of about 15 core cycles between a
+  slot's last tone and its close reaches that state, and in that state the design is
+  already wrong (next section), so no test can rest on it.
+
+Known defect: refresh measurements and the front-end reset
+----------------------------------------------------------
+
+The inverter's refresh measurements are cleared by the core reset only. A front-end
+reset that lands between a slot's last tone and its close leaves a measurement open,
+which the next slot's refresh then closes, so ``REFRESH_MAX_CYCLES`` reports a time
+measured from the wrong slot. A scratch case outside the bench (two slots with both
+occasions empty, a front-end reset of minimum length, a gap of 5,000 cycles, one more
+slot, then a read of ``REFRESH_MAX_CYCLES``) read about 11,566 cycles with 8 of 16 seeds,
+where the refresh took 813 cycles and the limit is 3,000. The fix belongs in the RTL:
+measurements that have not been triggered are dropped when the front-end reset reaches
+the core. It needs a new layout and is not made, and the case is not in the bench.
+

@@ -8,7 +8,6 @@ DESIGN_NAME ?= maizet_prach
 # so that make can always rebuild the base from the frozen scripts.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
-ECO_HOLD_CELL ?= HB4xp67_ASAP7_75t_L
 ECO_SETUP_RESERVE ?= 80
 # The survey times each sign-off mode at each corner on the base layout. The ECO
 # mends hold up to this target and clock pins above this slew, in ps; the
@@ -103,7 +102,7 @@ eco-survey-%:
 
 eco-repair:
 	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE) \
+	  ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE) \
 	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) \
 	  ECO_SWAP_HOLD_PS=$(ECO_SWAP_HOLD_PS) \
 	  ECO_SURVEYS="$(ECO_SURVEYS:eco-survey-%=%)"

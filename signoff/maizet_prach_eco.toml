@@ -3,9 +3,9 @@
 include = "signoff/maizet_prach.toml"
 name = "maizet_prach"
 
-# The ECO only resizes cells, adds buffers and delay cells, and reroutes the nets
-# that it touched, so the logic, the ports, their pins and the outline stay as
-# routed in the base layout.
+# The ECO only swaps cells to another threshold voltage of the same footprint, so
+# the logic, the placement, the ports, their pins and the outline stay as routed in
+# the base layout.
 [frozen]
 start = "build/flow/results/asap7/maizet_prach/base/6_final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]

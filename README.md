@@ -150,10 +150,11 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized placement, the floorplan check and its bad case, and `signoff run --early` |
-| `make signoff` | the layout to GDS, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run`, the own checks, the view read-back and the south pin order |
+| `make signoff` | the layout to GDS and its ECO, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_eco.toml`, the own checks, the view read-back and the south pin order (`SIGNOFF_VARIANT=base` judges the base layout) |
 | `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`) |
-| `make views VIEWS_VARIANT=base` | the hand-off views of the routed layout into `build/views` |
-| `make own-checks FLOW_VARIANT=base` | the own checks on the routed layout |
+| `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, final report and GDS of the variant `eco` |
+| `make views` | the hand-off views of the ECO layout into `build/views` (`VIEWS_VARIANT=base` for the base layout) |
+| `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
 | `make bench` | the top-level testbench on the RTL, every case |
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -162,7 +163,9 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 
 Detailed routing of this block peaks at 44.3 GB (run `final_l2`, six threads pinned in
 `flow/backend_targets.mk`; eight threads peaked at 43.9 GB), so it needs a machine of
-48 GB to itself.
+48 GB to itself. Routing the routed database again for an ECO went over 47 GB and was
+killed (record 20), so the ECO stage changes only threshold voltages, which need no new
+wires.
 
 ## Release
 
