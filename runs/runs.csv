@@ -28,3 +28,4 @@ final_l2,47cb403,final,-0.019,,,0,0,161237,22510,"make flow-final from an empty 
 signoff_l2,8bbe377,signoff,-0.019,-0.236,-0.005,,pass,128040,22177,"four --only runs side by side covering every group on final_l2; drc, lvs, routing, gatesim, equiv, structure, crossings, sdc, constrained, exceptions pass; slack, electrical, rtl, clocks (TT clock slew) open; ir passes at 1.68% VDD and 1.34% VSS, power 115.35 mW; record 19"
 views_l2,8bbe377,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad on final_l2: views read back within 1.9 ps at SS, TT and FF; both bad cases fail; record 19"
 own_l2,8bbe377,own_checks,,,,,,,,"make own-checks on final_l2: core_clk skew 90.5 ps SS and 71.0 ps FF, insertion 486.9 ps SS; clock slew at TT fails (45 pins, 63.3 ps); four-state, scan shift, floorplan and reset-crossing checks pass; records 17 and 19"
+eco_l2,9dc6a24,eco,0.003,0,0.006,,,,,"make eco-repair on final_l2 and the flow's final report and GDS of variant eco: 515 cells swapped between R, L and SL, no cell moved and no wire changed; figures from the flow's final report at SS (setup) and FF (hold) on the flow constraints; attempts 1 to 7 (resizer, delay cells with rerouting, killed at 47 GB in detailed route) in record 20"
