@@ -9,9 +9,12 @@ front end on its south edge and APB and scan on its west edge. The PLL makes the
 registers are specified in the interface specification, and the floorplan and clocking
 in the specification.
 
-Every figure in this guide comes from the routed layout ``final_l2`` (run
-``final_l2``) and its sign-off run ``signoff_l2``, unless a table names another run.
-The layout is not signed off, and its open items are listed at the end.
+Every figure in this guide comes from the routed layout ``eco_l2`` and its sign-off
+run ``signoff_eco``, unless a table names another run. ``eco_l2`` is the ECO of layout
+``final_l2``: it swaps 515 cells to another threshold voltage of the same footprint and
+keeps every placement and wire, so figures of the outline, the pins, the grid and the
+clock tree that were measured on ``final_l2`` hold for it too. The layout is not signed
+off, and its open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -24,7 +27,7 @@ The south edge carries the tone and report interfaces with ``clk_fe`` and
 ``rst_fe_n``, 212 pins on M5 at a 1.008 um pitch in the front end's frozen order.
 ``make pin-order`` reads these pins from the routed database and checks their order
 against ``flow/pins/south.txt`` and against the order that the interface specification
-gives, together with the pitch, the layer and the centering. It passes on ``final_l2``. The
+gives, together with the pitch, the layer and the centering. It passes on ``eco_l2``. The
 west edge carries APB, scan, ``clk_apb``, ``clk_scan``, ``rst_core_n`` and
 ``rst_apb_n`` on M4 at a 0.384 um pitch, and ``clk_ref`` enters on M5 at the north edge
 just west of the PLL.
@@ -78,7 +81,7 @@ insertion delay is the nominal delay from the clock pin to the earliest and the 
 register clock pin, as the timing views give it (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
-.. table:: Clock inputs, insertion delay of layout ``final_l2`` (ps, earliest to latest)
+.. table:: Clock inputs, insertion delay of layout ``eco_l2`` (ps, earliest to latest)
 
    ============ ============ ========== ======================================= ============== ============= =============
    Port         SDC clock    Frequency  Clocks                                  SS             TT            FF
@@ -136,7 +139,7 @@ Every register except the 13 of the reset synchronizers is in one of eight chain
 ``scan_in[i]`` to ``scan_out[i]``. The scan register has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains of layout ``final_l2``
+.. table:: Scan chains of layout ``eco_l2``
 
    ===== ========== ========= =========
    Chain Domain     Registers Output
@@ -198,10 +201,11 @@ when you use them:
   arc folds the capture clock latency, which flat timing derates early, into one
   number. Allow that margin or time the tone inputs flat.
 - A Liberty arc carries one clock-to-output, the latest. At the south outputs the
-  model's hold slack is therefore up to 43.0 ps (SS), 28.0 ps (TT) and 20.5 ps (FF)
-  above flat timing. Time output hold with the earliest nominal clock-to-output,
-  316.5 ps at SS, 229.8 ps at TT and 179.7 ps at FF (``report_data[46]``), or flat
-  with the netlist and its parasitics.
+  model's hold slack was therefore up to 43.0 ps (SS), 28.0 ps (TT) and 20.5 ps (FF)
+  above flat timing on ``final_l2``, which was not measured again on ``eco_l2``. Time
+  output hold with the earliest nominal clock-to-output, 349.4 ps at SS, 248.1 ps at TT
+  and 190.3 ps at FF (``report_data[46]``), or flat with the netlist and its
+  parasitics.
 - The fakeram and PLL views exist at one corner only, and the flow and sign-off derate
   them by 10%. The models leave that derate out like the others, so every arc that
   passes an SRAM or the PLL is an estimate, such as the arcs from ``clk_ref`` to
@@ -226,21 +230,21 @@ the last step reads each written SDC with the flat netlist. ``make views-check-b
 shows that the check fails on a Liberty view whose tone arcs are 25 ps late and on an
 abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
-.. table:: Read-back of the views of layout ``final_l2``, slack in ps (flat / view)
+.. table:: Read-back of the views of layout ``eco_l2``, slack in ps (flat / view)
 
    ======================================= ================ ================ ================
    Figure                                  SS               TT               FF
    ======================================= ================ ================ ================
-   ``tone_valid`` setup, nominal           839.3 / 839.3    934.6 / 934.6    987.3 / 987.3
+   ``tone_valid`` setup, nominal           839.2 / 839.2    934.6 / 934.6    987.2 / 987.2
    ``tone_valid`` hold, nominal            -108.6 / -108.6  -88.0 / -88.0    -74.6 / -74.6
-   ``report_data[11]`` setup, nominal      667.2 / 668.4    790.1 / 791.2    859.4 / 860.7
-   largest difference, tone and report     1.9              1.8              1.6
-   ``tone_valid`` setup, 5% derates        813.5 / 826.1    916.4 / 926.2    973.4 / 981.4
+   ``report_data[11]`` setup, nominal      614.1 / 615.3    761.3 / 762.5    842.6 / 843.8
+   largest difference, tone and report     1.8              1.8              1.7
+   ``tone_valid`` setup, 5% derates        813.3 / 825.9    916.4 / 926.1    973.3 / 981.4
    ``tone_valid`` hold, 5% derates         -123.0 / -103.6  -98.3 / -84.0    -82.6 / -71.3
-   ``report_data[11]`` setup, 5% derates   646.3 / 647.6    775.4 / 776.5    848.2 / 849.5
-   worst setup, written func SDC, flat     -19.0            250.7            384.0
-   worst hold, written func SDC, flat      20.2             12.8             -5.4
-   worst hold, written shift SDC, flat     -1.5             -4.6             -8.9
+   ``report_data[11]`` setup, 5% derates   590.6 / 591.8    745.1 / 746.5    830.5 / 831.8
+   worst setup, written func SDC, flat     3.3              258.0            384.0
+   worst hold, written func SDC, flat      20.1             14.2             6.3
+   worst hold, written shift SDC, flat     34.7             16.0             4.2
    ======================================= ================ ================ ================
 
 ``tone_valid`` and ``report_data[11]`` are the tone input and the report output with
@@ -248,10 +252,13 @@ the least setup slack (``make views-check`` on this layout). The hold slack at
 ``tone_valid`` is negative because the port delay counts from the clock pin here: the
 front end must hold the tone inputs that long after the ``clk_fe`` edge at the pin,
 which is what the model's hold arcs state. The worst functional setup slack at SS and
-hold slack at FF equal sign-off's figures for the same paths. The worst shift hold
-slack does not: sign-off reads -34.4 ps at SS at ``report_data[46]`` against -1.5 ps
-at ``tone_ready`` here, because the two sessions pick a different reference register
-for the port delays. That difference has not been traced further.
+hold slack at FF equal sign-off's figures for the same paths. The shift-mode hold
+slack does not, because this check reads the kit's register libraries as they are. They
+put the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK to GCLK arcs, so with
+``scan_en`` held at 1 OpenSTA passes no edge through a gate, and the registers behind the
+gates are left out of the paths and of the mean clock arrival. Sign-off times them, and
+reads -3.1 ps at SS and -17.4 ps at FF at ``report_data[46]`` (see "Open items"). The
+ECO's survey reads libraries without that condition and agrees with sign-off.
 
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,22 +282,25 @@ Building and checking the views
 Open items
 ----------
 
-.. table:: Open items of layout ``final_l2`` (sign-off run ``signoff_l2``)
+.. table:: Open items of layout ``eco_l2`` (sign-off run ``signoff_eco``)
 
    ============================== ==========================================================================
    Item                           Figure
    ============================== ==========================================================================
-   setup, functional mode         -18.98 ps at SS on 40 of 44,413 endpoints, inside the inverter engine
-   hold, functional mode          -5.4 ps at FF at one scan input (``core_tone[114]``)
-   output hold, shift mode        -34.4 ps at SS at ``report_data[46]``, 31 of 101 outputs
-   electrical                     slew up to 0.3386 ns against 0.32 ns at 8 pins behind one ``AO21x1``
-   RTL comparison                 67 registers differ from the RTL, in cones with registers that
-                                  synthesis merged or renamed
-   clock slew                     63.3 ps at TT against 60 ps at 45 register clock pins
+   output hold, shift mode        -3.1 ps at SS (3 of 101 outputs), -11.8 ps at TT, -17.4 ps at FF, at
+                                  ``report_data[46]``
+   hold, shift mode               -5.6 ps at FF from ``scan_in[7]`` to one scan input
+   RTL comparison                 67 registers differ from the RTL, behind the seed tables that synthesis
+                                  retimes and a lane-valid register that it replaces by a constant
+   clock slew                     open from ``signoff_l2`` until ``signoff_eco`` reports it; the own
+                                  check passes on ``eco_l2``
    ============================== ==========================================================================
 
+In shift mode the south outputs can change up to 17.4 ps (FF) before the hold time that
+the shift-mode budget gives them, so the tester must sample them with that much less
+hold time.
 The rows of ``signoff/pending`` give each item's cause in full.
 
-The views of ``final_l2`` have not been built from a layout that passes sign-off, and
+The views of ``eco_l2`` have not been built from a layout that passes sign-off, and
 no chip-level run has used them. ``make signoff`` runs the read-back and the pin order
 check after the command.

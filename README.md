@@ -10,90 +10,98 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: not signed off.** The layout of run `final_l2` is built by `make flow-final`
-from an empty build folder and routed clean at the frozen outline. The command judged
-it group by group in four `signoff run --only` runs that together cover every check
-(run `signoff_l2`, record `runs/19_signoff_l2.rst`). What failed is either in
-`signoff/pending` or a pending row that this layout emptied, and those rows are
-removed. No whole `make signoff` has been run on this layout, and release 1.0 is not
-named.
+**Status: not signed off.** The layout of run `eco_l2` is the ECO of run `final_l2`,
+which `make flow-final` builds from an empty build folder and routes clean at the frozen
+outline. The ECO swaps 515 cells to another threshold voltage of the same footprint and
+keeps every placement and wire (record `runs/20_eco_l2.rst`). The command judged it
+with `signoff/maizet_prach_eco.toml` in six `signoff run --only` runs that together
+name every check (run `signoff_eco`, record `runs/21_signoff_eco.rst`). Shift-mode hold
+and the RTL comparison stay open in `signoff/pending`. No whole `make signoff` has been
+run on this layout, and release 1.0 is not named. The picture shows `final_l2`, whose
+cells and wires `eco_l2` keeps.
 
 ## Targets and results
 
-Figures come from the layout of run `final_l2` (`make flow-final` from an empty build
-at commit d1da58e, route stage at commit 47cb403) and from sign-off run `signoff_l2`
-(configuration of commit 8bbe377), unless the row names another run.
+Figures come from layout `eco_l2` (ECO at commit 9dc6a24 on layout `final_l2`, which
+`make flow-final` built from an empty build at commit d1da58e, route stage at commit
+47cb403) and from sign-off run `signoff_eco` (configuration of commit 9dc6a24), unless
+the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | -18.98 ps on 40 of 44,413 endpoints, inside the inverter engine | signoff_l2 |
-| Hold, functional mode | 0 | -5.4 ps at FF on 1 endpoint (report FIFO to a scan input) | signoff_l2 |
-| Output hold, shift mode | 0 | -34.4 ps at SS at `report_data[46]`, 31 of 101 outputs | signoff_l2 |
-| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_l2 |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | signoff_eco |
+| Hold, functional mode | 0 | met: +6.3 ps at FF | signoff_eco |
+| Output hold, shift mode | 0 | -3.1 ps at SS (3 of 101 outputs), -11.8 ps at TT, -17.4 ps at FF, at `report_data[46]` | signoff_eco |
+| Hold, shift mode | 0 | -5.6 ps at FF from `scan_in[7]` to one scan input | signoff_eco |
+| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_eco |
 | Utilization | 52% at 1.6:1 | 52.7% of the core routed (22,510 um2 cells, 19,744 um2 macros) | final_l2 |
-| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_l2 bench |
-| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_l2 bench |
-| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_l2 |
-| SLVT share | at most 35% of cells | 12.5% of 149,763 standard cells | own check on final_l2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | signoff_l2 |
-| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS, 71.0 ps and 303.8 ps at FF | own check on final_l2 |
-| Clock slew at register pins | 60 ps at TT | 63.3 ps, 45 of 20,219 pins over | signoff_l2 |
-| Detailed route | no violation | 0 violations after 7 iterations; 930.6 mm of wire | final_l2 |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_eco bench |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_eco bench |
+| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_eco |
+| SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own check on eco_l2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | signoff_eco |
+| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own check on eco_l2 |
+| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (63.3 ps on `final_l2`) | own check on eco_l2 |
+| Electrical | Liberty's and the SDC's limits | pass (8 pins up to 0.3386 ns against 0.32 ns on `final_l2`) | signoff_eco |
+| Detailed route | no violation | 0 violations after 7 iterations; 930.6 mm of wire; DRC and LVS pass | final_l2, signoff_eco |
 | Power at the workload | | 115.4 mW, estimate | signoff_l2 |
 | Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff_l2 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
 fakeram views, which exist at one corner only, so every timing figure that involves an
-SRAM is an estimate, and so are the macros' share of the power and the IR drop.
+SRAM is an estimate, and so are the macros' share of the power and the IR drop. The
+timing group of `signoff_eco` had not finished its `clocks`, `sdc`, `constrained`,
+`exceptions` and `ir` checks when these figures were written, so the power and IR rows
+are those of `final_l2`.
 
 ## What is closed and what is open
 
-Closed on layout `final_l2` (each passes in run `signoff_l2`, or in the own check named):
+Closed on layout `eco_l2` (each passes in run `signoff_eco`, or in the own check named):
 
 - Function: lock, design, bench (18 runs), coverage and mutants pass, and the
   goals for slot throughput, refresh time and die area.
 - Logic: gate simulation of the synthesized and final netlists, equivalence of the
-  final netlist with the synthesized one, structure, crossings and size.
-- Layout: placement, macros, grid, routing and, with the kit's deck, DRC and LVS. The
-  M9 bump sites and PLL straps that shorted VDDA to VSS and broke M9.W.5 on the first
-  layout are clean.
-- Static IR drop (`ir`): 1.68% on VDD and 1.34% on VSS against 2%, with a bump site at
-  every crossing of each net's own M8 and M9 straps; the PLL's pair drops 0.26% and
-  0.68%. Power passes at 115.4 mW.
-- Timing groups parasitics, corners, sdc, constrained and exceptions. The port-register
-  skew of the reset synchronizers, which failed `clocks` on the first layout, passes.
-- Core clock tree (own check): 90.5 ps of skew and 486.9 ps of insertion at SS on the
-  routed layout, after three attempts at the structure of the tree (record 17).
-- Reset-crossing bounds: the eight bounds now start at the synchronizer flops and
-  match their paths (record 15).
-- Floorplan: the logic spreads over the core at the frozen outline (records 16 and
-  18), with a design review of the floorplan in `doc/design_review.rst` (F7 and F8 of
-  its findings stay open).
+  final netlist with the synthesized one, structure, crossings, size, and the frozen
+  table of the ECO (ports, logic, placement, pins, pin order and outline as in
+  `final_l2`).
+- Layout: placement, macros, grid, routing and, with the kit's deck, DRC and LVS.
+- Timing: functional setup at SS and hold at FF, parasitics, corners, and
+  `electrical` (its pending row is removed).
+- Power passes at 115.4 mW.
+- Own checks: four-state (RTL and netlist), scan shift of all eight chains, floorplan,
+  reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
+  and the clock slew at TT, whose pending row is removed.
+- On `final_l2` (run `signoff_l2`), and not yet judged again on `eco_l2`: `sdc`,
+  `constrained`, `exceptions` and `ir` (1.68% on VDD and 1.34% on VSS against 2%).
 
 Open, each a row of `signoff/pending` with its figure:
 
-- `slack`: setup -18.98 ps at SS on 40 endpoints in the inverter engine, hold
-  -5.4 ps at FF on one scan input, and output hold in shift mode -34.4 ps at
-  `report_data[46]`. No ECO has been run on this layout.
-- `electrical`: slew up to 0.3386 ns against 0.32 ns at 8 pins behind one weak
-  `AO21x1`.
-- `rtl`: 67 registers differ from the RTL, in cones with registers that synthesis
-  merged or renamed; not traced further.
-- `clocks` and `clock_slew` (own check): 45 register clock pins at up to 63.3 ps of
-  slew at TT against 60 ps, the worst in the inverter front; cause not traced.
-- `record` failed in `signoff_l2` because `runs/signoff.csv` held the first layout's
-  figures. Two runs with `--record` have since written this layout's 17 figures there
-  (record 19); the item has not been run again.
+- `slack`: shift-mode output hold -3.1 ps at SS, -11.8 ps at TT and -17.4 ps at FF at
+  `report_data[46]`, and shift-mode hold -5.6 ps at FF at one scan input fed from
+  `scan_in[7]`. The report registers, their inverters and port buffers are at the
+  slowest threshold voltage. Delay cells at the ports need new wires, and the router
+  could not route the routed database again within the machine's 47 GB (record 20).
+- `rtl`: 67 registers differ from the RTL. Yosys moves each seed table's index
+  register behind the table, and it replaces `bin_lane_valid[0]`, which the one-lane
+  build loads with a constant 1 and never resets, by that constant. The second needs an
+  RTL fix and a new layout.
+- `clocks`: open from `signoff_l2` (clock slew at TT) until the timing group of
+  `signoff_eco` reports; the own clock slew check passes on `eco_l2`.
 
 Weaknesses found and not yet mended:
 
-- Four mutants survive while the mutant check passes (survivors 7, 27, 29 and 95 in
-  run `signoff_l2`: the inverter's `meas_open == '0` stuck at 0, an inverted gate
-  clock, a profile SRAM enable and the inverter's SRAM enable stuck at 1). Each needs a
-  better test; survivor 7 is killed only by the inverter unit bench.
+- Four mutants survive while the mutant check passes (survivors 7, 27, 29 and 95). A
+  search for better tests found none that the specification supports. Survivors 27, 29
+  and 95 change no port in any reachable state, and survivor 7 shows only after a state
+  in which the design is already wrong (`doc/verification.rst`).
+- The inverter's refresh measurements are cleared by the core reset only, so a
+  front-end reset between a slot's last tone and its close makes `REFRESH_MAX_CYCLES`
+  report a time from the wrong slot (about 11,566 cycles read where the refresh took
+  813, in a scratch case outside the bench). The fix needs the RTL and a new layout.
 - Detailed routing takes 2 h 34 min at six threads and peaks at 44.3 GB whatever its
-  thread count, so the whole flow takes about five and a half hours here.
+  thread count, and routing the routed database again went over 47 GB, so no ECO that
+  needs new wires fits on this machine.
 - The floorplan leaves a thin band of logic east of centre (record 18).
 
 ## RTL freeze and the changes after it
@@ -135,11 +143,11 @@ four-state and scan-shift checks on the cases in `doc/scan.rst`, the reset-cross
 check in record 15, and the clock tree and clock slew checks on the first layout
 (record 14).
 
-On layout `final_l2`, the four-state runs (RTL and netlist), the scan shift of all
-eight chains, the floorplan check and the reset-crossing check pass, the views read back
-within 1.9 ps at SS, TT and FF, and the south pin order passes; both bad cases fail as
-they must (record 19). The clock tree check passes at SS and FF, and `make own-checks`
-fails only its clock slew at TT (45 pins over 60 ps).
+On layout `eco_l2`, the four-state runs (RTL and netlist), the scan shift of all
+eight chains, the floorplan check, the reset-crossing check, the clock tree check at SS
+and FF and the clock slew check at every corner and mode pass (`make own-checks
+FLOW_VARIANT=eco`, "PASS own checks"). The views read back within 1.8 ps at SS, TT and
+FF, the south pin order passes, and both bad cases fail as they must (record 21).
 
 ## Using the repository
 
@@ -171,9 +179,9 @@ wires.
 
 Release 1.0 is not named, because the block is not signed off: items stay open in
 `signoff/pending`, and `signoff run --release` has not been run, since it fails while
-any item is open. The hand-off views of layout `final_l2` are built by `make views`
-and read back by `make views-check`, and `doc/integration.rst` describes them with
-every open item. They are the best layout so far, not a release.
+any item is open. The hand-off views of layout `eco_l2` are built by `make views` and
+read back by `make views-check`, and `doc/integration.rst` describes them with every
+open item. They are the best layout so far, not a release.
 
 ## Layout of the repository
 
