@@ -141,3 +141,12 @@ reads +3.28 ps of setup at the slow corner and +6.32 ps of hold at the fast corn
 
 The frozen check of sign-off compares the layout with the base: ports, logic,
 placement, pins, pin order and outline pass (record 21).
+
+Next
+----
+
+The shift-mode output hold needs about 18 ps more at FF at the report outputs. In the
+kit's LEF, ``HB2xp67`` has the footprint of ``BUFx2`` (0.27 x 0.27 um), an ``A`` pin
+that contains ``BUFx2``'s, and a ``Y`` pin that is the part of ``BUFx2``'s east of
+x = 0.202 um. Where the router's via to a port buffer's ``Y`` lands in that part, the
+port buffer can become a delay cell without a new wire. Whether it does was not checked.
