@@ -292,8 +292,6 @@ Open items
    hold, shift mode               -5.6 ps at FF from ``scan_in[7]`` to one scan input
    RTL comparison                 67 registers differ from the RTL, behind the seed tables that synthesis
                                   retimes and a lane-valid register that it replaces by a constant
-   clock slew                     open from ``signoff_l2`` until ``signoff_eco`` reports it; the own
-                                  check passes on ``eco_l2``
    ============================== ==========================================================================
 
 In shift mode the south outputs can change up to 17.4 ps (FF) before the hold time that

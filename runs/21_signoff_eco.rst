@@ -71,14 +71,19 @@ entry for the seed tables' index registers is applied (the check notes that no r
 register reaches the 32 ``sample`` bits), but the registers that the moved ones feed
 still fail. The causes are in the pending row.
 
-Still running
--------------
+Timing run
+----------
 
-When this record was written, the timing run had reported power, electrical,
-parasitics, slack and corners, and was still running ``clocks``, ``sdc``,
-``constrained``, ``exceptions`` and ``ir``. Their figures on ``final_l2`` stand in the
-README until the run ends. The ECO changed no wire, cell position or grid shape, so the
-IR drop changes only through the swapped cells' currents.
+The timing run ended its other groups after 117 minutes::
+
+   PASS  exceptions   3 of 3      PASS  constrained  19 of 19    PASS  sdc          23 of 23
+   FAIL  clocks       13 of 14    fail pending/*: nothing fails under the pending row
+                                  maizet_prach:clocks: remove the row
+
+``clocks`` passes every item, so its pending row is removed: the six clock gates at SL
+bring the 45 clock pins of ``signoff_l2`` (63.3 ps at TT) under 60 ps. ``ir`` was still
+running when this record was written. The ECO changed no wire, cell position or grid
+shape, so the IR drop changes only through the swapped cells' currents.
 
 Own checks and views
 --------------------

@@ -16,7 +16,8 @@ outline. The ECO swaps 515 cells to another threshold voltage of the same footpr
 keeps every placement and wire (record `runs/20_eco_l2.rst`). The command judged it
 with `signoff/maizet_prach_eco.toml` in six `signoff run --only` runs that together
 name every check (run `signoff_eco`, record `runs/21_signoff_eco.rst`). Shift-mode hold
-and the RTL comparison stay open in `signoff/pending`. No whole `make signoff` has been
+and the RTL comparison stay open in `signoff/pending`, and the IR check was still
+running when this was written. No whole `make signoff` has been
 run on this layout, and release 1.0 is not named. The picture shows `final_l2`, whose
 cells and wires `eco_l2` keeps.
 
@@ -41,19 +42,18 @@ the row names another run.
 | SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own check on eco_l2 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | signoff_eco |
 | Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own check on eco_l2 |
-| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (63.3 ps on `final_l2`) | own check on eco_l2 |
+| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (63.3 ps on `final_l2`) | signoff_eco, own check on eco_l2 |
 | Electrical | Liberty's and the SDC's limits | pass (8 pins up to 0.3386 ns against 0.32 ns on `final_l2`) | signoff_eco |
 | Detailed route | no violation | 0 violations after 7 iterations; 930.6 mm of wire; DRC and LVS pass | final_l2, signoff_eco |
-| Power at the workload | | 115.4 mW, estimate | signoff_l2 |
+| Power at the workload | | passes; 115.4 mW on `final_l2`, estimate | signoff_eco, signoff_l2 |
 | Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff_l2 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
 fakeram views, which exist at one corner only, so every timing figure that involves an
 SRAM is an estimate, and so are the macros' share of the power and the IR drop. The
-timing group of `signoff_eco` had not finished its `clocks`, `sdc`, `constrained`,
-`exceptions` and `ir` checks when these figures were written, so the power and IR rows
-are those of `final_l2`.
+`ir` check of `signoff_eco` was still running when these figures were written, so the
+IR row is that of `signoff_l2`.
 
 ## What is closed and what is open
 
@@ -66,14 +66,15 @@ Closed on layout `eco_l2` (each passes in run `signoff_eco`, or in the own check
   table of the ECO (ports, logic, placement, pins, pin order and outline as in
   `final_l2`).
 - Layout: placement, macros, grid, routing and, with the kit's deck, DRC and LVS.
-- Timing: functional setup at SS and hold at FF, parasitics, corners, and
-  `electrical` (its pending row is removed).
+- Timing: functional setup at SS and hold at FF, parasitics, corners, sdc,
+  constrained, exceptions, and `electrical` and `clocks`, whose pending rows are
+  removed (clock-pin slew at TT within 60 ps after the six clock gates went to SL).
 - Power passes at 115.4 mW.
 - Own checks: four-state (RTL and netlist), scan shift of all eight chains, floorplan,
   reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
   and the clock slew at TT, whose pending row is removed.
-- On `final_l2` (run `signoff_l2`), and not yet judged again on `eco_l2`: `sdc`,
-  `constrained`, `exceptions` and `ir` (1.68% on VDD and 1.34% on VSS against 2%).
+- On `final_l2` (run `signoff_l2`), and still running on `eco_l2`: `ir` (1.68% on
+  VDD and 1.34% on VSS against 2%).
 
 Open, each a row of `signoff/pending` with its figure:
 
@@ -86,8 +87,6 @@ Open, each a row of `signoff/pending` with its figure:
   register behind the table, and it replaces `bin_lane_valid[0]`, which the one-lane
   build loads with a constant 1 and never resets, by that constant. The second needs an
   RTL fix and a new layout.
-- `clocks`: open from `signoff_l2` (clock slew at TT) until the timing group of
-  `signoff_eco` reports; the own clock slew check passes on `eco_l2`.
 
 Weaknesses found and not yet mended:
 
