@@ -81,9 +81,15 @@ The timing run ended its other groups after 117 minutes::
                                   maizet_prach:clocks: remove the row
 
 ``clocks`` passes every item, so its pending row is removed: the six clock gates at SL
-bring the 45 clock pins of ``signoff_l2`` (63.3 ps at TT) under 60 ps. ``ir`` was still
-running when this record was written. The ECO changed no wire, cell position or grid
-shape, so the IR drop changes only through the swapped cells' currents.
+bring the 45 clock pins of ``signoff_l2`` (63.3 ps at TT) under 60 ps. ``ir`` ended
+after 132 minutes with the figures of ``signoff_l2``::
+
+   PASS  ir           4 of 4 items passed, 7908 s
+   drop/VDD 1.6826 %, drop/VSS 1.341 %, drop/VDDA 0.26157 %, drop/VSSA 0.67871 % (at most 2)
+   figures: power_mw=115.36 period_ns=2.0345 setup_slack_ns=0.003284 hold_slack_ns=-0.017394
+
+The run's ``--record`` wrote its figures to ``runs/signoff.csv``: setup slack
++0.003284 ns (was -0.018979), hold slack -0.017394 ns (was -0.034371) and 115.357 mW.
 
 Own checks and views
 --------------------

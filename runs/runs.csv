@@ -29,6 +29,6 @@ signoff_l2,8bbe377,signoff,-0.019,-0.236,-0.005,,pass,128040,22177,"four --only 
 views_l2,8bbe377,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad on final_l2: views read back within 1.9 ps at SS, TT and FF; both bad cases fail; record 19"
 own_l2,8bbe377,own_checks,,,,,,,,"make own-checks on final_l2: core_clk skew 90.5 ps SS and 71.0 ps FF, insertion 486.9 ps SS; clock slew at TT fails (45 pins, 63.3 ps); four-state, scan shift, floorplan and reset-crossing checks pass; records 17 and 19"
 eco_l2,9dc6a24,eco,0.003,0,0.006,,,,,"make eco-repair on final_l2 and the flow's final report and GDS of variant eco: 515 cells swapped between R, L and SL, no cell moved and no wire changed; figures from the flow's final report at SS (setup) and FF (hold) on the flow constraints; attempts 1 to 7 (resizer, delay cells with rerouting, killed at 47 GB in detailed route) in record 20"
-signoff_eco,9dc6a24,signoff,0.003,,-0.017,,pass,128040,22177,"six --only runs covering every group on eco_l2 with signoff/maizet_prach_eco.toml; frozen, drc, lvs, routing, electrical, gatesim, equiv, crossings pass; functional setup and hold pass; slack open on shift-mode hold (-3.1 ps SS, -17.4 ps FF output hold, -5.6 ps FF at one scan input); rtl open; clocks (pending row removed), sdc, constrained and exceptions pass; ir still running when recorded; record 21"
+signoff_eco,9dc6a24,signoff,0.003,,-0.017,,pass,128040,22177,"six --only runs covering every group on eco_l2 with signoff/maizet_prach_eco.toml; frozen, drc, lvs, routing, electrical, gatesim, equiv, crossings pass; functional setup and hold pass; slack open on shift-mode hold (-3.1 ps SS, -17.4 ps FF output hold, -5.6 ps FF at one scan input); rtl open; clocks (pending row removed), sdc, constrained, exceptions and ir (1.68% VDD, 1.34% VSS) pass; record 21"
 views_eco,9dc6a24,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad and pin-table on eco_l2: views read back within 1.8 ps at SS, TT and FF; both bad cases fail; record 21"
 own_eco,9dc6a24,own_checks,,,,,,,,"make own-checks FLOW_VARIANT=eco: PASS own checks; clock slew within 60 ps at TT in both modes; core_clk skew 90.5 ps SS and 71.0 ps FF; SLVT 12.6%; record 21"

@@ -7,11 +7,11 @@ maizet_prach,core_area_um2,80159.8
 maizet_prach,die_area_um2,82692.5
 maizet_prach,excepted_endpoints,3274
 maizet_prach,exceptions,44
-maizet_prach,hold_slack_ns,-0.034371
+maizet_prach,hold_slack_ns,-0.017394
 maizet_prach,max_delays_ns,13.0345
 maizet_prach,period_ns,2.0345
-maizet_prach,power_mw,115.352
-maizet_prach,setup_slack_ns,-0.018979
+maizet_prach,power_mw,115.357
+maizet_prach,setup_slack_ns,0.003284
 maizet_prach,slot_lane_cycles,46597
 maizet_prach,synth_cells,128045
 maizet_prach,timed_endpoints,89015

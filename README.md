@@ -16,8 +16,7 @@ outline. The ECO swaps 515 cells to another threshold voltage of the same footpr
 keeps every placement and wire (record `runs/20_eco_l2.rst`). The command judged it
 with `signoff/maizet_prach_eco.toml` in six `signoff run --only` runs that together
 name every check (run `signoff_eco`, record `runs/21_signoff_eco.rst`). Shift-mode hold
-and the RTL comparison stay open in `signoff/pending`, and the IR check was still
-running when this was written. No whole `make signoff` has been
+and the RTL comparison stay open in `signoff/pending`. No whole `make signoff` has been
 run on this layout, and release 1.0 is not named. The picture shows `final_l2`, whose
 cells and wires `eco_l2` keeps.
 
@@ -45,15 +44,13 @@ the row names another run.
 | Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (63.3 ps on `final_l2`) | signoff_eco, own check on eco_l2 |
 | Electrical | Liberty's and the SDC's limits | pass (8 pins up to 0.3386 ns against 0.32 ns on `final_l2`) | signoff_eco |
 | Detailed route | no violation | 0 violations after 7 iterations; 930.6 mm of wire; DRC and LVS pass | final_l2, signoff_eco |
-| Power at the workload | | passes; 115.4 mW on `final_l2`, estimate | signoff_eco, signoff_l2 |
-| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff_l2 |
+| Power at the workload | | 115.4 mW, estimate | signoff_eco |
+| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | signoff_eco |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
 fakeram views, which exist at one corner only, so every timing figure that involves an
-SRAM is an estimate, and so are the macros' share of the power and the IR drop. The
-`ir` check of `signoff_eco` was still running when these figures were written, so the
-IR row is that of `signoff_l2`.
+SRAM is an estimate, and so are the macros' share of the power and the IR drop.
 
 ## What is closed and what is open
 
@@ -73,8 +70,8 @@ Closed on layout `eco_l2` (each passes in run `signoff_eco`, or in the own check
 - Own checks: four-state (RTL and netlist), scan shift of all eight chains, floorplan,
   reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
   and the clock slew at TT, whose pending row is removed.
-- On `final_l2` (run `signoff_l2`), and still running on `eco_l2`: `ir` (1.68% on
-  VDD and 1.34% on VSS against 2%).
+- Static IR drop (`ir`): 1.68% on VDD and 1.34% on VSS against 2%, and 0.26% and
+  0.68% on the PLL's pair.
 
 Open, each a row of `signoff/pending` with its figure:
 
