@@ -113,7 +113,7 @@ the whole sign-off run of the first layout, each in its own commit:
 | 24c46e2 | front-end port opened from the synchronizer flop | `crossings`: `rst_fe_n` reached the tone FIFO's Gray pointers |
 | 6f4fb03 | timed reset registers and APB port gates taken from the synchronizer flop | `crossings`: the timed core reset drove clock gate enables |
 
-Bench, coverage, mutants and crossings pass after them in run `signoff_l2`.
+Bench, coverage, mutants and crossings pass after them in runs `signoff_l2` and `signoff_eco`.
 
 ## Sign-off and the project's own checks
 
