@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test model-check cases bench unit four-state signoff-ci signoff-early signoff own-checks clean
+.PHONY: all test model-check cases bench unit four-state signoff-ci signoff-early signoff own-checks eco-rtl clean
 
 all: bench
 
@@ -45,10 +45,12 @@ four-state:
 	bash scripts/four_state/run.sh rtl
 
 # the project's own checks on the final layout
+# The ECO layout's RTL is the patched copy of 'make eco-rtl'.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OWN_RTL_DIR = $(if $(filter base,$(FLOW_VARIANT)),$(CURDIR)/rtl,$(CURDIR)/$(ECO_SOURCE_DIR)/rtl)
 own-checks:
 	@failed=0; \
-	bash scripts/four_state/run.sh rtl || failed=$$((failed + 1)); \
+	RTL_DIR=$(OWN_RTL_DIR) bash scripts/four_state/run.sh rtl || failed=$$((failed + 1)); \
 	bash scripts/four_state/run.sh netlist $(FLOW_RESULTS)/6_final.v || failed=$$((failed + 1)); \
 	SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAIN_FILE=$(FLOW_WORK)/reports/asap7/maizet_prach/$(FLOW_VARIANT)/scan_chains.txt \
 	  bash scripts/scan_shift/run.sh || failed=$$((failed + 1)); \
@@ -61,6 +63,19 @@ own-checks:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: $$failed failed"; exit 1; fi
 
+# RTL of the ECO layout
+# The frozen RTL stays as it is, so that make rebuilds the base layout from it. The
+# ECO's RTL changes are a patch that is applied to a copy, which the ECO layout's
+# sign-off configuration names through build/eco/design.json.
+ECO_SOURCE_DIR = build/eco
+eco-rtl:
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/design.json
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl $(ECO_SOURCE_DIR)/rtl
+	patch -s -d $(ECO_SOURCE_DIR) -p1 < eco/rtl.patch
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $(ECO_SOURCE_DIR)/design.json.tmp
+	mv $(ECO_SOURCE_DIR)/design.json.tmp $(ECO_SOURCE_DIR)/design.json
+
 # whole sign-off from a clean checkout: layout, views, the command and the own checks
 # The ECO layout is judged with its own configuration, which adds the frozen table
 # against the base layout. SIGNOFF_VARIANT=base judges the base layout.
@@ -69,6 +84,7 @@ SIGNOFF_LAYOUT = $(if $(filter eco,$(SIGNOFF_VARIANT)),flow-eco,flow-final)
 SIGNOFF_RUN_CONFIG = $(if $(filter eco,$(SIGNOFF_VARIANT)),signoff/maizet_prach_eco.toml,$(SIGNOFF_CONFIG))
 
 signoff: $(SIGNOFF_LAYOUT)
+	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) eco-rtl)
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_VARIANT)
 	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/maizet_prach; \
 	status=$$?; \

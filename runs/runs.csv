@@ -32,3 +32,5 @@ eco_l2,9dc6a24,eco,0.003,0,0.006,,,,,"make eco-repair on final_l2 and the flow's
 signoff_eco,9dc6a24,signoff,0.003,,-0.017,,pass,128040,22177,"six --only runs covering every group on eco_l2 with signoff/maizet_prach_eco.toml; frozen, drc, lvs, routing, electrical, gatesim, equiv, crossings pass; functional setup and hold pass; slack open on shift-mode hold (-3.1 ps SS, -17.4 ps FF output hold, -5.6 ps FF at one scan input); rtl open; clocks (pending row removed), sdc, constrained, exceptions and ir (1.68% VDD, 1.34% VSS) pass; record 21"
 views_eco,9dc6a24,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad and pin-table on eco_l2: views read back within 1.8 ps at SS, TT and FF; both bad cases fail; record 21"
 own_eco,9dc6a24,own_checks,,,,,,,,"make own-checks FLOW_VARIANT=eco: PASS own checks; clock slew within 60 ps at TT in both modes; core_clk skew 90.5 ps SS and 71.0 ps FF; SLVT 12.6%; record 21"
+source_eco_patch,fe26692,signoff,,,,,,,,"signoff run signoff/maizet_prach_eco.toml --only lock,design,bench,coverage,mutants on the RTL with eco/rtl.patch applied (make eco-rtl), uncommitted work on fe26692: all five pass; bench 46,597 cycles a slot, refresh 808 cycles"
+rtl_eco_patch,fe26692,signoff,,,,,,,,"signoff run signoff/maizet_prach_eco.toml --only rtl on layout eco_l2 against the RTL with eco/rtl.patch applied, uncommitted work on fe26692: every item passes (19,009 of 20,527 registers proved, the rest with no difference in 64 random runs); the rtl pending row is removed"

@@ -115,6 +115,23 @@ the whole sign-off run of the first layout, each in its own commit:
 
 Bench, coverage, mutants and crossings pass after them in runs `signoff_l2` and `signoff_eco`.
 
+The ECO layout has two RTL changes of its own. As the requirements ask of an ECO, they
+are a patch, `eco/rtl.patch`, which `make eco-rtl` applies to a copy of `rtl/` in
+`build/eco/rtl`; `rtl/` stays frozen, so that make rebuilds the base layout from it, and
+`signoff/maizet_prach_eco.toml` judges the ECO layout against the copy
+(`build/eco/design.json`, written by `scripts/eco_design.py`). Neither change alters the
+routed netlist: each writes in the RTL the structure that synthesis built.
+
+| Change | Reason |
+|---|---|
+| seed tables of the inverter read from the normalised value, their 35 outputs registered in place of a registered 6-bit index | `rtl`: Yosys (`memory_dff`) moved the index register behind the table, and the registers it fed could not be paired |
+| a lane that carries an antenna in every round is driven as a constant 1 | `rtl`: the lane-valid register loaded only 1 and had no reset, so synthesis replaced it by the constant, against the register's free start state |
+
+With the patch, every item of `rtl` passes on layout `eco_l2` (run `rtl_eco_patch`:
+19,009 of 20,527 registers' next states proved and the rest, multiplier products, with no
+difference in 64 random runs of 20,000 cycles), and lock, design, bench, coverage and
+mutants pass on the patched RTL (run `source_eco_patch`).
+
 ## Sign-off and the project's own checks
 
 The machine's `signoff` command is the project's sign-off tool, and only its SIGNOFF
