@@ -243,11 +243,9 @@ proc min_slack {pin_name} {
   }
   return $worst
 }
-set start_slack {}
-dict for {name need} $hold_need {
-  dict set start_slack $name [min_slack $name]
-}
-for {set round 1} {$round <= 3} {incr round} {
+# The hold points that still lack their need, and the cells that drive a data pin
+# on the shortest path to each, as {count {cell 1 ...}}
+proc short_path_cells {hold_need start_slack} {
   set path_cells {}
   set short 0
   dict for {name need} $hold_need {
@@ -269,6 +267,14 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
+  return [list $short $path_cells]
+}
+set start_slack {}
+dict for {name need} $hold_need {
+  dict set start_slack $name [min_slack $name]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [short_path_cells $hold_need $start_slack] short path_cells
   set swaps {}
   dict for {name -} $path_cells {
     set cell [get_cells $name]
@@ -286,6 +292,63 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Delay cells of the same footprint
+# Where threshold voltages leave a hold point short, a BUFx2 on its shortest path
+# becomes a hold buffer that keeps the routed wires: HB2xp67, which has BUFx2's
+# footprint, or HB1xp67, which is 0.054 um narrower and gets a FILLERxp5 beside it.
+# A swap is taken only where every via that the router put on the cell's pins
+# lands on the same pin of the new cell with at least three quarters of the cut
+# area that it had on the old one, and keeps at least the M1 spacing that it had
+# to every other shape of the new cell. Cells with M1 wires of their own, and
+# narrower cells mirrored in x (whose corner would move), are left. Delays at FF
+# and 11.5 fF (Liberty): BUFx2 28 ps, HB2xp67 64 ps, HB1xp67 53 ps.
+source [file join [file dirname [info script]] eco_delay_cells.tcl]
+set delay_count 0
+set filler_count 0
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [short_path_cells $hold_need $start_slack] short path_cells
+  set swaps {}
+  dict for {name -} $path_cells {
+    set cell [get_cells $name]
+    if {[on_clock $cell] || [output_slack $cell slack_max] < $::env(ECO_SETUP_RESERVE)} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set choice [delay_swap $inst]
+    if {$choice ne ""} {
+      lappend swaps [list $cell $inst {*}$choice]
+    }
+  }
+  foreach swap $swaps {
+    lassign $swap cell inst master filler
+    set old [[$inst getMaster] getName]
+    set origin [$inst getOrigin]
+    set location [$inst getLocation]
+    replace_cell $cell [$master getName]
+    $inst setOrigin {*}$origin
+    if {$filler ne ""} {
+      set fill [odb::dbInst_create $block $filler eco_fill_[$inst getName]]
+      $fill setOrient [$inst getOrient]
+      $fill setLocation [expr {[lindex $location 0] + [$master getWidth]}] [lindex $location 1]
+      $fill setPlacementStatus FIRM
+      incr filler_count
+    }
+    if {[$inst getLocation] ne $location} {
+      error "ECO: [$inst getName] moved from $location to [$inst getLocation]"
+    }
+    puts "ECO: [$inst getName] $old -> [$master getName][expr {$filler ne "" ? " with [$filler getName]" : ""}]"
+    incr delay_count
+  }
+  read_parasitics
+  puts "ECO: delay round $round, $short points short, [dict size $path_cells] cells on their\
+    shortest paths, [llength $swaps] swapped to hold buffers"
+  if {![llength $swaps]} {
+    break
+  }
+}
+global_connect
+puts "ECO: $delay_count hold buffers of the same wires, $filler_count fillers"
 
 # Report the hold points left short
 set left 0
