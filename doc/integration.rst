@@ -9,12 +9,13 @@ front end on its south edge and APB and scan on its west edge. The PLL makes the
 registers are specified in the interface specification, and the floorplan and clocking
 in the specification.
 
-Every figure in this guide comes from the routed layout ``eco_l2`` and its sign-off
-run ``signoff_eco``, unless a table names another run. ``eco_l2`` is the ECO of layout
-``final_l2``: it swaps 515 cells to another threshold voltage of the same footprint and
-keeps every placement and wire, so figures of the outline, the pins, the grid and the
-clock tree that were measured on ``final_l2`` hold for it too. The layout is not signed
-off, and its open items are listed at the end.
+Every figure in this guide comes from the routed layout ``eco_l3`` and its sign-off
+run ``release_eco_l3``, unless a table names another run. ``eco_l3`` is the ECO of
+layout ``final_l2``: it swaps 515 cells to another threshold voltage of the same
+footprint and 54 buffers to hold buffers that keep their pins and wires, and it moves no
+placed cell and no wire, so figures of the outline, the pins, the grid and the clock tree
+that were measured on ``final_l2`` hold for it too. The state of its sign-off is given
+under "Open items" at the end.
 
 Outline and pins
 ----------------
@@ -27,7 +28,7 @@ The south edge carries the tone and report interfaces with ``clk_fe`` and
 ``rst_fe_n``, 212 pins on M5 at a 1.008 um pitch in the front end's frozen order.
 ``make pin-order`` reads these pins from the routed database and checks their order
 against ``flow/pins/south.txt`` and against the order that the interface specification
-gives, together with the pitch, the layer and the centering. It passes on ``eco_l2``. The
+gives, together with the pitch, the layer and the centering. It passes on ``eco_l3``. The
 west edge carries APB, scan, ``clk_apb``, ``clk_scan``, ``rst_core_n`` and
 ``rst_apb_n`` on M4 at a 0.384 um pitch, and ``clk_ref`` enters on M5 at the north edge
 just west of the PLL.
@@ -81,7 +82,7 @@ insertion delay is the nominal delay from the clock pin to the earliest and the 
 register clock pin, as the timing views give it (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
-.. table:: Clock inputs, insertion delay of layout ``eco_l2`` (ps, earliest to latest)
+.. table:: Clock inputs, insertion delay of layout ``eco_l3`` (ps, earliest to latest)
 
    ============ ============ ========== ======================================= ============== ============= =============
    Port         SDC clock    Frequency  Clocks                                  SS             TT            FF
@@ -139,7 +140,7 @@ Every register except the 13 of the reset synchronizers is in one of eight chain
 ``scan_in[i]`` to ``scan_out[i]``. The scan register has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains of layout ``eco_l2``
+.. table:: Scan chains of layout ``eco_l3``
 
    ===== ========== ========= =========
    Chain Domain     Registers Output
@@ -201,11 +202,10 @@ when you use them:
   arc folds the capture clock latency, which flat timing derates early, into one
   number. Allow that margin or time the tone inputs flat.
 - A Liberty arc carries one clock-to-output, the latest. At the south outputs the
-  model's hold slack was therefore up to 43.0 ps (SS), 28.0 ps (TT) and 20.5 ps (FF)
-  above flat timing on ``final_l2``, which was not measured again on ``eco_l2``. Time
-  output hold with the earliest nominal clock-to-output, 349.4 ps at SS, 248.1 ps at TT
-  and 190.3 ps at FF (``report_data[46]``), or flat with the netlist and its
-  parasitics.
+  model's hold slack is therefore up to 51.1 ps (SS), 32.3 ps (TT) and 21.2 ps (FF)
+  above flat timing (``make views-check`` on ``eco_l3``). Time output hold with the
+  earliest nominal clock-to-output, 396.5 ps at SS, 279.5 ps at TT and 212.4 ps at FF
+  (``report_data[46]``), or flat with the netlist and its parasitics.
 - The fakeram and PLL views exist at one corner only, and the flow and sign-off derate
   them by 10%. The models leave that derate out like the others, so every arc that
   passes an SRAM or the PLL is an estimate, such as the arcs from ``clk_ref`` to
@@ -230,25 +230,26 @@ the last step reads each written SDC with the flat netlist. ``make views-check-b
 shows that the check fails on a Liberty view whose tone arcs are 25 ps late and on an
 abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
-.. table:: Read-back of the views of layout ``eco_l2``, slack in ps (flat / view)
+.. table:: Read-back of the views of layout ``eco_l3``, slack in ps (flat / view)
 
    ======================================= ================ ================ ================
    Figure                                  SS               TT               FF
    ======================================= ================ ================ ================
-   ``tone_valid`` setup, nominal           839.2 / 839.2    934.6 / 934.6    987.2 / 987.2
+   ``tone_valid`` setup, nominal           839.4 / 839.4    934.7 / 934.7    987.3 / 987.3
    ``tone_valid`` hold, nominal            -108.6 / -108.6  -88.0 / -88.0    -74.6 / -74.6
-   ``report_data[11]`` setup, nominal      614.1 / 615.3    761.3 / 762.5    842.6 / 843.8
-   largest difference, tone and report     1.8              1.8              1.7
-   ``tone_valid`` setup, 5% derates        813.3 / 825.9    916.4 / 926.1    973.3 / 981.4
+   worst report output setup, nominal      568.8 / 569.6    731.1 / 732.0    821.2 / 822.1
+   largest difference, tone and report     1.9              1.9              1.9
+   ``tone_valid`` setup, 5% derates        813.5 / 826.1    916.5 / 926.2    973.4 / 981.5
    ``tone_valid`` hold, 5% derates         -123.0 / -103.6  -98.3 / -84.0    -82.6 / -71.3
-   ``report_data[11]`` setup, 5% derates   590.6 / 591.8    745.1 / 746.5    830.5 / 831.8
+   worst report output setup, 5% derates   543.0 / 543.9    713.5 / 714.4    808.1 / 809.0
    worst setup, written func SDC, flat     3.3              258.0            384.0
-   worst hold, written func SDC, flat      20.1             14.2             6.3
-   worst hold, written shift SDC, flat     34.7             16.0             4.2
+   worst hold, written func SDC, flat      20.1             14.2             8.2
+   worst hold, written shift SDC, flat     39.4             27.6             13.4
    ======================================= ================ ================ ================
 
-``tone_valid`` and ``report_data[11]`` are the tone input and the report output with
-the least setup slack (``make views-check`` on this layout). The hold slack at
+``tone_valid`` is the tone input with the least setup slack, and the worst report
+output is ``report_data[3]`` at SS and ``report_data[26]`` at TT and FF (``make
+views-check`` on this layout, run ``views_eco_l3``). The hold slack at
 ``tone_valid`` is negative because the port delay counts from the clock pin here: the
 front end must hold the tone inputs that long after the ``clk_fe`` edge at the pin,
 which is what the model's hold arcs state. The worst functional setup slack at SS and
@@ -257,8 +258,8 @@ slack does not, because this check reads the kit's register libraries as they ar
 put the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK to GCLK arcs, so with
 ``scan_en`` held at 1 OpenSTA passes no edge through a gate, and the registers behind the
 gates are left out of the paths and of the mean clock arrival. Sign-off times them, and
-reads -3.1 ps at SS and -17.4 ps at FF at ``report_data[46]`` (see "Open items"). The
-ECO's survey reads libraries without that condition and agrees with sign-off.
+reads +41.7 ps at SS and +3.6 ps at FF of output hold at ``report_data[46]``. The ECO's
+survey reads libraries without that condition and agrees with sign-off.
 
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,23 +283,20 @@ Building and checking the views
 Open items
 ----------
 
-.. table:: Open items of layout ``eco_l2`` (sign-off run ``signoff_eco``)
+.. table:: Open items of layout ``eco_l3`` (sign-off run ``release_eco_l3``)
 
    ============================== ==========================================================================
    Item                           Figure
    ============================== ==========================================================================
-   output hold, shift mode        -3.1 ps at SS (3 of 101 outputs), -11.8 ps at TT, -17.4 ps at FF, at
-                                  ``report_data[46]``
-   hold, shift mode               -5.6 ps at FF from ``scan_in[7]`` to one scan input
-   RTL comparison                 67 registers differ from the RTL, behind the seed tables that synthesis
-                                  retimes and a lane-valid register that it replaces by a constant
+   routing                        22 markers ``NS Metal`` on M1 of the router's checker, at the ``Y`` vias
+                                  of 20 report port buffers and 2 buffers on the path from ``scan_in[7]``
+                                  that the ECO made hold buffers; the kit's DRC deck and LVS pass
    ============================== ==========================================================================
 
-In shift mode the south outputs can change up to 17.4 ps (FF) before the hold time that
-the shift-mode budget gives them, so the tester must sample them with that much less
-hold time.
-The rows of ``signoff/pending`` give each item's cause in full.
+Every timing item of sign-off passes on ``eco_l3``, in both modes at SS, TT and FF,
+and so do the RTL comparison, DRC and LVS. The rows of ``signoff/pending`` give the
+open item's cause in full. Until it is mended the layout is not signed off.
 
-The views of ``eco_l2`` have not been built from a layout that passes sign-off, and
+The views of ``eco_l3`` have not been built from a layout that passes sign-off, and
 no chip-level run has used them. ``make signoff`` runs the read-back and the pin order
 check after the command.

@@ -78,4 +78,8 @@ no hold miss:
    ========== ========= ========= =========
 
 No slew or capacitance limit is broken in these sessions. The flow's final report and
-GDS of the variant follow as in ``eco_l2``. Sign-off of this layout is record 23.
+GDS of the variant follow as in ``eco_l2``. Sign-off of this layout is record 23: every
+timing item passes there, and the router's checker finds an ``NS Metal`` marker on M1
+at each of the 22 buffers that only the relaxed via rule took (the router's pad then
+overlaps the pin bar by 14 x 11 nm, 17.8 nm across, under M1's 18 nm). The rule that
+those 22 need is therefore not yet right.

@@ -34,4 +34,7 @@ views_eco,9dc6a24,views,,,,,,,,"make views, views-check, views-check-bad, pin-or
 own_eco,9dc6a24,own_checks,,,,,,,,"make own-checks FLOW_VARIANT=eco: PASS own checks; clock slew within 60 ps at TT in both modes; core_clk skew 90.5 ps SS and 71.0 ps FF; SLVT 12.6%; record 21"
 source_eco_patch,fe26692,signoff,,,,,,,,"signoff run signoff/maizet_prach_eco.toml --only lock,design,bench,coverage,mutants on the RTL with eco/rtl.patch applied (make eco-rtl), uncommitted work on fe26692: all five pass; bench 46,597 cycles a slot, refresh 808 cycles"
 rtl_eco_patch,fe26692,signoff,,,,,,,,"signoff run signoff/maizet_prach_eco.toml --only rtl on layout eco_l2 against the RTL with eco/rtl.patch applied, uncommitted work on fe26692: every item passes (19,009 of 20,527 registers proved, the rest with no difference in 64 random runs); the rtl pending row is removed"
-eco_l3,45bce77,eco,0.003,0,0.004,,,,,"make eco-repair ECO_VARIANT=eco_hb on final_l2 with the survey lists of eco_l2: the 515 threshold swaps of eco_l2, then 54 BUFx2 on short hold paths to HB2xp67 (20) or HB1xp67 with a filler (34), no cell moved and no wire changed; survey of the result: setup +3.28 ps SS, worst hold +3.58 ps (shift, FF), no hold miss in either mode at any corner; record 22"
+eco_l3,4109f0a,eco,0.003,0,0.004,,,,,"make eco-repair ECO_VARIANT=eco_hb on final_l2 with the survey lists of eco_l2: the 515 threshold swaps of eco_l2, then 54 BUFx2 on short hold paths to HB2xp67 (20) or HB1xp67 with a filler (34), no cell moved and no wire changed; survey of the result: setup +3.28 ps SS, worst hold +3.58 ps (shift, FF), no hold miss in either mode at any corner; record 22"
+release_eco_l3,4109f0a,signoff,0.003,,0.004,,pass,128040,22176,"signoff run signoff/maizet_prach_eco.toml -D variant=eco_hb --release on eco_l3, one whole run in one process, 2 h 40 min: SIGNOFF FAIL, 28 groups pass (rtl, frozen, drc, lvs, ir, power, clocks, electrical and every slack item among them); routing fails on 22 NS Metal markers on M1 at ECO hold buffers; slack fails only on its stale pending row, now removed; record 23"
+own_eco_l3,4109f0a,own_checks,,,,,,,,"make own-checks FLOW_VARIANT=eco_hb: PASS own checks; four-state on the patched RTL and the netlist, scan shift of 8 chains, clock slew within 60 ps at TT (55.7 ps), core_clk skew 90.5 ps SS and 71.0 ps FF, SLVT 12.6%; record 23"
+views_eco_l3,4109f0a,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad and pin-table on eco_l3: views read back within 1.9 ps at SS, TT and FF; both bad cases fail; record 23"

@@ -10,42 +10,46 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: not signed off.** The layout of run `eco_l2` is the ECO of run `final_l2`,
+**Status: not signed off.** The layout of run `eco_l3` is the ECO of run `final_l2`,
 which `make flow-final` builds from an empty build folder and routes clean at the frozen
 outline. The ECO swaps 515 cells to another threshold voltage of the same footprint and
-keeps every placement and wire (record `runs/20_eco_l2.rst`). The command judged it
-with `signoff/maizet_prach_eco.toml` in six `signoff run --only` runs that together
-name every check (run `signoff_eco`, record `runs/21_signoff_eco.rst`). Shift-mode hold
-and the RTL comparison stay open in `signoff/pending`. No whole `make signoff` has been
-run on this layout, and release 1.0 is not named. The picture shows `final_l2`, whose
-cells and wires `eco_l2` keeps.
+54 buffers to hold buffers that keep their pins and wires, and it moves no placed cell
+and no wire (record `runs/22_eco_l3.rst`). One whole `signoff run --release` of it with
+`signoff/maizet_prach_eco.toml` (run `release_eco_l3`, record
+`runs/23_release_eco_l3.rst`) passed 28 groups, every timing item among them, and
+failed `routing` on 22 markers of the router's checker at 22 of those hold buffers, and
+`slack` only on a pending row that nothing failed under any more. `routing` stays open
+in `signoff/pending`. No whole `make signoff` from a clean checkout has been run, and
+release 1.0 is not named. The picture shows `final_l2`, whose placement and wires
+`eco_l3` keeps.
 
 ## Targets and results
 
-Figures come from layout `eco_l2` (ECO at commit 9dc6a24 on layout `final_l2`, which
+Figures come from layout `eco_l3` (ECO at commit 4109f0a on layout `final_l2`, which
 `make flow-final` built from an empty build at commit d1da58e, route stage at commit
-47cb403) and from sign-off run `signoff_eco` (configuration of commit 9dc6a24), unless
+47cb403) and from sign-off run `release_eco_l3` (configuration of commit 4109f0a), unless
 the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | signoff_eco |
-| Hold, functional mode | 0 | met: +6.3 ps at FF | signoff_eco |
-| Output hold, shift mode | 0 | -3.1 ps at SS (3 of 101 outputs), -11.8 ps at TT, -17.4 ps at FF, at `report_data[46]` | signoff_eco |
-| Hold, shift mode | 0 | -5.6 ps at FF from `scan_in[7]` to one scan input | signoff_eco |
-| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_eco |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | release_eco_l3 |
+| Hold, functional mode | 0 | met: +8.2 ps at FF | release_eco_l3 |
+| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | release_eco_l3 |
+| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | release_eco_l3 |
+| Routing | no marker of the router's checker | 22 `NS Metal` markers on M1 at ECO hold buffers | release_eco_l3 |
+| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | release_eco_l3 |
 | Utilization | 52% at 1.6:1 | 52.7% of the core routed (22,510 um2 cells, 19,744 um2 macros) | final_l2 |
-| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_eco bench |
-| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_eco bench |
-| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_eco |
-| SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own check on eco_l2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | signoff_eco |
-| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own check on eco_l2 |
-| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (63.3 ps on `final_l2`) | signoff_eco, own check on eco_l2 |
-| Electrical | Liberty's and the SDC's limits | pass (8 pins up to 0.3386 ns against 0.32 ns on `final_l2`) | signoff_eco |
-| Detailed route | no violation | 0 violations after 7 iterations; 930.6 mm of wire; DRC and LVS pass | final_l2, signoff_eco |
-| Power at the workload | | 115.4 mW, estimate | signoff_eco |
-| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | signoff_eco |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | release_eco_l3 bench |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | release_eco_l3 bench |
+| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | release_eco_l3 |
+| SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own check on eco_l3 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | release_eco_l3 |
+| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own check on eco_l3 |
+| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | release_eco_l3, own check on eco_l3 |
+| Electrical | Liberty's and the SDC's limits | pass | release_eco_l3 |
+| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `eco_l3` | final_l2, release_eco_l3 |
+| Power at the workload | | 115.4 mW, estimate | release_eco_l3 |
+| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | release_eco_l3 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
@@ -54,36 +58,35 @@ SRAM is an estimate, and so are the macros' share of the power and the IR drop.
 
 ## What is closed and what is open
 
-Closed on layout `eco_l2` (each passes in run `signoff_eco`, or in the own check named):
+Closed on layout `eco_l3` (each passes in run `release_eco_l3`, or in the own check named):
 
-- Function: lock, design, bench (18 runs), coverage and mutants pass, and the
-  goals for slot throughput, refresh time and die area.
+- Function: lock, design, bench (18 runs), coverage and mutants pass on the RTL with
+  the ECO's patch, and the goals for slot throughput, refresh time and die area.
 - Logic: gate simulation of the synthesized and final netlists, equivalence of the
-  final netlist with the synthesized one, structure, crossings, size, and the frozen
+  final netlist with the synthesized one, the register-by-register comparison with the
+  RTL (`rtl`, with the ECO's RTL patch), structure, crossings, size, and the frozen
   table of the ECO (ports, logic, placement, pins, pin order and outline as in
   `final_l2`).
-- Layout: placement, macros, grid, routing and, with the kit's deck, DRC and LVS.
-- Timing: functional setup at SS and hold at FF, parasitics, corners, sdc,
-  constrained, exceptions, and `electrical` and `clocks`, whose pending rows are
-  removed (clock-pin slew at TT within 60 ps after the six clock gates went to SL).
-- Power passes at 115.4 mW.
+- Layout: placement, macros, grid and, with the kit's deck, DRC and LVS.
+- Timing: every item of `slack` in both modes at SS, TT and FF (functional setup and
+  hold, shift-mode hold and output hold), parasitics, corners, clocks, electrical,
+  sdc, constrained and exceptions. The `slack` row of `signoff/pending` is removed.
+- Power passes at 115.4 mW, and static IR drop (`ir`) at 1.68% on VDD and 1.34% on VSS
+  against 2%, and 0.26% and 0.68% on the PLL's pair.
 - Own checks: four-state (RTL and netlist), scan shift of all eight chains, floorplan,
   reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
-  and the clock slew at TT, whose pending row is removed.
-- Static IR drop (`ir`): 1.68% on VDD and 1.34% on VSS against 2%, and 0.26% and
-  0.68% on the PLL's pair.
+  and the clock slew at TT.
 
-Open, each a row of `signoff/pending` with its figure:
+Open, a row of `signoff/pending` with its figure:
 
-- `slack`: shift-mode output hold -3.1 ps at SS, -11.8 ps at TT and -17.4 ps at FF at
-  `report_data[46]`, and shift-mode hold -5.6 ps at FF at one scan input fed from
-  `scan_in[7]`. The report registers, their inverters and port buffers are at the
-  slowest threshold voltage. Delay cells at the ports need new wires, and the router
-  could not route the routed database again within the machine's 47 GB (record 20).
-- `rtl`: 67 registers differ from the RTL. Yosys moves each seed table's index
-  register behind the table, and it replaces `bin_lane_valid[0]`, which the one-lane
-  build loads with a constant 1 and never resets, by that constant. The second needs an
-  RTL fix and a new layout.
+- `routing`: 22 `NS Metal` markers on M1 of the router's checker. Each stands at a
+  `Y` via of a hold buffer that the ECO put in a `BUFx2`'s place where the via's cut
+  stands 4 nm off the end of the new cell's pin bar, so that the router's pad overlaps
+  the bar by 14 x 11 nm (17.8 nm across, against 18 nm). They are 20 report port
+  buffers and 2 buffers on the path from `scan_in[7]`. The kit's DRC deck and LVS pass
+  them. Without them, 12 report outputs miss shift-mode hold by up to -16.1 ps at FF
+  (record 22). An M1 patch over each of the 22 pads, or new wires for these nets, would
+  mend it; neither was tried.
 
 Weaknesses found and not yet mended:
 
@@ -94,11 +97,15 @@ Weaknesses found and not yet mended:
 - The inverter's refresh measurements are cleared by the core reset only, so a
   front-end reset between a slot's last tone and its close makes `REFRESH_MAX_CYCLES`
   report a time from the wrong slot (about 11,566 cycles read where the refresh took
-  813, in a scratch case outside the bench). The fix needs the RTL and a new layout.
+  813, in a scratch case outside the bench). The fix changes the logic, so it needs a
+  new layout.
 - Detailed routing takes 2 h 34 min at six threads and peaks at 44.3 GB whatever its
   thread count, and routing the routed database again went over 47 GB, so no ECO that
   needs new wires fits on this machine.
 - The floorplan leaves a thin band of logic east of centre (record 18).
+- The release run compares figures with `runs/signoff.csv`, which it cannot renew;
+  the file holds the figures of run `signoff_eco` on `eco_l2`, within 2% of those of
+  `eco_l3` (`record` passes).
 
 ## RTL freeze and the changes after it
 
@@ -156,11 +163,12 @@ four-state and scan-shift checks on the cases in `doc/scan.rst`, the reset-cross
 check in record 15, and the clock tree and clock slew checks on the first layout
 (record 14).
 
-On layout `eco_l2`, the four-state runs (RTL and netlist), the scan shift of all
-eight chains, the floorplan check, the reset-crossing check, the clock tree check at SS
-and FF and the clock slew check at every corner and mode pass (`make own-checks
-FLOW_VARIANT=eco`, "PASS own checks"). The views read back within 1.8 ps at SS, TT and
-FF, the south pin order passes, and both bad cases fail as they must (record 21).
+On layout `eco_l3`, the four-state runs (the patched RTL and the netlist), the scan
+shift of all eight chains, the floorplan check, the reset-crossing check, the clock tree
+check at SS and FF and the clock slew check at every corner and mode pass (`make
+own-checks FLOW_VARIANT=eco_hb`, "PASS own checks"). The views read back within 1.9 ps
+at SS, TT and FF, the south pin order passes, and both bad cases fail as they must
+(record 23).
 
 ## Using the repository
 
@@ -173,7 +181,8 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | `make test` | the CI test: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized placement, the floorplan check and its bad case, and `signoff run --early` |
 | `make signoff` | the layout to GDS and its ECO, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_eco.toml`, the own checks, the view read-back and the south pin order (`SIGNOFF_VARIANT=base` judges the base layout) |
 | `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`) |
-| `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, final report and GDS of the variant `eco` |
+| `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells, final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V) |
+| `make eco-rtl` | applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco`, which the ECO layout's sign-off configuration reads |
 | `make views` | the hand-off views of the ECO layout into `build/views` (`VIEWS_VARIANT=base` for the base layout) |
 | `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
 | `make bench` | the top-level testbench on the RTL, every case |
@@ -185,16 +194,20 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 Detailed routing of this block peaks at 44.3 GB (run `final_l2`, six threads pinned in
 `flow/backend_targets.mk`; eight threads peaked at 43.9 GB), so it needs a machine of
 48 GB to itself. Routing the routed database again for an ECO went over 47 GB and was
-killed (record 20), so the ECO stage changes only threshold voltages, which need no new
-wires.
+killed (record 20), so the ECO stage changes only threshold voltages and puts hold
+buffers in the place of buffers, which need no new wires.
 
 ## Release
 
-Release 1.0 is not named, because the block is not signed off: items stay open in
-`signoff/pending`, and `signoff run --release` has not been run, since it fails while
-any item is open. The hand-off views of layout `eco_l2` are built by `make views` and
-read back by `make views-check`, and `doc/integration.rst` describes them with every
-open item. They are the best layout so far, not a release.
+Release 1.0 is not named, because the block is not signed off. `signoff run --release`
+was run once, on layout `eco_l3` (run `release_eco_l3`, record 23): SIGNOFF FAIL on
+`routing` (22 markers) and on the `slack` group's stale pending row, which is now
+removed. No whole `make signoff` from a clean checkout has been run: it builds the base
+layout from synthesis (5 h 25 min) and the ECO before the command (2 h 40 min as one
+run), which together exceed a working session on this machine. The hand-off views of
+layout `eco_l3` are built by `make views` and read back by `make views-check`, and
+`doc/integration.rst` describes them with the open item. They are the best layout so
+far, not a release.
 
 ## Layout of the repository
 
