@@ -68,10 +68,22 @@ What it shows
   was 17 x 11 nm (20.2 nm across) and gave no marker. No marker stands at the 32
   buffers that the strict rule takes. The kit's DRC deck passes all of them, and LVS
   too. Without the 22 swaps the strict rule left 12 report outputs short of shift-mode
-  hold by up to -16.1 ps at FF (first version, record 22). An M1 patch that widens each
-  of the 22 pads over its pin bar, or new wires for these 22 nets, would mend it; neither
-  was tried. The item stands in ``signoff/pending``.
+  hold by up to -16.1 ps at FF (first version, record 22). The item stands in
+  ``signoff/pending``.
 - ``record``: the figures lie within 2% of ``runs/signoff.csv`` (of run ``signoff_eco``).
+
+A patch that did not mend it
+----------------------------
+
+After the run, one mend was tried on a copy of the layout (run ``patch_routing``): a
+script outside the repository added to each of the 22 nets a special wire on M1 that
+covers the via's pad and the pin bar over their whole width (for example x 0.144 to
+0.162 um and y 0.027 to 0.056 um of the cell), wrote the database as variant
+``eco_patch``, and ``signoff run ... -D variant=eco_patch --only routing`` judged it.
+The checker's tiles that it had finished when the run was stopped still held
+``NS Metal`` at all 22 nets, with the same 14 x 11 nm boxes: the checker judges the
+overlap of the router's pad with the pin bar itself, whatever else covers it. The mend
+therefore needs the via moved onto the bar or new wires for these nets.
 
 Own checks and views
 --------------------

@@ -38,3 +38,4 @@ eco_l3,4109f0a,eco,0.003,0,0.004,,,,,"make eco-repair ECO_VARIANT=eco_hb on fina
 release_eco_l3,4109f0a,signoff,0.003,,0.004,,pass,128040,22176,"signoff run signoff/maizet_prach_eco.toml -D variant=eco_hb --release on eco_l3, one whole run in one process, 2 h 40 min: SIGNOFF FAIL, 28 groups pass (rtl, frozen, drc, lvs, ir, power, clocks, electrical and every slack item among them); routing fails on 22 NS Metal markers on M1 at ECO hold buffers; slack fails only on its stale pending row, now removed; record 23"
 own_eco_l3,4109f0a,own_checks,,,,,,,,"make own-checks FLOW_VARIANT=eco_hb: PASS own checks; four-state on the patched RTL and the netlist, scan shift of 8 chains, clock slew within 60 ps at TT (55.7 ps), core_clk skew 90.5 ps SS and 71.0 ps FF, SLVT 12.6%; record 23"
 views_eco_l3,4109f0a,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad and pin-table on eco_l3: views read back within 1.9 ps at SS, TT and FF; both bad cases fail; record 23"
+patch_routing,86d23fa,signoff,,,,,,,,"prototype outside the repository: eco_l3 with an M1 special wire over the via pad and pin bar of each of the 22 marked nets, judged by signoff run --only routing; stopped after its finished tiles still showed NS Metal at all 22 nets; record 23"

@@ -85,8 +85,9 @@ Open, a row of `signoff/pending` with its figure:
   the bar by 14 x 11 nm (17.8 nm across, against 18 nm). They are 20 report port
   buffers and 2 buffers on the path from `scan_in[7]`. The kit's DRC deck and LVS pass
   them. Without them, 12 report outputs miss shift-mode hold by up to -16.1 ps at FF
-  (record 22). An M1 patch over each of the 22 pads, or new wires for these nets, would
-  mend it; neither was tried.
+  (record 22). An M1 special wire over each pad and bar left the markers in place (run
+  `patch_routing`, record 23), so the mend needs each via moved onto its bar or new
+  wires for these nets.
 
 Weaknesses found and not yet mended:
 
