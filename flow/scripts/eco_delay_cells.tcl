@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::m1_spacing [expr {round(0.018 * $dbu)}]
 set ::tech_db [ord::get_db]
+set ::eco_scripts_dir [file dirname [file normalize [info script]]]
 proc master_m1 {master} {
   # M1 shapes of a master in its own coordinates: {pin x0 y0 x1 y1} ...
   set shapes {}
@@ -55,10 +56,92 @@ proc box_distance {a b} {
   set dy [expr {max(0, max([lindex $a 1], [lindex $b 1]) - min([lindex $a 3], [lindex $b 3]))}]
   return [expr {sqrt($dx * $dx + $dy * $dy)}]
 }
+# A routed wire as the list of its decoder's operations, each with its junction id:
+# {PATH id layer type}, {JUNCTION id junction layer type}, {SHORT id junction layer
+# type}, {POINT id x y}, {POINT_EXT id x y ext}, {TECH_VIA id via x y}, {RECT id dx1
+# dy1 dx2 dy2}, {RULE id rule}, {ITERM id iterm}, {BTERM id bterm}. The decoder gives
+# no patch rectangle in Tcl, so RECT reads its four values from the wire's data.
+proc wire_ops {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set id [$decoder getJunctionId]
+    if {$op == $odb::dbWireDecoder_PATH} {
+      lappend ops [list PATH $id [$decoder getLayer] [$decoder getWireType]]
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      lappend ops [list JUNCTION $id [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+    } elseif {$op == $odb::dbWireDecoder_SHORT} {
+      lappend ops [list SHORT $id [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend ops [list POINT $id {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend ops [list POINT_EXT $id {*}[$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend ops [list TECH_VIA $id [$decoder getTechVia] {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend ops [list VIA $id [$decoder getVia] {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend ops [list RECT $id {*}[lmap k {0 1 2 3} {$wire getData [expr {$id + $k}]}]]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      lappend ops [list RULE $id [$decoder getRule]]
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      lappend ops [list ITERM $id [$decoder getITerm]]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      lappend ops [list BTERM $id [$decoder getBTerm]]
+    } else {
+      error "ECO: wire of [[$wire getNet] getName]: decoder operation $op is not known here"
+    }
+  }
+  return $ops
+}
+# The wire's raw operation codes and data, to compare a wire before and after it
+# is written again
+proc wire_raw {wire} {
+  set raw {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend raw [list [$wire getOpcode $i] [$wire getData $i]]
+  }
+  return $raw
+}
+# Write the operations into the wire again, each M1 path's point in `shifts`
+# (a dict of junction id to x offset) moved along x
+proc encode_ops {wire ops shifts} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids {}
+  foreach op $ops {
+    lassign $op kind id a b c d
+    set new ""
+    switch -- $kind {
+      PATH {$encoder newPath $a $b}
+      JUNCTION {$encoder newPath [dict get $ids $a] $c}
+      SHORT {$encoder newPathShort [dict get $ids $a] $b $c}
+      POINT {
+        set new [$encoder addPoint [expr {$a + ([dict exists $shifts $id] ? [dict get $shifts $id] : 0)}] $b]
+      }
+      POINT_EXT {
+        set new [$encoder addPoint [expr {$a + ([dict exists $shifts $id] ? [dict get $shifts $id] : 0)}] $b $c]
+      }
+      TECH_VIA {set new [$encoder addTechVia $a]}
+      VIA {set new [$encoder addVia $a]}
+      RECT {$encoder addRect $a $b $c $d}
+      RULE {error "ECO: wire of [[$wire getNet] getName] has a non-default rule, which is not written here"}
+      ITERM {$encoder addITerm $a}
+      BTERM {$encoder addBTerm $a}
+    }
+    if {$new ne ""} {
+      dict set ids $id $new
+    }
+  }
+  $encoder end
+}
 proc pin_vias {inst} {
   # Every M1 via of the nets on the cell's signal pins inside its outline, as
-  # {pin {cut box} {M1 box}} in the cell's coordinates; "wire" if such a net has
-  # an M1 wire there.
+  # {pin {cut box} {M1 box} net x y movable point via} with boxes in the cell's
+  # coordinates and x y the via's place; "wire" if such a net has an M1 wire there.
+  # A via is movable where it is a tech via alone on an M1 path of one point (the
+  # router's pin access), and `point` is then that point's junction id.
   set bbox [$inst getBBox]
   set vias {}
   foreach iterm [$inst getITerms] {
@@ -70,15 +153,18 @@ proc pin_vias {inst} {
     if {$wire eq "NULL"} {
       continue
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
+    set ops [wire_ops $wire]
+    set ruled [expr {[lsearch -index 0 $ops RULE] >= 0}]
     set last ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+    set layer ""
+    for {set i 0} {$i < [llength $ops]} {incr i} {
+      set op [lindex $ops $i]
+      set kind [lindex $op 0]
+      if {$kind in {PATH JUNCTION SHORT}} {
         set last ""
-      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-        set layer [[$decoder getLayer] getName]
+        set layer [[lindex $op [expr {$kind eq "PATH" ? 2 : 3}]] getName]
+      } elseif {$kind in {POINT POINT_EXT}} {
+        lassign $op - - x y
         if {$layer eq "M1" && $last ne "" && [lindex $last 2] eq "M1"} {
           set seg [list [expr {min($x, [lindex $last 0])}] [expr {min($y, [lindex $last 1])}] \
                      [expr {max($x, [lindex $last 0])}] [expr {max($y, [lindex $last 1])}]]
@@ -88,26 +174,34 @@ proc pin_vias {inst} {
           }
         }
         set last [list $x $y $layer]
-      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-        lassign [$decoder getPoint] x y
+      } elseif {$kind eq "TECH_VIA"} {
+        lassign $op - - via x y
         if {[[$via getBottomLayer] getName] eq "M1" &&
             $x >= [$bbox xMin] && $x <= [$bbox xMax] && $y >= [$bbox yMin] && $y <= [$bbox yMax]} {
           set cut ""
           set m1 ""
           foreach box [$via getBoxes] {
-            set layer [[$box getTechLayer] getName]
+            set box_layer [[$box getTechLayer] getName]
             set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {$layer eq "V1"} {
+            if {$box_layer eq "V1"} {
               set cut [local_box $inst $x $y $rect]
-            } elseif {$layer eq "M1"} {
+            } elseif {$box_layer eq "M1"} {
               set m1 [local_box $inst $x $y $rect]
             }
           }
-          lappend vias [list [[$iterm getMTerm] getName] $cut $m1]
+          set start [path_start $ops $i]
+          set next [lindex [lindex $ops [expr {$i + 1}]] 0]
+          set movable [expr {!$ruled && [lindex [lindex $ops $start] 0] eq "PATH" && $i == $start + 2 &&
+                             [[lindex [lindex $ops $start] 2] getName] eq "M1" &&
+                             [lindex [lindex $ops [expr {$i - 1}]] 0] eq "POINT" &&
+                             [lrange [lindex $ops [expr {$i - 1}]] 2 3] eq [list $x $y] &&
+                             ($next eq "" || $next in {PATH JUNCTION SHORT})}]
+          lappend vias [list [[$iterm getMTerm] getName] $cut $m1 $net $x $y $movable \
+                          [lindex [lindex $ops [expr {$i - 1}]] 1] $via]
         }
-        set last [list $x $y [[$via getTopLayer] getName]]
-      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
+        set last [list $x $y $layer]
+      } elseif {$kind eq "VIA"} {
         # a generated via on M1 is not judged
         return wire
       }
@@ -115,54 +209,230 @@ proc pin_vias {inst} {
   }
   return $vias
 }
+proc path_start {ops i} {
+  while {$i > 0 && [lindex [lindex $ops $i] 0] ni {PATH JUNCTION SHORT}} {
+    incr i -1
+  }
+  return $i
+}
+proc overlap_diagonal {a b} {
+  set w [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set h [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  if {$w <= 0 || $h <= 0} {
+    return 0
+  }
+  return [expr {sqrt($w * $w + $h * $h)}]
+}
+proc shift_box {box dx} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1]
+}
+# How a via's cut and pad sit on the cell's shapes: {landed diagonal full clear}.
+# landed: cut area on the pin; diagonal: the largest overlap of the via's M1 pad
+# with one rectangle of the pin, across (the router's rule for metal of one net
+# that overlaps too little); full: 1 where that rectangle holds the pad's whole
+# width in x; clear: distance of cut and pad to every shape of another pin.
+proc via_on_cell {shapes pin cut m1} {
+  set landed 0
+  set diagonal 0
+  set full 0
+  set clear 1e9
+  foreach shape $shapes {
+    set rect [lrange $shape 1 4]
+    if {[lindex $shape 0] eq $pin} {
+      set landed [expr {$landed + [box_overlap $cut $rect]}]
+      set diagonal [expr {max($diagonal, [overlap_diagonal $m1 $rect])}]
+      if {[lindex $rect 0] <= [lindex $m1 0] && [lindex $rect 2] >= [lindex $m1 2] &&
+          [overlap_diagonal $m1 $rect] >= $::m1_width} {
+        set full 1
+      }
+    } else {
+      set clear [expr {min($clear, [box_distance $m1 $rect], [box_distance $cut $rect])}]
+    }
+  }
+  return [list $landed $diagonal $full $clear]
+}
+set ::m1_width [[[ord::get_db_tech] findLayer M1] getWidth]
+set ::via_shift_max [expr {round(0.009 * $dbu)}]
 proc pins_fit {inst new_master} {
+  # {1 moves} where the new master fits the routed vias, each of `moves` a via to
+  # move along x as {net x y point dx via} in the block's coordinates; {0 {}} where not
   set vias [pin_vias $inst]
   if {$vias eq "wire"} {
-    return 0
+    return {0 {}}
   }
   set old_shapes [master_m1 [$inst getMaster]]
   set new_shapes [master_m1 $new_master]
+  set moves {}
   foreach via $vias {
-    lassign $via pin cut m1
-    foreach {shapes name} [list $old_shapes old $new_shapes new] {
-      set landed($name) 0
-      set clear($name) 1e9
-      foreach shape $shapes {
-        set rect [lrange $shape 1 4]
-        if {[lindex $shape 0] eq $pin} {
-          set landed($name) [expr {$landed($name) + [box_overlap $cut $rect]}]
-        } else {
-          set clear($name) [expr {min($clear($name), [box_distance $m1 $rect], [box_distance $cut $rect])}]
+    lassign $via pin cut m1 net x y movable point tech_via
+    lassign [via_on_cell $old_shapes $pin $cut $m1] landed_old - - clear_old
+    if {$landed_old == 0} {
+      return {0 {}}
+    }
+    # At least three quarters of the cut area that lay on the pin still lies on the
+    # same pin, the pad overlaps one of the pin's rectangles by at least the M1
+    # width across, and the via keeps at least the M1 spacing that it had to every
+    # other shape of the new cell.
+    lassign [via_on_cell $new_shapes $pin $cut $m1] landed diagonal - clear
+    if {$landed >= 0.75 * $landed_old && $diagonal >= $::m1_width &&
+        $clear >= min($::m1_spacing, $clear_old)} {
+      continue
+    }
+    # Else the router's lone pin-access via may move along its M2 wire, by the
+    # least shift up to 9 nm that puts its pad on one rectangle of the pin over the
+    # pad's whole width with at least the cut area that it had on the old pin.
+    if {!$movable} {
+      return {0 {}}
+    }
+    set found ""
+    for {set step 1} {$step <= $::via_shift_max && $found eq ""} {incr step} {
+      foreach shift [list $step [expr {-$step}]] {
+        lassign [via_on_cell $new_shapes $pin [shift_box $cut $shift] [shift_box $m1 $shift]] \
+          landed diagonal full clear
+        if {$full && $landed >= $landed_old && $clear >= min($::m1_spacing, $clear_old)} {
+          set found $shift
+          break
         }
       }
     }
-    # At least three quarters of the cut area that lay on the pin still lies on the
-    # same pin. The router's own M1 pad around the cut joins the rest to the pin's
-    # metal, as it already does where the router put the cut half off a pin's bar.
-    if {$landed(old) == 0 || $landed(new) < 0.75 * $landed(old)} {
-      return 0
+    if {$found eq ""} {
+      return {0 {}}
     }
-    if {$clear(new) < min($::m1_spacing, $clear(old))} {
-      return 0
+    set dx [expr {[$inst getOrient] in {MY R180} ? -$found : $found}]
+    lappend moves [list $net $x $y $point $dx $tech_via]
+  }
+  return [list 1 $moves]
+}
+# Moved vias against the other nets' wires
+# A moved via's pads keep at least the spacing that they had to every shape of
+# another net, or the layer's spacing on M1 and its end-to-end spacing on M2
+# (0.018 and 0.031 um in the kit's technology LEF), whichever is less.
+set ::m2_end_spacing [expr {round(0.031 * $dbu)}]
+proc via_box {via layer x y dx} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq $layer} {
+      return [list [expr {$x + $dx + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + $dx + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
   }
-  return 1
+  error "ECO: via [$via getName] has no $layer box"
+}
+# M1 and M2 shapes of every routed signal net within the windows, as
+# {net layer x0 y0 x1 y1}, from the database as it stands, by eco_wire_shapes.py
+# in a subprocess (decoding every wire in Tcl took 749 s on this block)
+proc wire_shapes_near {windows} {
+  set scratch [file join $::env(RESULTS_DIR) eco_shapes]
+  file mkdir $scratch
+  write_db [file join $scratch now.odb]
+  set handle [open [file join $scratch windows.txt] w]
+  puts $handle [join $windows \n]
+  close $handle
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(ECO_SHAPES_ODB) [file join $scratch now.odb]
+  set ::env(ECO_SHAPES_WINDOWS) [file join $scratch windows.txt]
+  set ::env(ECO_SHAPES_OUT) [file join $scratch shapes.txt]
+  file delete $::env(ECO_SHAPES_OUT)
+  puts [exec $openroad -python -exit [file join $::eco_scripts_dir eco_wire_shapes.py] 2>@1]
+  set handle [open $::env(ECO_SHAPES_OUT)]
+  set shapes [lmap line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 6} {
+      error "ECO: unparsed shape line: $line"
+    }
+    set line
+  }]
+  close $handle
+  file delete -force $scratch
+  return $shapes
+}
+# The moves whose pads come too near another net, each as {move reason}
+proc moves_blocked {moves} {
+  set windows [lmap move $moves {
+    lassign $move - x y
+    list [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]
+  }]
+  if {![llength $moves]} {
+    return {}
+  }
+  set shapes [wire_shapes_near $windows]
+  set blocked {}
+  foreach move $moves {
+    lassign $move net x y point dx via
+    foreach shape $shapes {
+      lassign $shape other layer
+      set rect [lrange $shape 2 5]
+      if {$other eq [$net getName] || $layer ni {M1 M2}} {
+        continue
+      }
+      set limit [expr {$layer eq "M1" ? $::m1_spacing : $::m2_end_spacing}]
+      set before [box_distance [via_box $via $layer $x $y 0] $rect]
+      set after [box_distance [via_box $via $layer $x $y $dx] $rect]
+      if {$after < min($limit, $before)} {
+        lappend blocked [list $move "$layer of $other at [format %.0f $after] nm, was [format %.0f $before] nm"]
+        break
+      }
+    }
+  }
+  return $blocked
+}
+# Move the vias of one net. The wire is written again from its decoder's
+# operations; the raw data must then differ from before in exactly each moved
+# point's x, else the ECO stops.
+proc move_vias {net moves} {
+  set wire [$net getWire]
+  set before [wire_raw $wire]
+  set ops [wire_ops $wire]
+  set shifts {}
+  foreach move $moves {
+    lassign $move - x y point dx
+    dict set shifts $point $dx
+  }
+  encode_ops $wire $ops $shifts
+  set after [wire_raw $wire]
+  if {[llength $before] != [llength $after]} {
+    error "ECO: wire of [$net getName] written again with [llength $after] entries, had [llength $before]"
+  }
+  set changed {}
+  for {set i 0} {$i < [llength $before]} {incr i} {
+    if {[lindex $before $i] ne [lindex $after $i]} {
+      lappend changed $i
+    }
+  }
+  set expected {}
+  foreach move $moves {
+    lassign $move - x y point dx
+    # a path's first point is written as x, then y: x sits just before the point's id
+    lappend expected [expr {$point - 1}]
+    if {[lindex $before [expr {$point - 1}]] ne [list [lindex [lindex $before [expr {$point - 1}]] 0] $x] ||
+        [lindex $after [expr {$point - 1}]] ne [list [lindex [lindex $before [expr {$point - 1}]] 0] [expr {$x + $dx}]]} {
+      error "ECO: wire of [$net getName]: the via at $x $y was not moved by $dx as expected"
+    }
+  }
+  if {[lsort -integer $changed] ne [lsort -integer $expected]} {
+    error "ECO: wire of [$net getName] changed at entries $changed, expected $expected"
+  }
 }
 proc delay_swap {inst} {
-  # the first hold buffer whose pins fit, as {master filler}, or ""
+  # the first hold buffer whose pins fit, as {master filler moves}, or ""
   set master [$inst getMaster]
   if {![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
     return ""
   }
   set hb2 [$::tech_db findMaster HB2xp67_ASAP7_75t_R]
-  if {[$hb2 getWidth] == [$master getWidth] && [pins_fit $inst $hb2]} {
-    return [list $hb2 ""]
+  if {[$hb2 getWidth] == [$master getWidth]} {
+    lassign [pins_fit $inst $hb2] fit moves
+    if {$fit} {
+      return [list $hb2 "" $moves]
+    }
   }
   set hb1 [$::tech_db findMaster HB1xp67_ASAP7_75t_R]
   set filler [$::tech_db findMaster FILLERxp5_ASAP7_75t_R]
-  if {[$inst getOrient] in {R0 MX} && [$hb1 getWidth] + [$filler getWidth] == [$master getWidth] &&
-      [pins_fit $inst $hb1]} {
-    return [list $hb1 $filler]
+  if {[$inst getOrient] in {R0 MX} && [$hb1 getWidth] + [$filler getWidth] == [$master getWidth]} {
+    lassign [pins_fit $inst $hb1] fit moves
+    if {$fit} {
+      return [list $hb1 $filler $moves]
+    }
   }
   return ""
 }

@@ -299,13 +299,20 @@ for {set round 1} {$round <= 3} {incr round} {
 # footprint, or HB1xp67, which is 0.054 um narrower and gets a FILLERxp5 beside it.
 # A swap is taken only where every via that the router put on the cell's pins
 # lands on the same pin of the new cell with at least three quarters of the cut
-# area that it had on the old one, and keeps at least the M1 spacing that it had
-# to every other shape of the new cell. Cells with M1 wires of their own, and
-# narrower cells mirrored in x (whose corner would move), are left. Delays at FF
-# and 11.5 fF (Liberty): BUFx2 28 ps, HB2xp67 64 ps, HB1xp67 53 ps.
+# area that it had on the old one, its M1 pad overlaps one rectangle of that pin
+# by at least the M1 width across (the router's rule for metal of one net that
+# overlaps too little), and it keeps at least the M1 spacing that it had to every
+# other shape of the new cell. Where a lone pin-access via misses only this, it
+# may move along its M2 wire by the least shift up to 9 nm that puts its pad on
+# the pin over its whole width, if its pads keep their spacing to other nets'
+# wires (run eco_l3 swapped 22 buffers whose pads overlapped the new pin by
+# 14 x 11 nm, and the router's check marked all 22). Cells with M1 wires of their
+# own, and narrower cells mirrored in x (whose corner would move), are left.
+# Delays at FF and 11.5 fF (Liberty): BUFx2 28 ps, HB2xp67 64 ps, HB1xp67 53 ps.
 source [file join [file dirname [info script]] eco_delay_cells.tcl]
 set delay_count 0
 set filler_count 0
+set via_moves 0
 for {set round 1} {$round <= 2} {incr round} {
   lassign [short_path_cells $hold_need $start_slack] short path_cells
   set swaps {}
@@ -320,8 +327,29 @@ for {set round 1} {$round <= 2} {incr round} {
       lappend swaps [list $cell $inst {*}$choice]
     }
   }
+  set moves [concat {*}[lmap swap $swaps {lindex $swap 4}]]
+  set blocked {}
+  foreach item [moves_blocked $moves] {
+    lassign $item move reason
+    dict set blocked [lrange $move 0 2] $reason
+  }
+  set kept {}
   foreach swap $swaps {
-    lassign $swap cell inst master filler
+    set reason ""
+    foreach move [lindex $swap 4] {
+      if {[dict exists $blocked [lrange $move 0 2]]} {
+        set reason [dict get $blocked [lrange $move 0 2]]
+      }
+    }
+    if {$reason ne ""} {
+      puts "ECO: [get_full_name [lindex $swap 0]] left: a via to move would have $reason"
+    } else {
+      lappend kept $swap
+    }
+  }
+  set swaps $kept
+  foreach swap $swaps {
+    lassign $swap cell inst master filler moves
     set old [[$inst getMaster] getName]
     set origin [$inst getOrigin]
     set location [$inst getLocation]
@@ -339,6 +367,19 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "ECO: [$inst getName] $old -> [$master getName][expr {$filler ne "" ? " with [$filler getName]" : ""}]"
     incr delay_count
+    set by_net {}
+    foreach move $moves {
+      dict lappend by_net [lindex $move 0] $move
+    }
+    dict for {net net_moves} $by_net {
+      move_vias $net $net_moves
+      foreach move $net_moves {
+        lassign $move - x y - dx
+        puts [format "ECO: via of %s at %.3f %.3f um moved by %d nm" [$net getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {round($dx * 1000.0 / $dbu)}]]
+        incr via_moves
+      }
+    }
   }
   read_parasitics
   puts "ECO: delay round $round, $short points short, [dict size $path_cells] cells on their\
@@ -348,7 +389,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 global_connect
-puts "ECO: $delay_count hold buffers of the same wires, $filler_count fillers"
+puts "ECO: $delay_count hold buffers of the same wires, $filler_count fillers, $via_moves vias moved"
 
 # Report the hold points left short
 set left 0
