@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test model-check cases bench unit four-state signoff-ci signoff-early signoff own-checks eco-rtl clean
+.PHONY: all test model-check stamp-check cases bench unit four-state signoff-ci signoff-early signoff own-checks eco-rtl clean
 
 all: bench
 
@@ -86,7 +86,7 @@ SIGNOFF_RUN_CONFIG = $(if $(filter eco,$(SIGNOFF_VARIANT)),signoff/maizet_prach_
 signoff: $(SIGNOFF_LAYOUT)
 	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) eco-rtl)
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_VARIANT)
-	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/maizet_prach; \
+	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff/maizet_prach; \
 	status=$$?; \
 	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) views-check VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
@@ -95,8 +95,12 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) pin-order-bad VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	exit $$status
 
+# content stamps of the flow's stages, on a good and a bad digest
+stamp-check:
+	bash tests/cases/flow_stamp/run.sh
+
 # everything CI runs
-test: model-check signoff-ci flow-check flow-check-bad signoff-early
+test: model-check stamp-check signoff-ci flow-check flow-check-bad signoff-early
 
 clean:
 	rm -rf build/*

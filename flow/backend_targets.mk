@@ -64,10 +64,30 @@ CLOCK_SLEW_MODES ?= func shift
 CLOCK_SLEW_TYPICAL_PS ?= 60
 CLOCK_SLEW_SDC_DIR ?= $(BACKEND_ROOT)/constraints
 
-.PHONY: flow-cts flow-route flow-final flow-eco eco-extract eco-repair views views-abstract views-check views-check-bad \
-  pin-order pin-order-bad pin-table clock-slew
+# Content stamps
+# A fresh checkout dates every source anew, so make would redo the whole flow
+# although the build cache holds results of the same sources. scripts/flow_stamp.py
+# writes a digest of what a stage reads (committed files, the settings below and
+# the tools' versions) beside its results, and before the flow runs again gives
+# results with an equal digest today's date, so that make keeps them. A stage whose
+# digest differs runs again.
+STAMP_TOOL = python3 $(BACKEND_ROOT)/scripts/flow_stamp.py
+FLOW_STAMP_SETTINGS = "FLOW_DONT_USE=$(FLOW_DONT_USE)" "ROUTE_NUM_CORES=$(ROUTE_NUM_CORES)" \
+  "FLOW_HOME=$(FLOW_HOME)" "FLOW_ARGS=$(FLOW_ARGS)"
+FLOW_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest base $(FLOW_STAMP_SETTINGS))
+ECO_STAMP_SETTINGS = "BASE=$(FLOW_DIGEST)" "FLOW_VARIANT=$(FLOW_VARIANT)" "ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE)" \
+  "ECO_SURVEYS=$(ECO_SURVEYS)" "ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS)" \
+  "ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS)" "ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS)" \
+  "ECO_SWAP_HOLD_PS=$(ECO_SWAP_HOLD_PS)"
+ECO_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest eco $(ECO_STAMP_SETTINGS))
+FLOW_STAMP_FOLDERS = $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT))
 
+.PHONY: flow-cts flow-route flow-final flow-eco flow-eco-run eco-extract eco-repair views views-abstract views-check \
+  views-check-bad pin-order pin-order-bad pin-table clock-slew flow-stamp-record
+
+# Without a digest (no git, say) make decides by dates alone.
 flow-cts:
+	$(if $(FLOW_DIGEST),$(STAMP_TOOL) restore $(FLOW_RESULTS) $(FLOW_DIGEST) $(FLOW_STAMP_FOLDERS),@echo "flow-cts: no content digest; make decides by dates")
 	$(FLOW_MAKE) cts
 
 flow-route: flow-cts
@@ -77,8 +97,24 @@ flow-route: flow-cts
 
 flow-final: flow-route
 	$(FLOW_MAKE) finish
+	$(MAKE) flow-stamp-record
 
+# Stamp the finished base layout with its sources' digest
+flow-stamp-record:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow-stamp-record: no $(FLOW_RESULTS)/6_final.odb"; exit 1; }
+	@test -n "$(FLOW_DIGEST)" || { echo "flow-stamp-record: no content digest of the flow's sources"; exit 1; }
+	$(STAMP_TOOL) record $(FLOW_RESULTS) $(FLOW_DIGEST)
+
+# The ECO runs unless its variant holds a stamp of the same digest.
 flow-eco: flow-final
+	@if [ -n "$(ECO_DIGEST)" ] && $(STAMP_TOOL) match $(ECO_RESULTS) $(ECO_DIGEST); then \
+	  echo "flow-eco: the stamp of $(ECO_RESULTS) matches, the ECO layout stands"; \
+	else \
+	  rm -f $(ECO_RESULTS)/.flow_stamp; \
+	  $(MAKE) flow-eco-run && { [ -z "$(ECO_DIGEST)" ] || $(STAMP_TOOL) record $(ECO_RESULTS) $(ECO_DIGEST); }; \
+	fi
+
+flow-eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_base.sdc
