@@ -37,6 +37,21 @@ proc to_local {inst x y} {
   }
   return ""
 }
+proc to_world {inst x y} {
+  lassign [$inst getOrigin] ox oy
+  switch -- [$inst getOrient] {
+    R0 {return [list [expr {$ox + $x}] [expr {$oy + $y}]]}
+    MX {return [list [expr {$ox + $x}] [expr {$oy - $y}]]}
+    MY {return [list [expr {$ox - $x}] [expr {$oy + $y}]]}
+    R180 {return [list [expr {$ox - $x}] [expr {$oy - $y}]]}
+  }
+  error "ECO: [$inst getName] has orientation [$inst getOrient], which is not handled here"
+}
+proc world_box {inst box} {
+  lassign [to_world $inst [lindex $box 0] [lindex $box 1]] ax ay
+  lassign [to_world $inst [lindex $box 2] [lindex $box 3]] bx by
+  return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
 proc local_box {inst cx cy box} {
   # a via's box, given around its centre, in the cell's coordinates
   lassign [to_local $inst [expr {$cx + [lindex $box 0]}] [expr {$cy + [lindex $box 1]}]] ax ay
@@ -95,18 +110,11 @@ proc wire_ops {wire} {
   }
   return $ops
 }
-# The wire's raw operation codes and data, to compare a wire before and after it
-# is written again
-proc wire_raw {wire} {
-  set raw {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend raw [list [$wire getOpcode $i] [$wire getData $i]]
-  }
-  return $raw
-}
 # Write the operations into the wire again, each M1 path's point in `shifts`
 # (a dict of junction id to x offset) moved along x
-proc encode_ops {wire ops shifts} {
+proc encode_ops {wire ops shifts {patches {}}} {
+  # each of `patches` is a path of its own appended at the end, as the router
+  # writes its patches: {layer x y dx1 dy1 dx2 dy2}
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set ids {}
@@ -134,7 +142,37 @@ proc encode_ops {wire ops shifts} {
       dict set ids $id $new
     }
   }
+  foreach patch $patches {
+    lassign $patch layer x y dx1 dy1 dx2 dy2
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect $dx1 $dy1 $dx2 $dy2
+  }
   $encoder end
+}
+# The operations as text without junction ids, a junction named by the place of
+# the operation that it refers to
+proc ops_text {ops} {
+  set place {}
+  set index 0
+  foreach op $ops {
+    dict set place [lindex $op 1] $index
+    incr index
+  }
+  set text {}
+  foreach op $ops {
+    lassign $op kind id a b c d e
+    switch -- $kind {
+      PATH {lappend text "PATH [$a getName] $b"}
+      JUNCTION {lappend text "JUNCTION [dict get $place $a] [$b getName] $c"}
+      SHORT {lappend text "SHORT [dict get $place $a] [$b getName] $c"}
+      TECH_VIA - VIA {lappend text "$kind [$a getName] $b $c"}
+      ITERM - BTERM {lappend text "$kind [$a getId]"}
+      RULE {lappend text "RULE $a"}
+      default {lappend text [concat $kind [lrange $op 2 end]]}
+    }
+  }
+  return $text
 }
 proc pin_vias {inst} {
   # Every M1 via of the nets on the cell's signal pins inside its outline, as
@@ -252,11 +290,44 @@ proc via_on_cell {shapes pin cut m1} {
   }
   return [list $landed $diagonal $full $clear]
 }
+# M1 that fills a gap narrower than the M1 spacing between a moved via's pad and a
+# rectangle of the same pin beside it, over the height (or width) that they share,
+# as boxes in the cell's coordinates. A pad moved onto the Y bar of HB1xp67 stands
+# 14 nm from the pin's vertical bar, a notch that the router's check marks (run
+# signoff_eco_l4); the fill closes it, as the router's own patches close gaps.
+proc notch_fills {shapes pin pad} {
+  set fills {}
+  lassign $pad px0 py0 px1 py1
+  foreach shape $shapes {
+    if {[lindex $shape 0] ne $pin} {
+      continue
+    }
+    lassign [lrange $shape 1 4] rx0 ry0 rx1 ry1
+    set share_y [list [expr {max($py0, $ry0)}] [expr {min($py1, $ry1)}]]
+    set share_x [list [expr {max($px0, $rx0)}] [expr {min($px1, $rx1)}]]
+    if {[lindex $share_y 1] > [lindex $share_y 0]} {
+      if {$rx0 > $px1 && $rx0 - $px1 < $::m1_spacing} {
+        lappend fills [list $px1 {*}[lindex $share_y 0] $rx0 [lindex $share_y 1]]
+      } elseif {$px0 > $rx1 && $px0 - $rx1 < $::m1_spacing} {
+        lappend fills [list $rx1 [lindex $share_y 0] $px0 [lindex $share_y 1]]
+      }
+    }
+    if {[lindex $share_x 1] > [lindex $share_x 0]} {
+      if {$ry0 > $py1 && $ry0 - $py1 < $::m1_spacing} {
+        lappend fills [list [lindex $share_x 0] $py1 [lindex $share_x 1] $ry0]
+      } elseif {$py0 > $ry1 && $py0 - $ry1 < $::m1_spacing} {
+        lappend fills [list [lindex $share_x 0] $ry1 [lindex $share_x 1] $py0]
+      }
+    }
+  }
+  return $fills
+}
 set ::m1_width [[[ord::get_db_tech] findLayer M1] getWidth]
 set ::via_shift_max [expr {round(0.009 * $dbu)}]
 proc pins_fit {inst new_master} {
   # {1 moves} where the new master fits the routed vias, each of `moves` a via to
-  # move along x as {net x y point dx via} in the block's coordinates; {0 {}} where not
+  # move along x as {net x y point dx via fills} in the block's coordinates, the
+  # fills as M1 boxes relative to the moved via; {0 {}} where not
   set vias [pin_vias $inst]
   if {$vias eq "wire"} {
     return {0 {}}
@@ -300,7 +371,20 @@ proc pins_fit {inst new_master} {
       return {0 {}}
     }
     set dx [expr {[$inst getOrient] in {MY R180} ? -$found : $found}]
-    lappend moves [list $net $x $y $point $dx $tech_via]
+    # Fill the notches that the moved pad leaves against the pin; each fill keeps
+    # the M1 spacing to every shape of another pin and to the obstructions.
+    set fills {}
+    foreach fill [notch_fills $new_shapes $pin [shift_box $m1 $found]] {
+      foreach shape $new_shapes {
+        if {[lindex $shape 0] ne $pin && [box_distance $fill [lrange $shape 1 4]] < $::m1_spacing} {
+          return {0 {}}
+        }
+      }
+      lassign [world_box $inst $fill] fx0 fy0 fx1 fy1
+      set vx [expr {$x + $dx}]
+      lappend fills [list [expr {$fx0 - $vx}] [expr {$fy0 - $y}] [expr {$fx1 - $vx}] [expr {$fy1 - $y}]]
+    }
+    lappend moves [list $net $x $y $point $dx $tech_via $fills]
   }
   return [list 1 $moves]
 }
@@ -358,7 +442,7 @@ proc moves_blocked {moves} {
   set shapes [wire_shapes_near $windows]
   set blocked {}
   foreach move $moves {
-    lassign $move net x y point dx via
+    lassign $move net x y point dx via fills
     foreach shape $shapes {
       lassign $shape other layer
       set rect [lrange $shape 2 5]
@@ -368,6 +452,14 @@ proc moves_blocked {moves} {
       set limit [expr {$layer eq "M1" ? $::m1_spacing : $::m2_end_spacing}]
       set before [box_distance [via_box $via $layer $x $y 0] $rect]
       set after [box_distance [via_box $via $layer $x $y $dx] $rect]
+      if {$layer eq "M1"} {
+        foreach fill $fills {
+          lassign $fill a b c d
+          set vx [expr {$x + $dx}]
+          set after [expr {min($after, [box_distance [list [expr {$vx + $a}] [expr {$y + $b}] \
+            [expr {$vx + $c}] [expr {$y + $d}]] $rect])}]
+        }
+      }
       if {$after < min($limit, $before)} {
         lappend blocked [list $move "$layer of $other at [format %.0f $after] nm, was [format %.0f $before] nm"]
         break
@@ -376,41 +468,47 @@ proc moves_blocked {moves} {
   }
   return $blocked
 }
-# Move the vias of one net. The wire is written again from its decoder's
-# operations; the raw data must then differ from before in exactly each moved
-# point's x, else the ECO stops.
+# Move the vias of one net and add their fills. The wire is written again from its
+# decoder's operations; decoded again, it must hold exactly the operations from
+# before with each moved point's x changed, and then one M1 path with its fill
+# rectangle per fill, else the ECO stops.
 proc move_vias {net moves} {
   set wire [$net getWire]
-  set before [wire_raw $wire]
   set ops [wire_ops $wire]
   set shifts {}
+  set patches {}
   foreach move $moves {
-    lassign $move - x y point dx
+    lassign $move - x y point dx - fills
     dict set shifts $point $dx
-  }
-  encode_ops $wire $ops $shifts
-  set after [wire_raw $wire]
-  if {[llength $before] != [llength $after]} {
-    error "ECO: wire of [$net getName] written again with [llength $after] entries, had [llength $before]"
-  }
-  set changed {}
-  for {set i 0} {$i < [llength $before]} {incr i} {
-    if {[lindex $before $i] ne [lindex $after $i]} {
-      lappend changed $i
+    foreach fill $fills {
+      lappend patches [list [[ord::get_db_tech] findLayer M1] [expr {$x + $dx}] $y {*}$fill]
     }
   }
+  # a moved point's via sits at the moved point
   set expected {}
-  foreach move $moves {
-    lassign $move - x y point dx
-    # a path's first point is written as x, then y: x sits just before the point's id
-    lappend expected [expr {$point - 1}]
-    if {[lindex $before [expr {$point - 1}]] ne [list [lindex [lindex $before [expr {$point - 1}]] 0] $x] ||
-        [lindex $after [expr {$point - 1}]] ne [list [lindex [lindex $before [expr {$point - 1}]] 0] [expr {$x + $dx}]]} {
-      error "ECO: wire of [$net getName]: the via at $x $y was not moved by $dx as expected"
+  set moved ""
+  foreach op $ops {
+    lassign $op kind id
+    if {$kind in {POINT POINT_EXT} && [dict exists $shifts $id]} {
+      set moved [list [lindex $op 2] [lindex $op 3] [dict get $shifts $id]]
+      lset op 2 [expr {[lindex $op 2] + [dict get $shifts $id]}]
+    } elseif {$kind eq "TECH_VIA" && $moved ne "" && [lrange $op 3 4] eq [lrange $moved 0 1]} {
+      lset op 3 [expr {[lindex $op 3] + [lindex $moved 2]}]
+      set moved ""
+    } else {
+      set moved ""
     }
+    lappend expected $op
   }
-  if {[lsort -integer $changed] ne [lsort -integer $expected]} {
-    error "ECO: wire of [$net getName] changed at entries $changed, expected $expected"
+  set expected [ops_text $expected]
+  foreach patch $patches {
+    lassign $patch layer x y dx1 dy1 dx2 dy2
+    lappend expected "PATH [$layer getName] ROUTED" "POINT $x $y" "RECT $dx1 $dy1 $dx2 $dy2"
+  }
+  encode_ops $wire $ops $shifts $patches
+  set written [ops_text [wire_ops $wire]]
+  if {$written ne $expected} {
+    error "ECO: wire of [$net getName] written again as\n[join $written \n]\nexpected\n[join $expected \n]"
   }
 }
 proc delay_swap {inst} {

@@ -306,13 +306,16 @@ for {set round 1} {$round <= 3} {incr round} {
 # may move along its M2 wire by the least shift up to 9 nm that puts its pad on
 # the pin over its whole width, if its pads keep their spacing to other nets'
 # wires (run eco_l3 swapped 22 buffers whose pads overlapped the new pin by
-# 14 x 11 nm, and the router's check marked all 22). Cells with M1 wires of their
+# 14 x 11 nm, and the router's check marked all 22). A moved pad that stands
+# nearer than the M1 spacing to another rectangle of the same pin gets an M1 fill
+# in the gap (run eco_l4 left a 14 nm notch there). Cells with M1 wires of their
 # own, and narrower cells mirrored in x (whose corner would move), are left.
 # Delays at FF and 11.5 fF (Liberty): BUFx2 28 ps, HB2xp67 64 ps, HB1xp67 53 ps.
 source [file join [file dirname [info script]] eco_delay_cells.tcl]
 set delay_count 0
 set filler_count 0
 set via_moves 0
+set fill_count 0
 for {set round 1} {$round <= 2} {incr round} {
   lassign [short_path_cells $hold_need $start_slack] short path_cells
   set swaps {}
@@ -374,10 +377,12 @@ for {set round 1} {$round <= 2} {incr round} {
     dict for {net net_moves} $by_net {
       move_vias $net $net_moves
       foreach move $net_moves {
-        lassign $move - x y - dx
-        puts [format "ECO: via of %s at %.3f %.3f um moved by %d nm" [$net getName] \
-          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {round($dx * 1000.0 / $dbu)}]]
+        lassign $move - x y - dx - fills
+        puts [format "ECO: via of %s at %.3f %.3f um moved by %d nm, %d notch fills %s" [$net getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {round($dx * 1000.0 / $dbu)}] \
+          [llength $fills] $fills]
         incr via_moves
+        incr fill_count [llength $fills]
       }
     }
   }
@@ -389,7 +394,8 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 global_connect
-puts "ECO: $delay_count hold buffers of the same wires, $filler_count fillers, $via_moves vias moved"
+puts "ECO: $delay_count hold buffers of the same wires, $filler_count fillers, $via_moves vias moved,\
+  $fill_count notch fills"
 
 # Report the hold points left short
 set left 0
