@@ -39,3 +39,9 @@ release_eco_l3,4109f0a,signoff,0.003,,0.004,,pass,128040,22176,"signoff run sign
 own_eco_l3,4109f0a,own_checks,,,,,,,,"make own-checks FLOW_VARIANT=eco_hb: PASS own checks; four-state on the patched RTL and the netlist, scan shift of 8 chains, clock slew within 60 ps at TT (55.7 ps), core_clk skew 90.5 ps SS and 71.0 ps FF, SLVT 12.6%; record 23"
 views_eco_l3,4109f0a,views,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad and pin-table on eco_l3: views read back within 1.9 ps at SS, TT and FF; both bad cases fail; record 23"
 patch_routing,86d23fa,signoff,,,,,,,,"prototype outside the repository: eco_l3 with an M1 special wire over the via pad and pin bar of each of the 22 marked nets, judged by signoff run --only routing; stopped after its finished tiles still showed NS Metal at all 22 nets; record 23"
+probe_vias,5761558,eco,,,,,,,,"probe outside the repository on the ECO base of eco_l3, calling the procedures of flow/scripts/eco_delay_cells.tcl as in 0c523a9: the same 54 buffers chosen, exactly the 22 marked ones need a 4 nm via move, none blocked by another net; with M2 end-to-end spacing set to 1 um as a bad input 13 of 22 moves blocked; rewriting every 23rd net's wire without a move gave identical raw data; record 24"
+eco_l4,0c523a9,eco,,,,,,,,"make eco-repair ECO_VARIANT=eco_mv on final_l2 from the ECO base and survey lists of eco_l3, 49 min: the same 515 threshold swaps and 54 hold buffers, and the Y via of the 22 buffers that eco_l3 left with NS Metal moved 4 nm along M2 onto the new pin; the final DEF differs from eco_l3 in exactly those 22 via points; survey not run again (no cell or other wire changed); record 24"
+signoff_eco_l4,80af69a,signoff,,,,,,,,"signoff run signoff/maizet_prach_eco.toml -D variant=eco_mv --record on eco_l4 with an empty pending list: no verdict, the command's process (15.5 GB) was killed for memory after 2 h 2 min when the sign-off run of eco_l5 was started beside it; the 25 groups that had finished passed (slack 42 of 42, rtl, frozen, drc, lvs, power, grid, clocks, electrical among them); routing's tile reports show no NS Metal and a Metal Spacing marker on M1 at each of the 22 moved vias (a 14 nm notch between the moved pad and the pin's vertical bar); record 25"
+own_eco_l4,80af69a,own_checks,,,,,,,,"make views, own-checks, views-check, views-check-bad, pin-order and pin-order-bad with FLOW_VARIANT/VIEWS_VARIANT=eco_mv: PASS own checks (four-state, 8 scan chains, floorplan, reset-crossing bounds, clock slew within 60 ps at TT, core_clk skew 90.5 ps SS and 71.0 ps FF, SLVT 12.6%); views read back; both bad cases fail; record 25"
+probe_fills,0c523a9,eco,,,,,,,,"probe outside the repository on the ECO base, calling the procedures of flow/scripts/eco_delay_cells.tcl as in b746725: the 22 moved vias each get one M1 fill of the 14 nm notch, no move blocked; with the encoder made to shift 1 nm more than asked the wire comparison stops the ECO; record 25"
+eco_l5,b746725,eco,,,,,,,,"make eco-repair ECO_VARIANT=eco_pt on final_l2 from the ECO base and survey lists of eco_l3, 44 min: the same 515 threshold swaps and 54 hold buffers, 22 vias moved 4 nm as in eco_l4 and an M1 notch fill at each; the final DEF differs from eco_l4 in exactly 22 added M1 patch lines; record 25"

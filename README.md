@@ -10,18 +10,20 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: not signed off.** The layout of run `eco_l3` is the ECO of run `final_l2`,
+**Status: not signed off.** The newest layout, `eco_l5`, is the ECO of run `final_l2`,
 which `make flow-final` builds from an empty build folder and routes clean at the frozen
 outline. The ECO swaps 515 cells to another threshold voltage of the same footprint and
-54 buffers to hold buffers that keep their pins and wires, and it moves no placed cell
-and no wire (record `runs/22_eco_l3.rst`). One whole `signoff run --release` of it with
-`signoff/maizet_prach_eco.toml` (run `release_eco_l3`, record
-`runs/23_release_eco_l3.rst`) passed 28 groups, every timing item among them, and
-failed `routing` on 22 markers of the router's checker at 22 of those hold buffers, and
-`slack` only on a pending row that nothing failed under any more. `routing` stays open
-in `signoff/pending`. No whole `make signoff` from a clean checkout has been run, and
-release 1.0 is not named. The picture shows `final_l2`, whose placement and wires
-`eco_l3` keeps.
+54 buffers to hold buffers that keep their pins and wires, and it moves no placed cell.
+Its only wire edits are at 22 of those hold buffers, where a pin via moves 4 nm along
+its M2 wire onto the new pin and an M1 fill closes the notch that this leaves (records
+`runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`). The whole sign-off run of
+`eco_l5` (`signoff_eco_l5`) had not finished at this commit. The layout before it,
+`eco_l3`, passed 28 groups in run `release_eco_l3` (record `runs/23_release_eco_l3.rst`),
+every timing item among them, and failed `routing` on 22 `NS Metal` markers at those
+buffers; layout `eco_l4` removed them, and its run `signoff_eco_l4` showed a 14 nm
+notch at each moved via before it was killed for memory. No whole `make signoff` from
+a clean checkout has been run, and release 1.0 is not named. The picture shows
+`final_l2`, whose placement and wires the ECO layouts keep.
 
 ## Targets and results
 
@@ -181,8 +183,9 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 |---|---|
 | `make test` | the CI test: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized placement, the floorplan check and its bad case, and `signoff run --early` |
 | `make signoff` | the layout to GDS and its ECO, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_eco.toml`, the own checks, the view read-back and the south pin order (`SIGNOFF_VARIANT=base` judges the base layout) |
-| `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`) |
-| `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells, final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V) |
+| `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`), then a content stamp of its sources beside the results |
+| `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells (with their pin vias moved onto the new pins where needed), final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V); skipped when the variant's stamp matches |
+| `make stamp-check` | the content stamps' test, on a matching and a differing digest (part of `make test`) |
 | `make eco-rtl` | applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco`, which the ECO layout's sign-off configuration reads |
 | `make views` | the hand-off views of the ECO layout into `build/views` (`VIEWS_VARIANT=base` for the base layout) |
 | `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
@@ -191,6 +194,17 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan and global placement in `build/flow` |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
+
+A fresh checkout gives every source a new date, so make alone would run the whole
+flow again although `build/` (a link to a cache folder, kept between checkouts) holds
+its results. `scripts/flow_stamp.py` writes a SHA-256 digest of what the base flow reads
+(the committed RTL, constraints, flow settings and scripts, the PLL views, the settings
+that the make files pass and the tools' versions) beside its results, and `make
+flow-cts` gives stamped results of an equal digest today's date before the flow runs;
+the ECO's variant is stamped the same way. A digest that differs runs the stage again.
+The base results of run `final_l2` in this machine's cache were stamped after checking
+that the files the base flow reads have changed since commit d1da58e, from which it was
+built, only in comments and in where the route's thread count (6) is set (record 25).
 
 Detailed routing of this block peaks at 44.3 GB (run `final_l2`, six threads pinned in
 `flow/backend_targets.mk`; eight threads peaked at 43.9 GB), so it needs a machine of
