@@ -9,13 +9,15 @@ front end on its south edge and APB and scan on its west edge. The PLL makes the
 registers are specified in the interface specification, and the floorplan and clocking
 in the specification.
 
-Every figure in this guide comes from the routed layout ``eco_l3`` and its sign-off
-run ``release_eco_l3``, unless a table names another run. ``eco_l3`` is the ECO of
+Every figure in this guide comes from the routed layout ``eco_l5`` and its sign-off
+run ``signoff_eco_l5``, unless a table names another run. ``eco_l5`` is the ECO of
 layout ``final_l2``: it swaps 515 cells to another threshold voltage of the same
 footprint and 54 buffers to hold buffers that keep their pins and wires, and it moves no
-placed cell and no wire, so figures of the outline, the pins, the grid and the clock tree
-that were measured on ``final_l2`` hold for it too. The state of its sign-off is given
-under "Open items" at the end.
+placed cell. Its only wire edits are at 22 of those buffers, where one pin via moves
+4 nm along its M2 wire onto the new pin and an M1 fill joins its pad to the pin, so
+figures of the outline, the pins, the grid and the clock tree that were measured on
+``final_l2`` hold for it too. The state of its sign-off is given under "Open items" at
+the end.
 
 Outline and pins
 ----------------
@@ -28,7 +30,7 @@ The south edge carries the tone and report interfaces with ``clk_fe`` and
 ``rst_fe_n``, 212 pins on M5 at a 1.008 um pitch in the front end's frozen order.
 ``make pin-order`` reads these pins from the routed database and checks their order
 against ``flow/pins/south.txt`` and against the order that the interface specification
-gives, together with the pitch, the layer and the centering. It passes on ``eco_l3``. The
+gives, together with the pitch, the layer and the centering. It passes on ``eco_l5``. The
 west edge carries APB, scan, ``clk_apb``, ``clk_scan``, ``rst_core_n`` and
 ``rst_apb_n`` on M4 at a 0.384 um pitch, and ``clk_ref`` enters on M5 at the north edge
 just west of the PLL.
@@ -82,7 +84,7 @@ insertion delay is the nominal delay from the clock pin to the earliest and the 
 register clock pin, as the timing views give it (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
-.. table:: Clock inputs, insertion delay of layout ``eco_l3`` (ps, earliest to latest)
+.. table:: Clock inputs, insertion delay of layout ``eco_l5`` (ps, earliest to latest)
 
    ============ ============ ========== ======================================= ============== ============= =============
    Port         SDC clock    Frequency  Clocks                                  SS             TT            FF
@@ -140,7 +142,7 @@ Every register except the 13 of the reset synchronizers is in one of eight chain
 ``scan_in[i]`` to ``scan_out[i]``. The scan register has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains of layout ``eco_l3``
+.. table:: Scan chains of layout ``eco_l5``
 
    ===== ========== ========= =========
    Chain Domain     Registers Output
@@ -203,7 +205,7 @@ when you use them:
   number. Allow that margin or time the tone inputs flat.
 - A Liberty arc carries one clock-to-output, the latest. At the south outputs the
   model's hold slack is therefore up to 51.1 ps (SS), 32.3 ps (TT) and 21.2 ps (FF)
-  above flat timing (``make views-check`` on ``eco_l3``). Time output hold with the
+  above flat timing (``make views-check`` on ``eco_l5``). Time output hold with the
   earliest nominal clock-to-output, 396.5 ps at SS, 279.5 ps at TT and 212.4 ps at FF
   (``report_data[46]``), or flat with the netlist and its parasitics.
 - The fakeram and PLL views exist at one corner only, and the flow and sign-off derate
@@ -230,7 +232,7 @@ the last step reads each written SDC with the flat netlist. ``make views-check-b
 shows that the check fails on a Liberty view whose tone arcs are 25 ps late and on an
 abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
-.. table:: Read-back of the views of layout ``eco_l3``, slack in ps (flat / view)
+.. table:: Read-back of the views of layout ``eco_l5``, slack in ps (flat / view)
 
    ======================================= ================ ================ ================
    Figure                                  SS               TT               FF
@@ -249,7 +251,7 @@ abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
 ``tone_valid`` is the tone input with the least setup slack, and the worst report
 output is ``report_data[3]`` at SS and ``report_data[26]`` at TT and FF (``make
-views-check`` on this layout, run ``views_eco_l3``). The hold slack at
+views-check`` on this layout, run ``own_eco_l5``). The hold slack at
 ``tone_valid`` is negative because the port delay counts from the clock pin here: the
 front end must hold the tone inputs that long after the ``clk_fe`` edge at the pin,
 which is what the model's hold arcs state. The worst functional setup slack at SS and
@@ -283,20 +285,20 @@ Building and checking the views
 Open items
 ----------
 
-.. table:: Open items of layout ``eco_l3`` (sign-off run ``release_eco_l3``)
+.. table:: Open items of layout ``eco_l5`` (sign-off run ``signoff_eco_l5``)
 
    ============================== ==========================================================================
    Item                           Figure
    ============================== ==========================================================================
-   routing                        22 markers ``NS Metal`` on M1 of the router's checker, at the ``Y`` vias
-                                  of 20 report port buffers and 2 buffers on the path from ``scan_in[7]``
-                                  that the ECO made hold buffers; the kit's DRC deck and LVS pass
+   sign-off verdict               run ``signoff_eco_l5`` had not finished at this commit; ``signoff/pending``
+                                  is empty
    ============================== ==========================================================================
 
-Every timing item of sign-off passes on ``eco_l3``, in both modes at SS, TT and FF,
-and so do the RTL comparison, DRC and LVS. The rows of ``signoff/pending`` give the
-open item's cause in full. Until it is mended the layout is not signed off.
+The layout before the via moves, ``eco_l3``, passed every timing item of sign-off, in
+both modes at SS, TT and FF, and the RTL comparison, DRC and LVS, and failed the
+router's checker at 22 hold buffers (run ``release_eco_l3``); ``eco_l5`` changes only
+those 22 vias and their pads. Until a whole run passes, the layout is not signed off.
 
-The views of ``eco_l3`` have not been built from a layout that passes sign-off, and
+The views of ``eco_l5`` have not been built from a layout that has passed sign-off, and
 no chip-level run has used them. ``make signoff`` runs the read-back and the pin order
 check after the command.

@@ -166,12 +166,12 @@ four-state and scan-shift checks on the cases in `doc/scan.rst`, the reset-cross
 check in record 15, and the clock tree and clock slew checks on the first layout
 (record 14).
 
-On layout `eco_l3`, the four-state runs (the patched RTL and the netlist), the scan
+On layout `eco_l5`, the four-state runs (the patched RTL and the netlist), the scan
 shift of all eight chains, the floorplan check, the reset-crossing check, the clock tree
 check at SS and FF and the clock slew check at every corner and mode pass (`make
-own-checks FLOW_VARIANT=eco_hb`, "PASS own checks"). The views read back within 1.9 ps
-at SS, TT and FF, the south pin order passes, and both bad cases fail as they must
-(record 23).
+own-checks FLOW_VARIANT=eco_pt`, "PASS own checks", run `own_eco_l5`). The views read
+back within 1.9 ps at SS, TT and FF, the south pin order passes, and both bad cases
+fail as they must (record 26).
 
 ## Using the repository
 
