@@ -290,15 +290,14 @@ Open items
    ============================== ==========================================================================
    Item                           Figure
    ============================== ==========================================================================
-   sign-off verdict               run ``signoff_eco_l5`` had not finished at this commit; ``signoff/pending``
-                                  is empty
+   release                        not named: no ``make signoff`` from a clean checkout and no
+                                  ``signoff run --release`` on this layout yet
    ============================== ==========================================================================
 
-The layout before the via moves, ``eco_l3``, passed every timing item of sign-off, in
-both modes at SS, TT and FF, and the RTL comparison, DRC and LVS, and failed the
-router's checker at 22 hold buffers (run ``release_eco_l3``); ``eco_l5`` changes only
-those 22 vias and their pads. Until a whole run passes, the layout is not signed off.
+Run ``signoff_eco_l5`` gave SIGNOFF PASS with an empty ``signoff/pending``: every timing
+item of sign-off passes in both modes at SS, TT and FF, and so do the RTL comparison,
+routing, DRC and LVS.
 
-The views of ``eco_l5`` have not been built from a layout that has passed sign-off, and
-no chip-level run has used them. ``make signoff`` runs the read-back and the pin order
-check after the command.
+The views of ``eco_l5`` are built from the layout that passed, and no chip-level run
+has used them. ``make signoff`` runs the read-back and the pin order check after the
+command.

@@ -8,17 +8,71 @@ its figures recorded::
    signoff run signoff/maizet_prach_eco.toml -D variant=eco_pt --record --out build/signoff/signoff_eco_l5
 
 ``make eco-rtl`` had written ``build/eco`` from the same sources. The run started at
-20:52; until 21:03 it shared the machine with the run of record 25, which the kernel
-then ended for memory. The views, their read-back and
+20:52 and ended at 23:10, after 2 h 18 min; until 21:03 it shared the machine with the run
+of record 25, which the kernel then ended for memory. The views, their read-back and
 the own checks ran beside it (run ``own_eco_l5``).
 
-State at this commit
---------------------
+Verdict
+-------
 
-The run had not finished when this record was written. By then every group but
-``routing``, ``macros``, ``ir``, ``goals`` and ``record`` had passed, ``slack`` with all
-42 items, and the checker's five strips at its 17 um tiling held no marker at any of the
-22 moved vias (the 14 nm notch markers of run ``signoff_eco_l4`` are gone there).
+::
+
+   SIGNOFF PASS maizet_prach: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Groups
+------
+
+::
+
+   PASS  lock         2 of 2       PASS  design      14 of 14      PASS  bench       18 of 18
+   PASS  coverage     3 of 3       PASS  mutants      3 of 3       PASS  gatesim     24 of 24
+   PASS  size         2 of 2       PASS  equiv        6 of 6       PASS  rtl          7 of 7 
+   PASS  structure    7 of 7       PASS  crossings   11 of 11      PASS  frozen       6 of 6 
+   PASS  placement    4 of 4       PASS  macros      23 of 23      PASS  grid        11 of 11
+   PASS  routing      5 of 5       PASS  power        5 of 5       PASS  ir           4 of 4 
+   PASS  drc          3 of 3       PASS  lvs          7 of 7       PASS  corners     11 of 11
+   PASS  parasitics   3 of 3       PASS  slack       42 of 42      PASS  clocks      13 of 13
+   PASS  electrical  13 of 13      PASS  sdc         23 of 23      PASS  constrained 19 of 19
+   PASS  exceptions   3 of 3       PASS  goals        3 of 3 
+
+Not applicable: antenna, rebuilt, levels, faults, record.
+
+Figures
+-------
+
+From ``report.json`` of the run::
+
+   setup/func/SS          0.003284 ns (at least 0), u_correlator.u_whitener.scaled_re[1]$_DFF_P_/QN to corr_wdata[73]$_DFF_P_/D
+   hold/func/FF           0.008201 ns (at least 0), u_inverter.u_engine.ring_s2[314]$_DFF_P_/QN to u_inverter.u_engine.ring_s2[311]$_DFF_P_/SI
+   output_hold/shift/FF   0.00358 ns (at least 0), report_data[46]$_DFF_P_/QN to report_data[46]
+   output_hold/shift/TT   0.018074 ns (at least 0), report_data[46]$_DFF_P_/QN to report_data[46]
+   output_hold/shift/SS   0.041677 ns (at least 0), report_data[46]$_DFF_P_/QN to report_data[46]
+   hold/shift/FF          0.006324 ns (at least 0), u_tone_fifo.mem_xq[4][114]$_DFF_P_/QN to core_tone[114]$_DFF_P_/D
+   drop/VDD               1.6826 % (at most 2), 11.8 mV at clkbuf_leaf_201_core_clk (127.818, 33.75)
+   drop/VSS               1.341 % (at most 2), 9.39 mV at clkbuf_leaf_201_core_clk (127.818, 33.48)
+   drop/VDDA              0.26157 % (at most 2), 1.83 mV at u_pll (222.94, 215.74)
+   drop/VSSA              0.67871 % (at most 2), 4.75 mV at u_pll (234.46, 215.74)
+   power_mw               115.4 mW
+   router_violations      0
+   nets_rerouted          22 (resized 519, moved 0, added 0)
+
+The ``record`` group is not applicable in a run with ``--record``: it wrote its 17
+figures to ``runs/signoff.csv`` ("17 figures were written to runs/signoff.csv, not
+compared"), which now holds this run's figures in place of those of run ``signoff_eco``.
+The ``frozen`` group counts 22 rerouted nets, the nets of the 22 moved vias, and passes.
+
+Routing
+-------
+
+The 22 ``NS Metal`` markers of run ``release_eco_l3`` and the 22 notch markers seen in
+run ``signoff_eco_l4`` are gone, and the checker reports no marker that the command
+judges::
+
+   inside       pass  0 signal nets have a wire or pin wholly outside the die
+   opens        pass  0 of 151792 signal nets open
+   rules        pass  0 violations
+   shorts       pass  0 shorts
+   top_layer    pass  0 nets above M7
 
 Own checks and views
 --------------------

@@ -2,12 +2,12 @@ name,figure,value
 maizet_prach,bench_lanes,1
 maizet_prach,bench_refresh_cycles,808
 maizet_prach,bench_slot_cycles,46597
-maizet_prach,cell_area_um2,22176.8
+maizet_prach,cell_area_um2,22176.3
 maizet_prach,core_area_um2,80159.8
 maizet_prach,die_area_um2,82692.5
 maizet_prach,excepted_endpoints,3274
 maizet_prach,exceptions,44
-maizet_prach,hold_slack_ns,-0.017394
+maizet_prach,hold_slack_ns,0.00358
 maizet_prach,max_delays_ns,13.0345
 maizet_prach,period_ns,2.0345
 maizet_prach,power_mw,115.357

@@ -10,48 +10,46 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: not signed off.** The newest layout, `eco_l5`, is the ECO of run `final_l2`,
-which `make flow-final` builds from an empty build folder and routes clean at the frozen
-outline. The ECO swaps 515 cells to another threshold voltage of the same footprint and
-54 buffers to hold buffers that keep their pins and wires, and it moves no placed cell.
-Its only wire edits are at 22 of those hold buffers, where a pin via moves 4 nm along
-its M2 wire onto the new pin and an M1 fill closes the notch that this leaves (records
-`runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`). The whole sign-off run of
-`eco_l5` (`signoff_eco_l5`) had not finished at this commit. The layout before it,
-`eco_l3`, passed 28 groups in run `release_eco_l3` (record `runs/23_release_eco_l3.rst`),
-every timing item among them, and failed `routing` on 22 `NS Metal` markers at those
-buffers; layout `eco_l4` removed them, and its run `signoff_eco_l4` showed a 14 nm
-notch at each moved via before it was killed for memory. No whole `make signoff` from
-a clean checkout has been run, and release 1.0 is not named. The picture shows
-`final_l2`, whose placement and wires the ECO layouts keep.
+**Status: signed off by the command; release 1.0 is not named.** Layout `eco_l5` is the
+ECO of run `final_l2`, which `make flow-final` builds from an empty build folder and
+routes clean at the frozen outline. The ECO swaps 515 cells to another threshold voltage
+of the same footprint and 54 buffers to hold buffers that keep their pins and wires, and
+it moves no placed cell. Its only wire edits are at 22 of those hold buffers, where a
+pin via moves 4 nm along its M2 wire onto the new pin and an M1 fill closes the notch
+that this leaves (records `runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`). One
+whole `signoff run` of it with `signoff/maizet_prach_eco.toml` and `--record` (run
+`signoff_eco_l5`, record `runs/26_signoff_eco_l5.rst`) gave SIGNOFF PASS with an empty
+`signoff/pending`. No whole `make signoff` from a clean checkout has been run yet, and
+`signoff run --release` has not been run on `eco_l5`, so release 1.0 is not named. The
+picture shows `final_l2`, whose placement and wires the ECO layouts keep.
 
 ## Targets and results
 
-Figures come from layout `eco_l3` (ECO at commit 4109f0a on layout `final_l2`, which
+Figures come from layout `eco_l5` (ECO at commit b746725 on layout `final_l2`, which
 `make flow-final` built from an empty build at commit d1da58e, route stage at commit
-47cb403) and from sign-off run `release_eco_l3` (configuration of commit 4109f0a), unless
+47cb403) and from sign-off run `signoff_eco_l5` (configuration of commit b746725), unless
 the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | release_eco_l3 |
-| Hold, functional mode | 0 | met: +8.2 ps at FF | release_eco_l3 |
-| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | release_eco_l3 |
-| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | release_eco_l3 |
-| Routing | no marker of the router's checker | 22 `NS Metal` markers on M1 at ECO hold buffers | release_eco_l3 |
-| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | release_eco_l3 |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | signoff_eco_l5 |
+| Hold, functional mode | 0 | met: +8.2 ps at FF | signoff_eco_l5 |
+| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | signoff_eco_l5 |
+| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | signoff_eco_l5 |
+| Routing | no marker of the router's checker | met: 0 markers, no open or short (22 `NS Metal` markers on `eco_l3`) | signoff_eco_l5 |
+| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_eco_l5 |
 | Utilization | 52% at 1.6:1 | 52.7% of the core routed (22,510 um2 cells, 19,744 um2 macros) | final_l2 |
-| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | release_eco_l3 bench |
-| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | release_eco_l3 bench |
-| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | release_eco_l3 |
-| SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own check on eco_l3 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | release_eco_l3 |
-| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own check on eco_l3 |
-| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | release_eco_l3, own check on eco_l3 |
-| Electrical | Liberty's and the SDC's limits | pass | release_eco_l3 |
-| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `eco_l3` | final_l2, release_eco_l3 |
-| Power at the workload | | 115.4 mW, estimate | release_eco_l3 |
-| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | release_eco_l3 |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_eco_l5 bench |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_eco_l5 bench |
+| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_eco_l5 |
+| SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own_eco_l5 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | signoff_eco_l5 |
+| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own_eco_l5 |
+| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | signoff_eco_l5, own_eco_l5 |
+| Electrical | Liberty's and the SDC's limits | pass | signoff_eco_l5 |
+| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `eco_l5` | final_l2, signoff_eco_l5 |
+| Power at the workload | | 115.4 mW, estimate | signoff_eco_l5 |
+| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | signoff_eco_l5 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
@@ -60,7 +58,8 @@ SRAM is an estimate, and so are the macros' share of the power and the IR drop.
 
 ## What is closed and what is open
 
-Closed on layout `eco_l3` (each passes in run `release_eco_l3`, or in the own check named):
+Closed on layout `eco_l5`: run `signoff_eco_l5` gave SIGNOFF PASS, 29 groups passing
+and antenna, rebuilt, levels, faults, record not applicable, with an empty `signoff/pending`. Among them:
 
 - Function: lock, design, bench (18 runs), coverage and mutants pass on the RTL with
   the ECO's patch, and the goals for slot throughput, refresh time and die area.
@@ -69,27 +68,21 @@ Closed on layout `eco_l3` (each passes in run `release_eco_l3`, or in the own ch
   RTL (`rtl`, with the ECO's RTL patch), structure, crossings, size, and the frozen
   table of the ECO (ports, logic, placement, pins, pin order and outline as in
   `final_l2`).
-- Layout: placement, macros, grid and, with the kit's deck, DRC and LVS.
+- Layout: placement, macros, grid, routing (no marker of the router's checker, no open
+  and no short) and, with the kit's deck, DRC and LVS.
 - Timing: every item of `slack` in both modes at SS, TT and FF (functional setup and
   hold, shift-mode hold and output hold), parasitics, corners, clocks, electrical,
-  sdc, constrained and exceptions. The `slack` row of `signoff/pending` is removed.
+  sdc, constrained and exceptions.
 - Power passes at 115.4 mW, and static IR drop (`ir`) at 1.68% on VDD and 1.34% on VSS
   against 2%, and 0.26% and 0.68% on the PLL's pair.
 - Own checks: four-state (RTL and netlist), scan shift of all eight chains, floorplan,
   reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
-  and the clock slew at TT.
+  and the clock slew at TT (run `own_eco_l5`).
 
-Open, a row of `signoff/pending` with its figure:
+Open:
 
-- `routing`: 22 `NS Metal` markers on M1 of the router's checker. Each stands at a
-  `Y` via of a hold buffer that the ECO put in a `BUFx2`'s place where the via's cut
-  stands 4 nm off the end of the new cell's pin bar, so that the router's pad overlaps
-  the bar by 14 x 11 nm (17.8 nm across, against 18 nm). They are 20 report port
-  buffers and 2 buffers on the path from `scan_in[7]`. The kit's DRC deck and LVS pass
-  them. Without them, 12 report outputs miss shift-mode hold by up to -16.1 ps at FF
-  (record 22). An M1 special wire over each pad and bar left the markers in place (run
-  `patch_routing`, record 23), so the mend needs each via moved onto its bar or new
-  wires for these nets.
+- No whole `make signoff` from a clean checkout has been run, and `signoff run
+  --release` has not been run on `eco_l5`; release 1.0 is not named (see Release).
 
 Weaknesses found and not yet mended:
 
@@ -106,9 +99,12 @@ Weaknesses found and not yet mended:
   thread count, and routing the routed database again went over 47 GB, so no ECO that
   needs new wires fits on this machine.
 - The floorplan leaves a thin band of logic east of centre (record 18).
-- The release run compares figures with `runs/signoff.csv`, which it cannot renew;
-  the file holds the figures of run `signoff_eco` on `eco_l2`, within 2% of those of
-  `eco_l3` (`record` passes).
+- Two whole sign-off runs of this block do not fit side by side on this machine: the
+  command's own process holds about 15 GB, and run `signoff_eco_l4` was killed for
+  memory when a second run was started beside it (record 25).
+- The ECO's via moves and notch fills are judged by the router's checker in sign-off
+  only; the ECO itself checks the moved pads' spacing to other nets' M1 and M2 shapes
+  and to the cell's own shapes, and not the other rules of the kit's LEF.
 
 ## RTL freeze and the changes after it
 
@@ -214,15 +210,17 @@ buffers in the place of buffers, which need no new wires.
 
 ## Release
 
-Release 1.0 is not named, because the block is not signed off. `signoff run --release`
-was run once, on layout `eco_l3` (run `release_eco_l3`, record 23): SIGNOFF FAIL on
-`routing` (22 markers) and on the `slack` group's stale pending row, which is now
-removed. No whole `make signoff` from a clean checkout has been run: it builds the base
-layout from synthesis (5 h 25 min) and the ECO before the command (2 h 40 min as one
-run), which together exceed a working session on this machine. The hand-off views of
-layout `eco_l3` are built by `make views` and read back by `make views-check`, and
-`doc/integration.rst` describes them with the open item. They are the best layout so
-far, not a release.
+Release 1.0 is not named. Layout `eco_l5` passes one whole `signoff run --record` (run
+`signoff_eco_l5`, record 26), whose figures are now in `runs/signoff.csv`, but the
+release asks for a `make signoff` from a clean checkout of the release commit that
+reproduces them, and that has not been run: with the content stamps it skips the base
+flow of the build cache (5 h 25 min), but the ECO with its survey (about an hour), the
+views, the command (2 h 40 min or more) and the own checks did not fit in the time that
+was left. `signoff run --release` was run once, on layout `eco_l3` (run
+`release_eco_l3`, record 23): SIGNOFF FAIL on `routing` (22 markers, now mended in
+`eco_l5`) and on the `slack` group's stale pending row, since removed. The hand-off
+views of layout `eco_l5` are built by `make views` and read back by `make views-check`,
+and `doc/integration.rst` describes them.
 
 ## Layout of the repository
 
