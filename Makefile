@@ -82,11 +82,15 @@ eco-rtl:
 SIGNOFF_VARIANT ?= eco
 SIGNOFF_LAYOUT = $(if $(filter eco,$(SIGNOFF_VARIANT)),flow-eco,flow-final)
 SIGNOFF_RUN_CONFIG = $(if $(filter eco,$(SIGNOFF_VARIANT)),signoff/maizet_prach_eco.toml,$(SIGNOFF_CONFIG))
+# --record renews runs/signoff.csv; SIGNOFF_FLAGS=--release judges the release bars
+# instead (the command takes one or the other), and its record check then compares
+# the figures with the committed runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 
 signoff: $(SIGNOFF_LAYOUT)
 	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) eco-rtl)
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_VARIANT)
-	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff/maizet_prach; \
+	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/maizet_prach; \
 	status=$$?; \
 	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) views-check VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
