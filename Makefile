@@ -6,6 +6,16 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
+# make -n still runs every recipe line that calls $(MAKE). In these targets such a
+# line also runs the command, the own checks or the ECO's stamp, so a dry run of them
+# would judge or stamp a layout that it has not built: it is refused.
+DRY_RUN_REFUSED = signoff own-checks flow-eco clock-slew
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+ifneq ($(filter $(DRY_RUN_REFUSED),$(MAKECMDGOALS)),)
+$(error make -n would run the tools in $(filter $(DRY_RUN_REFUSED),$(MAKECMDGOALS)): run it without -n)
+endif
+endif
+
 .PHONY: all test model-check stamp-check cases bench unit four-state signoff-ci signoff-early signoff own-checks eco-rtl clean
 
 all: bench
