@@ -47,3 +47,6 @@ probe_fills,0c523a9,eco,,,,,,,,"probe outside the repository on the ECO base, ca
 eco_l5,b746725,eco,,,,,,,,"make eco-repair ECO_VARIANT=eco_pt on final_l2 from the ECO base and survey lists of eco_l3, 44 min: the same 515 threshold swaps and 54 hold buffers, 22 vias moved 4 nm as in eco_l4 and an M1 notch fill at each; the final DEF differs from eco_l4 in exactly 22 added M1 patch lines; record 25"
 own_eco_l5,b746725,own_checks,,,,,,,,"make views, views-check, views-check-bad, pin-order, pin-order-bad, own-checks and pin-table on eco_l5 (variant eco_pt): PASS own checks (four-state on the patched RTL and the netlist, 8 scan chains, floorplan, reset-crossing bounds, clock slew 55.7 ps at TT against 60 ps, core_clk skew 90.5 ps SS and 71.0 ps FF, insertion 486.9 ps SS, SLVT 12.6%); views read back within 1.9 ps at SS, TT and FF; both bad cases fail; record 26"
 signoff_eco_l5,b746725,signoff,0.003,,0.004,0,pass,128040,22176,"signoff run signoff/maizet_prach_eco.toml -D variant=eco_pt --record on eco_l5 with an empty pending list, one whole run, 2 h 18 min: SIGNOFF PASS, 29 groups pass (routing with 0 markers, slack 42 of 42, rtl, frozen, drc, lvs, ir 1.68% VDD and 1.34% VSS, power 115.4 mW), antenna, rebuilt, levels, faults and record not applicable; figures written to runs/signoff.csv; record 26"
+dryrun_stale,6344fda,none,,,,,,,,"make -n signoff in the main checkout: the recipe lines that call $(MAKE) ran; an ECO stamp was written into the stale variant eco (layout eco_l2) and the command ran on it for 30 min before it was stopped; stamp and variant deleted, nothing judged; record 27"
+eco_clean,8a60e77,eco,,,,,,,,"make signoff in a fresh clone of 8a60e77 with build linked to the cache: base stamp matched (only the GDS merge, 47 s), the ECO ran in full into the emptied variant eco in 50 min: 515 threshold swaps, 54 hold buffers, 22 via moves and 22 notch fills; 6_final.def and 6_final.v equal those of eco_l5; record 27"
+release_clean_a,8a60e77,signoff,,,,,,,,"the same make signoff SIGNOFF_FLAGS=--release, stopped at the start of the command since from a clone in the cache folder the lock group found no locked limits (N/A); record 27"
