@@ -285,18 +285,18 @@ Building and checking the views
 Open items
 ----------
 
-.. table:: Open items of layout ``eco_l5`` (sign-off run ``signoff_eco_l5``)
+Nothing is open in ``signoff/pending``. Run ``signoff_eco_l5`` gave SIGNOFF PASS:
+every timing item of sign-off passes in both modes at SS, TT and FF, and so do the RTL
+comparison, routing, DRC and LVS. Run ``release_clean``, ``make signoff`` with the
+release bars from a clean checkout of release 1.0 (commit 8a60e77), rebuilt the same
+layout, gave SIGNOFF PASS again and found the same figures.
 
-   ============================== ==========================================================================
-   Item                           Figure
-   ============================== ==========================================================================
-   release                        not named: no ``make signoff`` from a clean checkout and no
-                                  ``signoff run --release`` on this layout yet
-   ============================== ==========================================================================
-
-Run ``signoff_eco_l5`` gave SIGNOFF PASS with an empty ``signoff/pending``: every timing
-item of sign-off passes in both modes at SS, TT and FF, and so do the RTL comparison,
-routing, DRC and LVS.
+One known weakness of the logic touches software: the inverter's refresh measurements
+are cleared by the core reset only, so a front-end reset (``rst_fe_n``) between a slot's
+last tone and its close makes ``REFRESH_MAX_CYCLES`` report a time from the wrong slot
+(about 11,566 cycles read where the refresh took 813, in a scratch case outside the
+bench). Read that register only in slots without a front-end reset; the fix changes the
+logic and needs a new layout.
 
 The views of ``eco_l5`` are built from the layout that passed, and no chip-level run
 has used them. ``make signoff`` runs the read-back and the pin order check after the

@@ -56,6 +56,63 @@ command.
 Command
 -------
 
-The command's run started at 02:14 in the second clone (``--out
-build/signoff/maizet_prach``), after the views. Its verdict is given below once the run
-has ended.
+The command's run started at 02:14 in the second clone and ended at 05:06, after
+2 h 52 min (``routing`` came last, at 10,321 s)::
+
+   signoff run signoff/maizet_prach_eco.toml -D variant=eco --release --out build/signoff/maizet_prach
+
+Verdict, from the log of ``make signoff``::
+
+   SIGNOFF PASS maizet_prach: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``report.json`` of the run says ``"verdict": "PASS"``, ``"release": true`` and
+``"not_run": []``.
+
+Groups::
+
+   PASS  lock         2 of 2       PASS  design      14 of 14      PASS  bench       18 of 18
+   PASS  coverage     3 of 3       PASS  mutants      3 of 3       PASS  gatesim     24 of 24
+   PASS  size         2 of 2       PASS  equiv        6 of 6       PASS  rtl          7 of 7
+   PASS  structure    7 of 7       PASS  crossings   11 of 11      PASS  frozen       6 of 6
+   PASS  placement    4 of 4       PASS  macros      23 of 23      PASS  grid        11 of 11
+   PASS  routing      5 of 5       PASS  power        5 of 5       PASS  ir           4 of 4
+   PASS  drc          3 of 3       PASS  lvs          7 of 7       PASS  corners     11 of 11
+   PASS  parasitics   3 of 3       PASS  slack       42 of 42      PASS  clocks      13 of 13
+   PASS  electrical  13 of 13      PASS  sdc         23 of 23      PASS  constrained 19 of 19
+   PASS  exceptions   3 of 3       PASS  goals        3 of 3       PASS  record      19 of 19
+
+``record`` is judged here, as ``--record`` is not given: every one of the 17 figures of
+``runs/signoff.csv`` (run ``signoff_eco_l5``) is found again, most of them exactly::
+
+   setup_slack_ns   0.003284, recorded as 0.003284 (within 0.0407)
+   hold_slack_ns    0.00358, recorded as 0.00358 (within 0.0407)
+   power_mw         115.36, recorded as 115.36 (within 2.31)
+   die_area_um2     82693, recorded as 82692 (within 1.65e+03)
+   wire_length_um   9.3058e+05, recorded as 9.3058e+05 (within 1.86e+04)
+   listed           0 figures are not in runs/signoff.csv (--record writes them)
+   measured         0 recorded figures were not measured
+
+Other figures of the run, all equal to those of run ``signoff_eco_l5``::
+
+   setup/func/SS   +3.3 ps      hold/func/FF  +8.2 ps      hold/shift/FF (output) +3.6 ps
+   drop/VDD        1.6826 %     drop/VSS      1.341 %      drop/VDDA 0.26157 %  drop/VSSA 0.67871 %
+   router_violations 0          drc_violations 0           nets_rerouted 22 (resized 519, moved 0, added 0)
+   lines 98.9 %, branches 98.2 %, mutants 90 %, control mutants 95 %
+
+The ``lock`` group passed here (2 of 2); in the first clone it had printed ``N/A``.
+
+Own checks
+----------
+
+The own checks ran after the command in the same ``make signoff``. When this record was
+written, these had passed::
+
+   FOUR-STATE PASS (rtl) log .../build/checks/four_state/rtl/simulate.log
+   FOUR-STATE PASS (netlist) log .../build/checks/four_state/netlist/simulate.log
+   SCAN SHIFT PASS 8 chains, order in .../build/flow/reports/asap7/maizet_prach/eco/scan_chains.txt
+   PASS  south_order            212 pins from flow/pins/south.txt, 0 out of order
+   PASS  scan_flops             20206 scan registers, 0 plain registers with a scan twin
+   PASS  reset_crossing_cover   0 of 1457 crossing paths from 20 reset registers have no bound
+
+and the clock slew runs, the clock tree check, the view read-back, the pin order check
+and their bad cases were still running.

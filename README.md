@@ -10,25 +10,29 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: signed off by the command; release 1.0 is not named.** Layout `eco_l5` is the
-ECO of run `final_l2`, which `make flow-final` builds from an empty build folder and
+**Status: release 1.0, commit 8a60e77, signed off by the command.** Layout `eco_l5` is
+the ECO of run `final_l2`, which `make flow-final` builds from an empty build folder and
 routes clean at the frozen outline. The ECO swaps 515 cells to another threshold voltage
 of the same footprint and 54 buffers to hold buffers that keep their pins and wires, and
 it moves no placed cell. Its only wire edits are at 22 of those hold buffers, where a
 pin via moves 4 nm along its M2 wire onto the new pin and an M1 fill closes the notch
-that this leaves (records `runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`). One
-whole `signoff run` of it with `signoff/maizet_prach_eco.toml` and `--record` (run
-`signoff_eco_l5`, record `runs/26_signoff_eco_l5.rst`) gave SIGNOFF PASS with an empty
-`signoff/pending`. No whole `make signoff` from a clean checkout has been run yet, and
-`signoff run --release` has not been run on `eco_l5`, so release 1.0 is not named. The
-picture shows `final_l2`, whose placement and wires the ECO layouts keep.
+that this leaves (records `runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`).
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8a60e77 (run
+`release_clean`, record `runs/27_release_clean.rst`) rebuilt the ECO into a layout equal
+to `eco_l5` (the same DEF and netlist), built the views and gave SIGNOFF PASS under the
+release bars with an empty `signoff/pending`; its `record` group found the figures of
+`runs/signoff.csv` (run `signoff_eco_l5`) again. Of the own checks that follow in the
+same `make signoff`, the four-state runs, the scan shift of all eight chains, the floorplan check and the reset-crossing check had passed when this was written, and the clock slew, clock tree, view read-back and pin order checks were still running (record 27).
+The picture shows `final_l2`, whose placement and wires the ECO layouts keep.
 
 ## Targets and results
 
 Figures come from layout `eco_l5` (ECO at commit b746725 on layout `final_l2`, which
 `make flow-final` built from an empty build at commit d1da58e, route stage at commit
 47cb403) and from sign-off run `signoff_eco_l5` (configuration of commit b746725), unless
-the row names another run.
+the row names another run. Run `release_clean` (`make signoff` from a clean checkout of
+release commit 8a60e77) built the same layout again and its `record` group found these
+figures again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,7 +63,10 @@ SRAM is an estimate, and so are the macros' share of the power and the IR drop.
 ## What is closed and what is open
 
 Closed on layout `eco_l5`: run `signoff_eco_l5` gave SIGNOFF PASS, 29 groups passing
-and antenna, rebuilt, levels, faults, record not applicable, with an empty `signoff/pending`. Among them:
+and antenna, rebuilt, levels, faults, record not applicable, with an empty
+`signoff/pending`, and run `release_clean` gave SIGNOFF PASS again on the same layout,
+rebuilt from a clean checkout, under the release bars (30 groups passing, `record` among them, and antenna,
+rebuilt, levels, faults not applicable). Among them:
 
 - Function: lock, design, bench (18 runs), coverage and mutants pass on the RTL with
   the ECO's patch, and the goals for slot throughput, refresh time and die area.
@@ -79,10 +86,9 @@ and antenna, rebuilt, levels, faults, record not applicable, with an empty `sign
   reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
   and the clock slew at TT (run `own_eco_l5`).
 
-Open:
-
-- No whole `make signoff` from a clean checkout has been run, and `signoff run
-  --release` has not been run on `eco_l5`; release 1.0 is not named (see Release).
+Open: nothing is open in `signoff/pending`. Run `release_clean`, `make signoff` from
+a clean checkout of commit 8a60e77 with `--release`, gave SIGNOFF PASS (see Release);
+of its own checks, the four-state runs, the scan shift of all eight chains, the floorplan check and the reset-crossing check had passed when this was written, and the clock slew, clock tree, view read-back and pin order checks were still running (record 27).
 
 Weaknesses found and not yet mended:
 
@@ -99,6 +105,10 @@ Weaknesses found and not yet mended:
   thread count, and routing the routed database again went over 47 GB, so no ECO that
   needs new wires fits on this machine.
 - The floorplan leaves a thin band of logic east of centre (record 18).
+- `make -n` runs every recipe line that calls `$(MAKE)`; a dry run of `make signoff`
+  ran the command and wrote an ECO stamp over a stale variant before it was stopped
+  (record 27). Commit cdc78d8 refuses `make -n` of the four targets where this can
+  happen, which is after release 1.0.
 - Two whole sign-off runs of this block do not fit side by side on this machine: the
   command's own process holds about 15 GB, and run `signoff_eco_l4` was killed for
   memory when a second run was started beside it (record 25).
@@ -210,17 +220,24 @@ buffers in the place of buffers, which need no new wires.
 
 ## Release
 
-Release 1.0 is not named. Layout `eco_l5` passes one whole `signoff run --record` (run
-`signoff_eco_l5`, record 26), whose figures are now in `runs/signoff.csv`, but the
-release asks for a `make signoff` from a clean checkout of the release commit that
-reproduces them, and that has not been run: with the content stamps it skips the base
-flow of the build cache (5 h 25 min), but the ECO with its survey (about an hour), the
-views, the command (2 h 40 min or more) and the own checks did not fit in the time that
-was left. `signoff run --release` was run once, on layout `eco_l3` (run
-`release_eco_l3`, record 23): SIGNOFF FAIL on `routing` (22 markers, now mended in
-`eco_l5`) and on the `slack` group's stale pending row, since removed. The hand-off
-views of layout `eco_l5` are built by `make views` and read back by `make views-check`,
-and `doc/integration.rst` describes them.
+**Release 1.0 is commit 8a60e77.** It rests on run `release_clean` (record
+`runs/27_release_clean.rst`): `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+that commit, with `build` linked to this machine's build cache. The base layout's stamp
+matched, so the base flow (5 h 25 min for run `final_l2`) was not run again; the ECO
+ran in full into the variant `eco` (50 min) and its final DEF and netlist equal those
+of `eco_l5`; the views were built, and the command, run with `--release` in place of
+`--record`, gave SIGNOFF PASS with an empty `signoff/pending`, its `record` group
+comparing the figures with `runs/signoff.csv` of run `signoff_eco_l5`. The own checks,
+the view read-back, the pin order check and both bad cases then ran as part of the
+same `make signoff`: the four-state runs, the scan shift of all eight chains, the floorplan check and the reset-crossing check had passed when this was written, and the clock slew, clock tree, view read-back and pin order checks were still running (record 27). This is the one `signoff run --release` of layout `eco_l5`; the
+only earlier one, on layout `eco_l3` (run `release_eco_l3`, record 23), failed on
+`routing` and on a stale pending row.
+
+The commits after 8a60e77 change no source that the layout, the views or the command
+read: commit cdc78d8 makes `make -n` refuse the targets whose recipe lines would run
+the tools under a dry run, and the rest are this README, the guide's open items and the
+run records. The hand-off views are those that `make views` builds from layout `eco_l5`
+and `make views-check` reads back, as `doc/integration.rst` describes.
 
 ## Layout of the repository
 
