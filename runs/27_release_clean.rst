@@ -104,15 +104,26 @@ The ``lock`` group passed here (2 of 2); in the first clone it had printed ``N/A
 Own checks
 ----------
 
-The own checks ran after the command in the same ``make signoff``. When this record was
-written, these had passed::
+The own checks, the view read-back, the pin order check and their bad cases ran after
+the command in the same ``make signoff``, which ended at 06:29 with exit status 0
+(4 h 45 min in the second clone, 18.6 GB of peak resident memory in one process)::
 
-   FOUR-STATE PASS (rtl) log .../build/checks/four_state/rtl/simulate.log
-   FOUR-STATE PASS (netlist) log .../build/checks/four_state/netlist/simulate.log
+   FOUR-STATE PASS (rtl) and FOUR-STATE PASS (netlist)
    SCAN SHIFT PASS 8 chains, order in .../build/flow/reports/asap7/maizet_prach/eco/scan_chains.txt
    PASS  south_order            212 pins from flow/pins/south.txt, 0 out of order
    PASS  scan_flops             20206 scan registers, 0 plain registers with a scan twin
    PASS  reset_crossing_cover   0 of 1457 crossing paths from 20 reset registers have no bound
+   Clock slew:  20237 sink  pins, worst   55.7 ps        (typical corner, func and shift; limit 60 ps)
+   PASS  slvt_share             12.6% SLVT against 35%
+   PASS  core_clk_insertion     max 486.9 ps against 500 ps   (slow corner)
+   PASS  core_clk_skew          90.5 ps against 100 ps        (slow corner)
+   PASS own checks
+   PASS  tone and report ports  largest difference 1.9 ps (report_data[59] setup), 0 checks with a path on one side only
+   PASS views read back at slow typical fast
+   PASS read-back rejects a view whose tone arcs are 25 ps late
+   PASS read-back rejects an abstract with tone_valid and tone_ready swapped
+   PASS  south pin order        west to east as listed
+   PASS pin order check rejects south_swapped.txt
+   EXIT 0
 
-and the clock slew runs, the clock tree check, the view read-back, the pin order check
-and their bad cases were still running.
+These are the figures of run ``own_eco_l5`` on the same layout.

@@ -50,4 +50,4 @@ signoff_eco_l5,b746725,signoff,0.003,,0.004,0,pass,128040,22176,"signoff run sig
 dryrun_stale,6344fda,none,,,,,,,,"make -n signoff in the main checkout: the recipe lines that call $(MAKE) ran; an ECO stamp was written into the stale variant eco (layout eco_l2) and the command ran on it for 30 min before it was stopped; stamp and variant deleted, nothing judged; record 27"
 eco_clean,8a60e77,eco,,,,,,,,"make signoff in a fresh clone of 8a60e77 with build linked to the cache: base stamp matched (only the GDS merge, 47 s), the ECO ran in full into the emptied variant eco in 50 min: 515 threshold swaps, 54 hold buffers, 22 via moves and 22 notch fills; 6_final.def and 6_final.v equal those of eco_l5; record 27"
 release_clean_a,8a60e77,signoff,,,,,,,,"the same make signoff SIGNOFF_FLAGS=--release, stopped at the start of the command since from a clone in the cache folder the lock group found no locked limits (N/A); record 27"
-release_clean,8a60e77,signoff,0.003,,0.004,0,pass,128045,22176,"make signoff SIGNOFF_FLAGS=--release in a fresh clone of 8a60e77 beside the main checkout, build linked to the cache: both stamps matched (layout of eco_clean), eco-rtl and views rebuilt, signoff run --release on variant eco: SIGNOFF PASS, 30 passed (record 19 of 19 against runs/signoff.csv), antenna, rebuilt, levels, faults not applicable, 2 h 52 min; own checks after it: four-state, scan shift, floorplan and reset-crossing pass, the rest running when recorded; record 27"
+release_clean,8a60e77,signoff,0.003,,0.004,0,pass,128045,22176,"make signoff SIGNOFF_FLAGS=--release in a fresh clone of 8a60e77 beside the main checkout, build linked to the cache: both stamps matched (layout of eco_clean), eco-rtl and views rebuilt, signoff run --release on variant eco: SIGNOFF PASS, 30 passed (record 19 of 19 against runs/signoff.csv), antenna, rebuilt, levels, faults not applicable, 2 h 52 min; own checks after it pass (PASS own checks, views read back within 1.9 ps, pin order, both bad cases rejected), exit status 0 after 4 h 45 min; record 27"

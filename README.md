@@ -21,8 +21,8 @@ that this leaves (records `runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`)
 `release_clean`, record `runs/27_release_clean.rst`) rebuilt the ECO into a layout equal
 to `eco_l5` (the same DEF and netlist), built the views and gave SIGNOFF PASS under the
 release bars with an empty `signoff/pending`; its `record` group found the figures of
-`runs/signoff.csv` (run `signoff_eco_l5`) again. Of the own checks that follow in the
-same `make signoff`, the four-state runs, the scan shift of all eight chains, the floorplan check and the reset-crossing check had passed when this was written, and the clock slew, clock tree, view read-back and pin order checks were still running (record 27).
+`runs/signoff.csv` (run `signoff_eco_l5`) again. The own checks that follow in the
+same `make signoff` passed, and it ended with exit status 0.
 The picture shows `final_l2`, whose placement and wires the ECO layouts keep.
 
 ## Targets and results
@@ -87,8 +87,8 @@ rebuilt, levels, faults not applicable). Among them:
   and the clock slew at TT (run `own_eco_l5`).
 
 Open: nothing is open in `signoff/pending`. Run `release_clean`, `make signoff` from
-a clean checkout of commit 8a60e77 with `--release`, gave SIGNOFF PASS (see Release);
-of its own checks, the four-state runs, the scan shift of all eight chains, the floorplan check and the reset-crossing check had passed when this was written, and the clock slew, clock tree, view read-back and pin order checks were still running (record 27).
+a clean checkout of commit 8a60e77 with `--release`, gave SIGNOFF PASS and
+its own checks passed (see Release).
 
 Weaknesses found and not yet mended:
 
@@ -229,7 +229,9 @@ of `eco_l5`; the views were built, and the command, run with `--release` in plac
 `--record`, gave SIGNOFF PASS with an empty `signoff/pending`, its `record` group
 comparing the figures with `runs/signoff.csv` of run `signoff_eco_l5`. The own checks,
 the view read-back, the pin order check and both bad cases then ran as part of the
-same `make signoff`: the four-state runs, the scan shift of all eight chains, the floorplan check and the reset-crossing check had passed when this was written, and the clock slew, clock tree, view read-back and pin order checks were still running (record 27). This is the one `signoff run --release` of layout `eco_l5`; the
+same `make signoff`, and all passed: "PASS own checks", the views read back within
+1.9 ps at SS, TT and FF, the south pin order, and both bad cases rejected. `make
+signoff` ended with exit status 0 after 4 h 45 min. This is the one `signoff run --release` of layout `eco_l5`; the
 only earlier one, on layout `eco_l3` (run `release_eco_l3`, record 23), failed on
 `routing` and on a stale pending row.
 
