@@ -9,15 +9,22 @@ front end on its south edge and APB and scan on its west edge. The PLL makes the
 registers are specified in the interface specification, and the floorplan and clocking
 in the specification.
 
-Every figure in this guide comes from the routed layout ``eco_l5`` and its sign-off
-run ``signoff_eco_l5``, unless a table names another run. ``eco_l5`` is the ECO of
-layout ``final_l2``: it swaps 515 cells to another threshold voltage of the same
+Every figure in this guide comes from the routed layout ``eco_l5`` (release 1.0) and
+its sign-off run ``signoff_eco_l5``, unless a table names another run. ``eco_l5`` is the
+ECO of layout ``final_l2``: it swaps 515 cells to another threshold voltage of the same
 footprint and 54 buffers to hold buffers that keep their pins and wires, and it moves no
 placed cell. Its only wire edits are at 22 of those buffers, where one pin via moves
 4 nm along its M2 wire onto the new pin and an M1 fill joins its pad to the pin, so
 figures of the outline, the pins, the grid and the clock tree that were measured on
-``final_l2`` hold for it too. The state of its sign-off is given under "Open items" at
-the end.
+``final_l2`` hold for it too.
+
+Release 1.1 (layout ``refresh``, sign-off run ``signoff_refresh``) is an ECO on
+``eco_l5`` that adds three gates in filler sites and reroutes ten nets. Its sign-off
+found ports, pins, pin order, outline, placement and clock tree unchanged against
+``eco_l5``, and the same slack, power and IR drop; its own checks found the same clock
+insertion delay and skew, and its views read back with the same figures (see "Reading
+the views back"). The figures of this guide therefore hold for release 1.1 as well.
+What release 1.1 changes is given under "Open items" at the end.
 
 Outline and pins
 ----------------
@@ -232,7 +239,7 @@ the last step reads each written SDC with the flat netlist. ``make views-check-b
 shows that the check fails on a Liberty view whose tone arcs are 25 ps late and on an
 abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
-.. table:: Read-back of the views of layout ``eco_l5``, slack in ps (flat / view)
+.. table:: Read-back of the views of layouts ``eco_l5`` and ``refresh``, slack in ps (flat / view)
 
    ======================================= ================ ================ ================
    Figure                                  SS               TT               FF
@@ -251,7 +258,8 @@ abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
 ``tone_valid`` is the tone input with the least setup slack, and the worst report
 output is ``report_data[3]`` at SS and ``report_data[26]`` at TT and FF (``make
-views-check`` on this layout, run ``own_eco_l5``). The hold slack at
+views-check`` on ``eco_l5``, run ``own_eco_l5``; the same figures, every one, on
+release 1.1's layout ``refresh``, run ``own_refresh``). The hold slack at
 ``tone_valid`` is negative because the port delay counts from the clock pin here: the
 front end must hold the tone inputs that long after the ``clk_fe`` edge at the pin,
 which is what the model's hold arcs state. The worst functional setup slack at SS and
@@ -285,28 +293,35 @@ Building and checking the views
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Run ``signoff_eco_l5`` gave SIGNOFF PASS:
-every timing item of sign-off passes in both modes at SS, TT and FF, and so do the RTL
-comparison, routing, DRC and LVS. Run ``release_clean``, ``make signoff`` with the
-release bars from a clean checkout of release 1.0 (commit 8a60e77), rebuilt the same
-layout, gave SIGNOFF PASS again and found the same figures.
+Release 1.1 (commit 68e6222) is signed off: ``make signoff`` from a clean checkout of
+that commit rebuilt release 1.1's ECO on release 1.0's layout, and the command gave
+SIGNOFF PASS with release 1.1's configuration (run ``signoff_refresh``); the own checks,
+the read-back of its views at SS, TT and FF and the south pin order passed after it
+(run ``own_refresh``). That run used ``--record``; the release bars (``--release``) have
+not been run on release 1.1. Release 1.0 (commit 8a60e77) was signed off under the
+release bars (run ``release_clean``).
 
-One known defect of release 1.0 touches software: its refresh measurements are cleared
-by the core reset only, so a front-end reset (``rst_fe_n``) between a slot's last tone
-and its close can make ``REFRESH_MAX_CYCLES`` report a time from the wrong slot (5,208
-cycles read where the refresh took about 810, in the bench run ``refresh_reset``). With
-release 1.0, read that register only after slots without a front-end reset.
+Release 1.0 has one known defect that touches software: its refresh measurements are
+cleared by the core reset only, so a front-end reset (``rst_fe_n``) between a slot's
+last tone and its close can make ``REFRESH_MAX_CYCLES`` report a time from the wrong
+slot (5,208 cycles read where the refresh took about 810, in the bench run
+``refresh_reset``). With release 1.0, read that register only after slots without a
+front-end reset.
 
-Release 1.1 mends it as an ECO on release 1.0's layout. What changes for you: no port,
-pin or timing view interface changes, and no register is added or renamed. A
-front-end reset now drops every refresh measurement whose refresh has not been
-triggered and keeps the value of ``REFRESH_MAX_CYCLES`` (interface specification,
-register table). A slot whose close had reached the covariance unit before the reset
-still refreshes and counts in ``REFRESHES``, but that refresh is not measured when its
-trigger comes after the reset. The layout of release 1.1 is built (three gates and
-ten rerouted nets in the inverter's region), but it is not signed off yet and its views
-have not been written.
+Release 1.1 mends it as an ECO on release 1.0's layout. What changes for you:
 
-The views of ``eco_l5`` are built from the layout that passed, and no chip-level run
-has used them. ``make signoff`` runs the read-back and the pin order check after the
-command.
+- No port, pin or timing view interface changes. Every view is written again from
+  release 1.1's layout; the LEF abstract reads back with release 1.0's outline, pins and
+  obstructions, and the Liberty models with the same figures.
+- No register is added or renamed. A front-end reset now drops every refresh
+  measurement whose refresh has not been triggered and keeps the value of
+  ``REFRESH_MAX_CYCLES`` (interface specification, register table). A slot whose close
+  had reached the covariance unit before the reset still refreshes and counts in
+  ``REFRESHES``, but that refresh is not measured when its trigger comes after the
+  reset.
+- Three gates (``eco_refresh_gate_0`` to ``eco_refresh_gate_2``) are added in the
+  inverter's region, and six cells are swapped to a slower threshold voltage of the
+  same footprint; no cell moves, and the scan chains are unchanged.
+
+The views are built from the layouts that passed, and no chip-level run has used them.
+``make signoff`` runs the read-back and the pin order check after the command.

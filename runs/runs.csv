@@ -60,3 +60,6 @@ refresh,dff6261,eco,,,,,,,,"make flow-refresh on release 1.0's ECO (rebuilt, set
 refresh_frozen,8ef454c,signoff,,,,,,,,"signoff --only frozen,goals on layout refresh: ports, pins, pin order, outline, placement and clock tree kept against release 1.0; cells_added 3, cells_removed 0, cells_resized 6, nets_rerouted 10, both goals pass; the except list of fillers matched no change and was removed; record 31"
 refresh_equiv,3b0d4a2,signoff,,,,,,,,"signoff --only equiv on layout refresh against the synthesis of release 1.1's RTL: PASS, 6 of 6 items, 185 s; record 31"
 refresh_rtl,3b0d4a2,signoff,,,,,,,,"signoff --only rtl on layout refresh against release 1.1's RTL: PASS, 7 of 7 items, 1157 s; 1516 of 63805 compare points (multiplier products) rest on 20000 random cycles; record 31"
+refresh_clean,68e6222,eco,,,,,,,,"make flow-refresh inside make signoff in a clean clone of 68e6222 (stamp of variant refresh differed after refresh_image.py was added): same figures as run refresh: 10 nets routed (299 s, 5.7 GB), 0 open, 0 new router markers, held nets unchanged, 6 threshold swaps, no hold buffer, busy D pins +35.11 ps setup at SS and +39.46 ps hold at FF; 93 min; record 32"
+signoff_refresh,68e6222,signoff,0.003,,0.004,0,pass,127920,22177,"signoff run signoff/maizet_prach_refresh.toml --record in make signoff from a clean clone of 68e6222 (release 1.1): SIGNOFF PASS, 29 groups passed, antenna, rebuilt, levels, faults, record N/A; bench 18 of 18 with refresh_reset; frozen 6 of 6, cells_added 3, nets_rerouted 10; goals 5 of 5; 2 h 17 min; record 32"
+own_refresh,68e6222,own_checks,,,,,,,,"make own-checks, views-check, views-check-bad, pin-order and pin-order-bad on release 1.1 (variant refresh) in make signoff from a clean clone of 68e6222: PASS own checks (four-state on release 1.1's RTL and the netlist, scan shift of 8 chains, floorplan, 1463 reset-crossing paths all bounded, clock slew 55.7 ps at TT, SLVT 12.6%, core_clk 90.5 ps skew and 486.9 ps insertion at SS), views read back within 1.9 ps at SS, TT and FF, south pin order, both bad cases rejected; record 32"

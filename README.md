@@ -10,67 +10,68 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: release 1.0, commit 8a60e77, signed off by the command; release 1.1 under
-way.** Layout `eco_l5` is
-the ECO of run `final_l2`, which `make flow-final` builds from an empty build folder and
-routes clean at the frozen outline. The ECO swaps 515 cells to another threshold voltage
-of the same footprint and 54 buffers to hold buffers that keep their pins and wires, and
-it moves no placed cell. Its only wire edits are at 22 of those hold buffers, where a
-pin via moves 4 nm along its M2 wire onto the new pin and an M1 fill closes the notch
-that this leaves (records `runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`).
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8a60e77, where
-release 1.0 was the default layout (run `release_clean`, record
-`runs/27_release_clean.rst`), rebuilt the ECO into a layout equal
-to `eco_l5` (the same DEF and netlist), built the views and gave SIGNOFF PASS under the
-release bars with an empty `signoff/pending`; its `record` group found the figures of
-`runs/signoff.csv` (run `signoff_eco_l5`) again. The own checks that follow in the
-same `make signoff` passed, and it ended with exit status 0.
+**Status: release 1.1, commit 68e6222, signed off by the command (run
+`signoff_refresh`, record `runs/32_signoff_refresh.rst`).** `make signoff` from a clean
+checkout of that commit built release 1.0's layout (its stamps matched), rebuilt release
+1.1's ECO on it, built the views, and the command gave SIGNOFF PASS with release 1.1's
+configuration, `signoff/maizet_prach_refresh.toml`; every own check, the view read-back,
+the pin order check and their bad cases passed after it. The last step of `make
+signoff`, the bad cases of the ECO's route check, was still running when this was
+written (see Release). The run used `--record`, as `make signoff` does by default; the release
+bars (`--release`) have not been run on release 1.1.
 
 Release 1.1 is a functional ECO on release 1.0's routed database: a front-end reset now
-drops the refresh measurements that have not been triggered (see Release). Its
-specification, RTL patch, bench case, design review, coverage and mutants are done and
-pass. `make flow-refresh` has built its layout from release 1.0 (run `refresh`, record
-31): three gates in filler sites, ten nets routed in a scratch window (6.3 GB), every
-pin joined, no new marker of the router's checker, every other wire and cell unchanged,
-the frozen table and the goals of 3 added cells and 10 rerouted nets pass (run
-`refresh_frozen`; the gates are in `runs/layout_refresh.png`), and the layout's netlist
-is equivalent to the synthesis of release 1.1's RTL (run `refresh_equiv`) and matches
-the RTL register by register (run `refresh_rtl`, 1,516 of 63,805 points by random runs). The whole sign-off of
-that layout has not been run, so release 1.1
-is not signed off, and `signoff/pending` lists the new bench run as a miss of release
-1.0's RTL.
+drops the refresh measurements that have not been triggered (see Release). Three gates
+sit in filler sites, ten nets are routed in a scratch window with every other wire held,
+and no placed cell, port, pin or clock-tree cell of release 1.0 moves (`frozen` passes;
+the gates are in `runs/layout_refresh.png`).
 
-The picture shows `final_l2`, whose placement and wires the ECO layouts keep.
+Release 1.0, commit 8a60e77, stays buildable with `make signoff SIGNOFF_VARIANT=eco`,
+whose command now ends OPEN, since `signoff/pending` lists release 1.0's miss of the
+bench run `refresh_reset`. Its layout `eco_l5` is the ECO of run `final_l2`, which `make
+flow-final` builds from an empty build folder and routes clean at the frozen outline.
+That ECO swaps 515 cells to another threshold voltage of the same footprint and 54
+buffers to hold buffers that keep their pins and wires, and moves no placed cell; its
+only wire edits are at 22 of those hold buffers, where a pin via moves 4 nm along its M2
+wire onto the new pin and an M1 fill closes the notch that this leaves (records
+`runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 8a60e77 gave SIGNOFF PASS under
+the release bars (run `release_clean`, record `runs/27_release_clean.rst`).
+
+The picture shows `final_l2`, whose placement both ECO layouts keep.
 
 ## Targets and results
 
-Figures come from layout `eco_l5` (ECO at commit b746725 on layout `final_l2`, which
-`make flow-final` built from an empty build at commit d1da58e, route stage at commit
-47cb403) and from sign-off run `signoff_eco_l5` (configuration of commit b746725), unless
-the row names another run. Run `release_clean` (`make signoff` from a clean checkout of
-release commit 8a60e77) built the same layout again and its `record` group found these
-figures again.
+Figures come from release 1.1's layout, variant `refresh` (run `refresh_clean`, `make
+flow-refresh` on release 1.0's layout `eco_l5`), and from its sign-off run
+`signoff_refresh` and own checks `own_refresh`, both in `make signoff` from a clean
+checkout of commit 68e6222, unless the row names another run. Every figure of the command
+that release 1.0's run `signoff_eco_l5` also measured is equal on the two layouts, apart
+from the wire length (64 um longer) and the synthesis cell count, which is of release
+1.1's RTL (record 32).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | signoff_eco_l5 |
-| Hold, functional mode | 0 | met: +8.2 ps at FF | signoff_eco_l5 |
-| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | signoff_eco_l5 |
-| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | signoff_eco_l5 |
-| Routing | no marker of the router's checker | met: 0 markers, no open or short (22 `NS Metal` markers on `eco_l3`) | signoff_eco_l5 |
-| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_eco_l5 |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | signoff_refresh |
+| Hold, functional mode | 0 | met: +8.2 ps at FF | signoff_refresh |
+| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | signoff_refresh |
+| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | signoff_refresh |
+| New paths of release 1.1 | 0 | busy registers' D pins: setup +35.1 ps at SS, hold +39.5 ps at FF (flow constraints) | refresh_clean |
+| Routing | no marker of the router's checker | met: 0 markers, no open or short (22 `NS Metal` markers on `eco_l3`) | signoff_refresh |
+| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_refresh |
+| ECO size (goals) | release 1.1: 3 cells added, 10 nets rerouted | 3 cells added, 10 nets rerouted, 6 resized, 0 moved | signoff_refresh |
 | Utilization | 52% at 1.6:1 | 52.7% of the core routed (22,510 um2 cells, 19,744 um2 macros) | final_l2 |
-| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_eco_l5 bench |
-| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_eco_l5 bench |
-| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_eco_l5 |
-| SLVT share | at most 35% of cells | 12.6% of 149,763 standard cells | own_eco_l5 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 4 survivors listed below | signoff_eco_l5 |
-| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS | own_eco_l5 |
-| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | signoff_eco_l5, own_eco_l5 |
-| Electrical | Liberty's and the SDC's limits | pass | signoff_eco_l5 |
-| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `eco_l5` | final_l2, signoff_eco_l5 |
-| Power at the workload | | 115.4 mW, estimate | signoff_eco_l5 |
-| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | signoff_eco_l5 |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_refresh bench |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_refresh bench |
+| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_refresh |
+| SLVT share | at most 35% of cells | 12.6% of 149,766 standard cells (149,763 on release 1.0) | own_refresh |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass: 98.9% lines, 98.2% branches, 93.3% and 95% of mutants; 3 survivors listed below | signoff_refresh |
+| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS, as on release 1.0 | own_refresh |
+| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | signoff_refresh, own_refresh |
+| Electrical | Liberty's and the SDC's limits | pass | signoff_refresh |
+| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `refresh` | final_l2, signoff_refresh |
+| Power at the workload | | 115.4 mW, estimate | signoff_refresh |
+| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | signoff_refresh |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
@@ -79,19 +80,20 @@ SRAM is an estimate, and so are the macros' share of the power and the IR drop.
 
 ## What is closed and what is open
 
-Closed on layout `eco_l5`: run `signoff_eco_l5` gave SIGNOFF PASS, 29 groups passing
-and antenna, rebuilt, levels, faults, record not applicable, with an empty
-`signoff/pending`, and run `release_clean` gave SIGNOFF PASS again on the same layout,
-rebuilt from a clean checkout, under the release bars (30 groups passing, `record` among them, and antenna,
-rebuilt, levels, faults not applicable). Among them:
+Closed on release 1.1 (layout `refresh`): run `signoff_refresh` gave SIGNOFF PASS, 29
+groups passing and antenna, rebuilt, levels, faults and record not applicable (record is
+not judged under `--record`), with no pending row that applies to its configuration.
+Among them:
 
-- Function: lock, design, bench (18 runs), coverage and mutants pass on the RTL with
-  the ECO's patch, and the goals for slot throughput, refresh time and die area.
+- Function: lock, design, bench (18 runs, `refresh_reset` among them), coverage and
+  mutants pass on release 1.1's RTL (the frozen RTL with `eco/rtl.patch` and
+  `eco/refresh_reset.patch`), and the goals for slot throughput, refresh time and die
+  area.
 - Logic: gate simulation of the synthesized and final netlists, equivalence of the
-  final netlist with the synthesized one, the register-by-register comparison with the
-  RTL (`rtl`, with the ECO's RTL patch), structure, crossings, size, and the frozen
-  table of the ECO (ports, logic, placement, pins, pin order and outline as in
-  `final_l2`).
+  final netlist with the synthesis of release 1.1's RTL, the register-by-register
+  comparison with that RTL (`rtl`), structure, crossings, size, and the frozen table
+  against release 1.0's layout (ports, pins, pin order, outline, placement and clock
+  tree) with the goals of 3 added cells and 10 rerouted nets.
 - Layout: placement, macros, grid, routing (no marker of the router's checker, no open
   and no short) and, with the kit's deck, DRC and LVS.
 - Timing: every item of `slack` in both modes at SS, TT and FF (functional setup and
@@ -99,22 +101,21 @@ rebuilt, levels, faults not applicable). Among them:
   sdc, constrained and exceptions.
 - Power passes at 115.4 mW, and static IR drop (`ir`) at 1.68% on VDD and 1.34% on VSS
   against 2%, and 0.26% and 0.68% on the PLL's pair.
-- Own checks: four-state (RTL and netlist), scan shift of all eight chains, floorplan,
-  reset-crossing bounds, the clock tree (90.5 ps of skew, 486.9 ps of insertion at SS)
-  and the clock slew at TT (run `own_eco_l5`).
+- Own checks: four-state (release 1.1's RTL and the netlist), scan shift of all eight
+  chains, floorplan, reset-crossing bounds, the clock tree and the clock slew at TT, the
+  view read-back with its bad cases, and the south pin order with its bad case (run
+  `own_refresh`).
 
-Open for release 1.0: at release 1.0 nothing was open in `signoff/pending`, and run
-`release_clean`, `make signoff` from a clean checkout of commit 8a60e77 with
-`--release`, gave SIGNOFF PASS and its own checks passed (see Release). Since then the
-bench has the run `refresh_reset`, which release 1.0's RTL fails, so `signoff/pending`
-lists that run, and the coverage and mutants that it stops, for the configurations of
-the base layout and release 1.0 (name `maizet_prach`).
+Open for release 1.1: the release bars. `signoff run --release` has not been run on its
+layout; the one run of the command was `--record`, which wrote the figures that a
+release run's `record` group would compare (`runs/signoff.csv`, name
+`maizet_prach_refresh`).
 
-Open for release 1.1: its sign-off. The sources pass lock, design, bench, coverage and
-mutants under its own configuration, `signoff/maizet_prach_refresh.toml` (run
-`refresh_source`), and its layout passes the frozen table and its goals (run
-`refresh_frozen`). The whole `make signoff` of the layout, with the views, the other
-groups of the command and the own checks, has not been run.
+Open for release 1.0 and the base layout: the bench run `refresh_reset`, which release
+1.0's RTL fails, and the coverage and mutants that it stops, are listed in
+`signoff/pending` for their configurations (name `maizet_prach`). Release 1.0 was signed
+off before that run existed (run `release_clean`, SIGNOFF PASS under the release bars
+with an empty `signoff/pending`, see Release).
 
 Weaknesses found and not yet mended:
 
@@ -122,7 +123,8 @@ Weaknesses found and not yet mended:
   committed seed reads `REFRESH_MAX_CYCLES` = 5,208 against the bound of 3,000, run
   `ci_base`), since its refresh measurements are cleared by the core reset only. It
   stands in `signoff/pending` for the base layout and release 1.0, whose coverage and
-  mutants are therefore not measured. Release 1.1 mends it (record 28).
+  mutants are therefore not measured. Release 1.1 mends it (record 28; run
+  `signoff_refresh` passes the run).
 - Three mutants survive on release 1.1's RTL while the mutant check passes (survivors
   27, 29 and 95, run `refresh_source`). A search for better tests found none that the
   specification supports: they change no port in any reachable state. Survivor 4 (the
@@ -137,6 +139,10 @@ Weaknesses found and not yet mended:
   machine to itself. An ECO with new wires fits only as the scratch route of release
   1.1, cropped to windows around its nets (6.3 GB for ten nets, record 30).
 - The floorplan leaves a thin band of logic east of centre (record 18).
+- A stage's content stamp holds every file of its scripts, including those that do not
+  change the layout: the picture script of release 1.1, committed after run `refresh`
+  was stamped, made `make signoff` in the clean checkout build release 1.1's ECO again
+  (93 min, the same figures, record 32).
 - `make -n` runs every recipe line that calls `$(MAKE)`; a dry run of `make signoff`
   ran the command and wrote an ECO stamp over a stale variant before it was stopped
   (record 27). Commit cdc78d8 refuses `make -n` of the four targets where this can
@@ -219,6 +225,14 @@ own-checks FLOW_VARIANT=eco_pt`, "PASS own checks", run `own_eco_l5`). The views
 back within 1.9 ps at SS, TT and FF, the south pin order passes, and both bad cases
 fail as they must (record 26).
 
+On release 1.1's layout `refresh`, in `make signoff` from a clean checkout of commit
+68e6222 (run `own_refresh`, record 32), the same checks pass with the same figures:
+four-state on release 1.1's RTL and the netlist, scan shift of all eight chains,
+floorplan, reset-crossing bounds (1,463 crossing paths, all bounded), clock tree and
+clock slew, the view read-back within 1.9 ps at SS, TT and FF, the south pin order, and
+the bad cases of both. `make refresh-route-check-bad`, which follows them, had not
+ended when this was written.
+
 ## Using the repository
 
 You need the machine's installed tools: the `signoff` command (the project's sign-off
@@ -292,16 +306,41 @@ and `make views-check` reads back, as `doc/integration.rst` describes.
 
 ### Release 1.1
 
+**Release 1.1 is commit 68e6222.** It rests on run `signoff_refresh` (record
+`runs/32_signoff_refresh.rst`): `make signoff` in a fresh clone of that commit, with
+`build` linked to this machine's build cache. The stamps of the base layout and of
+release 1.0's layout matched, so neither flow ran again; release 1.1's ECO ran in full
+(93 min) and gave the figures of run `refresh` (record 31); the views were built; the
+command, with `signoff/maizet_prach_refresh.toml` and `--record`, gave SIGNOFF PASS
+(29 groups, 2 h 17 min); and the own checks, the view read-back, the pin order check
+and the bad cases of both passed. The bad cases of the ECO's route check
+(`make refresh-route-check-bad`, four broken copies of the routed database, never run
+before) were still running when this was written, so the exit status of that `make
+signoff` is not yet known. The release bars (`--release`) were not run on this layout.
+
 Release 1.1 mends a defect of release 1.0 that the specification now states: a
 front-end reset drops every refresh measurement whose refresh has not been triggered,
 so `REFRESH_MAX_CYCLES` no longer reports a time measured from an aborted slot. It is
 made as an ECO on release 1.0's routed database (release 1.1 ECO): three OA21 gates,
 one in front of the D pin of each measurement's busy register, placed in sites that
-fillers held, and ten nets routed with every other wire held. No port and no register
-is added or renamed. The plan was reviewed (design review, E1 to E5), and the
-committed case `refresh_reset` fails release 1.0's RTL and passes release 1.1's (record
-28). Its layout is built (record 31), and its sign-off has not been run, so release 1.1
-is not signed off yet.
+fillers held, and ten nets routed with every other wire held. The plan was reviewed
+(design review, E1 to E5), and the committed case `refresh_reset` fails release 1.0's
+RTL and passes release 1.1's (record 28).
+
+What changed from release 1.0:
+
+- Ports and pins: none. The LEF abstract, the pin order and the Liberty interface are
+  those of release 1.0; the timing views are written again from release 1.1's layout.
+- Registers: none added, removed or renamed. The three registers
+  `u_inverter.meas_busy[0..2]` take a new next state: they clear while the core's copy
+  of the front-end reset (`core_abort_n`) is low, unless their measurement's refresh has
+  been triggered. `REFRESH_MAX_CYCLES` keeps its value on a front-end reset.
+- Cells: three `OA21x2_ASAP7_75t_L` gates added (`eco_refresh_gate_0..2`), six cells
+  swapped to a slower threshold voltage of the same footprint for hold; no cell moved.
+
+The commits after 68e6222 change no source that the layout, the views or the command
+read: they are this README, the integration guide, `runs/signoff.csv` as the run wrote
+it, and the run records.
 
 ## Layout of the repository
 
