@@ -99,7 +99,8 @@ REFRESH_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest refresh $(RE
 FLOW_STAMP_FOLDERS = $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT))
 
 .PHONY: flow-cts flow-route flow-final flow-eco flow-eco-run eco-extract eco-repair views views-abstract views-check \
-  flow-refresh flow-refresh-run refresh-synth refresh-insert refresh-route refresh-route-check refresh-route-check-bad route-memory \
+  flow-refresh flow-refresh-run refresh-synth refresh-insert refresh-route refresh-route-check refresh-route-baseline \
+  refresh-route-compare refresh-route-check-bad route-memory \
   views-check-bad pin-order pin-order-bad pin-table clock-slew flow-stamp-record
 
 # Without a digest (no git, say) make decides by dates alone.
@@ -200,54 +201,92 @@ refresh-route:
 # The new wires join every pin of their nets and leave no marker of the router's
 # checker near them, and every other net and cell is as in release 1.0.
 # Markers that the database had before the new wires, over the same tiles, are
-# listed and not counted.
-refresh-route-check:
-	printf '# no nets\n' > $(REFRESH_RESULTS)/refresh_no_nets.txt
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl RUN_LOG_NAME_STEM=6_refresh_check_before \
-	  ECO_CHECK_DB=$(REFRESH_RESULTS)/6_refresh_edit.odb ECO_NETS=$(REFRESH_RESULTS)/refresh_no_nets.txt \
-	  ECO_WIRES=$(REFRESH_RESULTS)/refresh.wires ECO_DRC_SCOPE=wires ECO_REPORT_DIR=$(REFRESH_REPORTS)/check_before
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl RUN_LOG_NAME_STEM=6_refresh_check \
-	  ECO_CHECK_DB=$(REFRESH_ROUTE_CHECK_DB) $(REFRESH_ROUTE_FILES) ECO_DRC_SCOPE=wires \
-	  ECO_DRC_BASELINE=$(REFRESH_REPORTS)/check_before/check_drc.rpt
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl RUN_LOG_NAME_STEM=6_refresh_dump_start \
-	  ECO_DUMP_DB=$(REFRESH_RESULTS)/6_refresh_start.odb ECO_DUMP_FILE=$(REFRESH_RESULTS)/refresh_start.dump
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl RUN_LOG_NAME_STEM=6_refresh_dump_routed \
-	  ECO_DUMP_DB=$(REFRESH_ROUTE_CHECK_DB) ECO_DUMP_FILE=$(REFRESH_RESULTS)/refresh_routed.dump
-	python3 $(BACKEND_ROOT)/flow/scripts/refresh_compare.py $(REFRESH_RESULTS)/refresh_start.dump \
-	  $(REFRESH_RESULTS)/refresh_routed.dump $(REFRESH_RESULTS)/refresh_nets.txt $(REFRESH_RESULTS)/refresh_cells.txt
+# listed and not counted. refresh-route-baseline checks the database before the
+# wires and dumps release 1.0's layout; refresh-route-compare checks
+# REFRESH_ROUTE_CHECK_DB against them. The REFRESH_CHECK_ variables say where
+# their reports, dumps and logs go, so that the bad cases below leave the ECO's
+# own reports as they are.
 REFRESH_ROUTE_CHECK_DB ?= $(REFRESH_RESULTS)/6_eco_base.odb
+REFRESH_CHECK_REPORTS ?= $(REFRESH_REPORTS)
+REFRESH_CHECK_BASELINE ?= $(REFRESH_REPORTS)/check_before
+REFRESH_CHECK_DUMPS ?= $(REFRESH_RESULTS)
+REFRESH_CHECK_ROUTED_DUMP ?= $(REFRESH_CHECK_DUMPS)/refresh_routed.dump
+REFRESH_CHECK_STEM ?= 6_refresh
+refresh-route-check:
+	$(MAKE) refresh-route-baseline
+	$(MAKE) refresh-route-compare
 
-# The route checks must fail on broken copies of the routed database: a routed
-# net missing a segment, an M2 patch on a routed net, a held net missing a
-# segment and a moved cell.
+refresh-route-baseline:
+	mkdir -p $(REFRESH_CHECK_BASELINE) $(REFRESH_CHECK_DUMPS)
+	printf '# no nets\n' > $(REFRESH_CHECK_DUMPS)/refresh_no_nets.txt
+	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl \
+	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_check_before \
+	  ECO_CHECK_DB=$(REFRESH_RESULTS)/6_refresh_edit.odb ECO_NETS=$(REFRESH_CHECK_DUMPS)/refresh_no_nets.txt \
+	  ECO_WIRES=$(REFRESH_RESULTS)/refresh.wires ECO_DRC_SCOPE=wires ECO_REPORT_DIR=$(REFRESH_CHECK_BASELINE)
+	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl \
+	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_dump_start \
+	  ECO_DUMP_DB=$(REFRESH_RESULTS)/6_refresh_start.odb ECO_DUMP_FILE=$(REFRESH_CHECK_DUMPS)/refresh_start.dump
+
+refresh-route-compare:
+	mkdir -p $(REFRESH_CHECK_REPORTS)
+	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl \
+	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_check \
+	  ECO_CHECK_DB=$(REFRESH_ROUTE_CHECK_DB) ECO_NETS=$(REFRESH_RESULTS)/refresh_nets.txt \
+	  ECO_WIRES=$(REFRESH_RESULTS)/refresh.wires ECO_REPORT_DIR=$(REFRESH_CHECK_REPORTS) ECO_DRC_SCOPE=wires \
+	  ECO_DRC_BASELINE=$(REFRESH_CHECK_BASELINE)/check_drc.rpt
+	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl \
+	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_dump_routed \
+	  ECO_DUMP_DB=$(REFRESH_ROUTE_CHECK_DB) ECO_DUMP_FILE=$(REFRESH_CHECK_ROUTED_DUMP)
+	python3 $(BACKEND_ROOT)/flow/scripts/refresh_compare.py $(REFRESH_CHECK_DUMPS)/refresh_start.dump \
+	  $(REFRESH_CHECK_ROUTED_DUMP) $(REFRESH_RESULTS)/refresh_nets.txt $(REFRESH_RESULTS)/refresh_cells.txt
+
+# The route checks must fail on broken copies of the routed database, each for its
+# own reason: a routed net missing a segment (an open net), an M2 patch on a
+# routed net (a new marker of the router's checker), a held net missing a segment
+# (a changed held net) and a moved ECO gate (a moved cell). A broken copy that
+# cannot be written, a check that stops without its result line, or a failure
+# without the expected line counts as a failure of this target. Everything goes
+# into REFRESH_BAD_DIR.
 REFRESH_BAD_DIR = $(REFRESH_RESULTS)/bad
 REFRESH_BAD_BREAK = $(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/tests/cases/refresh_route/break_db.tcl \
   ECO_BREAK_IN=$(REFRESH_RESULTS)/6_eco_base.odb ECO_NETS=$(REFRESH_RESULTS)/refresh_nets.txt \
   ECO_BREAK_INST=eco_refresh_gate_0
+REFRESH_BAD_CHECK = REFRESH_CHECK_BASELINE=$(REFRESH_BAD_DIR)/check_before REFRESH_CHECK_DUMPS=$(REFRESH_BAD_DIR)
+REFRESH_BAD_MODES = drop_route_segment widen_route_via drop_held_segment move_instance
 refresh-route-check-bad:
+	rm -rf $(REFRESH_BAD_DIR)
 	mkdir -p $(REFRESH_BAD_DIR)
 	@failed=0; \
-	for mode in drop_route_segment widen_route_via drop_held_segment move_instance; do \
-	  $(REFRESH_BAD_BREAK) RUN_LOG_NAME_STEM=6_refresh_break_$$mode ECO_BREAK_MODE=$$mode \
-	    ECO_BREAK_OUT=$(REFRESH_BAD_DIR)/$$mode.odb > $(REFRESH_BAD_DIR)/$$mode.break.log 2>&1 || failed=1; \
-	done; \
-	for mode in drop_route_segment widen_route_via; do \
-	  if $(MAKE) refresh-route-check REFRESH_ROUTE_CHECK_DB=$(REFRESH_BAD_DIR)/$$mode.odb \
-	       > $(REFRESH_BAD_DIR)/$$mode.log 2>&1; then \
+	$(MAKE) refresh-route-baseline $(REFRESH_BAD_CHECK) REFRESH_CHECK_STEM=6_refresh_bad \
+	  > $(REFRESH_BAD_DIR)/baseline.log 2>&1 \
+	  || { echo "FAIL refresh-route-check-bad: baseline, see $(REFRESH_BAD_DIR)/baseline.log"; failed=1; }; \
+	for mode in $(REFRESH_BAD_MODES); do \
+	  case $$mode in \
+	    drop_route_segment) expect='^\[eco\].* OPEN _' ;; \
+	    widen_route_via)    expect='^ *NEW: violation' ;; \
+	    drop_held_segment)  expect='^ *CHANGED _' ;; \
+	    move_instance)      expect='^ *MOVED eco_refresh_gate_0:' ;; \
+	    *) echo "FAIL refresh-route-check-bad: no expected line for $$mode"; failed=1; continue ;; \
+	  esac; \
+	  if ! $(REFRESH_BAD_BREAK) RUN_LOG_NAME_STEM=6_refresh_bad_break_$$mode ECO_BREAK_MODE=$$mode \
+	       ECO_BREAK_OUT=$(REFRESH_BAD_DIR)/$$mode.odb > $(REFRESH_BAD_DIR)/$$mode.break.log 2>&1; then \
+	    echo "FAIL refresh-route-check-bad: no broken copy $$mode, see $(REFRESH_BAD_DIR)/$$mode.break.log"; \
+	    failed=1; \
+	  elif $(MAKE) refresh-route-compare $(REFRESH_BAD_CHECK) REFRESH_ROUTE_CHECK_DB=$(REFRESH_BAD_DIR)/$$mode.odb \
+	       REFRESH_CHECK_REPORTS=$(REFRESH_BAD_DIR)/$$mode REFRESH_CHECK_STEM=6_refresh_bad_$$mode \
+	       REFRESH_CHECK_ROUTED_DUMP=$(REFRESH_BAD_DIR)/$$mode.dump > $(REFRESH_BAD_DIR)/$$mode.log 2>&1; then \
 	    echo "FAIL refresh-route-check-bad: the checks passed $$mode"; failed=1; \
+	  elif ! grep -Eq "$$expect" $(REFRESH_BAD_DIR)/$$mode.log; then \
+	    echo "FAIL refresh-route-check-bad: $$mode failed without its expected line, see $(REFRESH_BAD_DIR)/$$mode.log"; \
+	    failed=1; \
 	  else \
-	    grep -E "OPEN|NEW:|CHANGED|result" $(REFRESH_BAD_DIR)/$$mode.log | head -5; \
+	    echo "PASS refresh-route-check-bad: $$mode rejected"; \
+	    grep -E "$$expect" $(REFRESH_BAD_DIR)/$$mode.log | head -3; \
+	    grep -E '^\[eco\].*result:|^\[compare\] (instances|held nets|result)' $(REFRESH_BAD_DIR)/$$mode.log; \
 	  fi; \
 	done; \
-	for mode in drop_held_segment move_instance; do \
-	  if $(MAKE) refresh-route-check REFRESH_ROUTE_CHECK_DB=$(REFRESH_BAD_DIR)/$$mode.odb \
-	       > $(REFRESH_BAD_DIR)/$$mode.log 2>&1; then \
-	    echo "FAIL refresh-route-check-bad: the checks passed $$mode"; failed=1; \
-	  else \
-	    grep -E "MOVED|CHANGED|result" $(REFRESH_BAD_DIR)/$$mode.log | head -5; \
-	  fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS refresh-route-check-bad: every broken copy fails"; else exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "PASS refresh-route-check-bad: every broken copy fails for its own reason"; \
+	else exit 1; fi
 
 # Slack at the refresh registers and the new gates, on release 1.0 and on the ECO
 REFRESH_PATHS_ODB_before = $(REFRESH_RESULTS)/6_refresh_start.odb

@@ -49,24 +49,43 @@ switch $mode {
     rebuild $net [drop_segment [wire_operations [$net getWire]]]
   }
   move_instance {
+    # The ECO's gates are FIRM, and ODB refuses to move a FIRM instance: free it for
+    # the move and give it its status back.
     set inst [$block findInst $::env(ECO_BREAK_INST)]
+    set status [$inst getPlacementStatus]
     lassign [$inst getLocation] x y
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + $site_width}] $y
-    log_step "moved [$inst getName] from $x $y to [$inst getLocation]"
+    $inst setPlacementStatus $status
+    log_step "moved [$inst getName] ($status) from $x $y to [$inst getLocation]"
   }
   widen_route_via {
-    # Add an M2 patch around the first M2 via of a routed net
+    # Add an M2 patch around the first via of a routed net that has M2 as its bottom
+    # or top layer. In the wire's operations a via follows the point where it stands.
     set net [$block findNet [lindex $route_names 0]]
     set operations [wire_operations [$net getWire]]
-    set index [lsearch -exact -index 1 $operations M2]
-    while {$index >= 0 && [lindex $operations [expr {$index + 2}] 0] ni {techvia via}} {
-      set index [lsearch -start [expr {$index + 1}] -exact -index 1 $operations M2]
+    set tech [ord::get_db_tech]
+    set index -1
+    for {set step 0} {$step + 1 < [llength $operations]} {incr step} {
+      set next [lindex $operations [expr {$step + 1}]]
+      if {[lindex $operations $step 0] ne "point" || [lindex $next 0] ni {techvia via}} {
+        continue
+      }
+      if {[lindex $next 0] eq "techvia"} {
+        set via [$tech findVia [lindex $next 1]]
+      } else {
+        set via [$block findVia [lindex $next 1]]
+      }
+      if {"M2" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+        set index $step
+        break
+      }
     }
     if {$index < 0} {
       error "no M2 via on [$net getName]"
     }
-    set point [lindex $operations [expr {$index + 1}]]
+    set point [lindex $operations $index]
     set patch [list [list path M2 ROUTED {}] $point [list rect -40 -40 40 40]]
     rebuild $net [concat $operations $patch]
     log_step "net [$net getName]: M2 patch of 80 x 80 nm at [lrange $point 1 2]"
