@@ -243,7 +243,8 @@ refresh-route-compare:
 # The route checks must fail on broken copies of the routed database, each for its
 # own reason: a routed net missing a segment (an open net), an M2 patch on a
 # routed net (a new marker of the router's checker), a held net missing a segment
-# (a changed held net) and a moved ECO gate (a moved cell). A broken copy that
+# (a changed held net), a moved ECO gate (its nets open) and a moved cell of
+# release 1.0 away from the ECO's nets (a moved cell). A broken copy that
 # cannot be written, a check that stops without its result line, or a failure
 # without the expected line counts as a failure of this target. Everything goes
 # into REFRESH_BAD_DIR.
@@ -252,7 +253,7 @@ REFRESH_BAD_BREAK = $(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/tests/cases/r
   ECO_BREAK_IN=$(REFRESH_RESULTS)/6_eco_base.odb ECO_NETS=$(REFRESH_RESULTS)/refresh_nets.txt \
   ECO_BREAK_INST=eco_refresh_gate_0
 REFRESH_BAD_CHECK = REFRESH_CHECK_BASELINE=$(REFRESH_BAD_DIR)/check_before REFRESH_CHECK_DUMPS=$(REFRESH_BAD_DIR)
-REFRESH_BAD_MODES = drop_route_segment widen_route_via drop_held_segment move_instance
+REFRESH_BAD_MODES = drop_route_segment widen_route_via drop_held_segment move_instance move_held_instance
 refresh-route-check-bad:
 	rm -rf $(REFRESH_BAD_DIR)
 	mkdir -p $(REFRESH_BAD_DIR)
@@ -265,7 +266,8 @@ refresh-route-check-bad:
 	    drop_route_segment) expect='^\[eco\].* OPEN _' ;; \
 	    widen_route_via)    expect='^ *NEW: violation' ;; \
 	    drop_held_segment)  expect='^ *CHANGED _' ;; \
-	    move_instance)      expect='^ *MOVED eco_refresh_gate_0:' ;; \
+	    move_instance)      expect='^\[eco\].* OPEN _' ;; \
+	    move_held_instance) expect='^ *MOVED ' ;; \
 	    *) echo "FAIL refresh-route-check-bad: no expected line for $$mode"; failed=1; continue ;; \
 	  esac; \
 	  if ! $(REFRESH_BAD_BREAK) RUN_LOG_NAME_STEM=6_refresh_bad_break_$$mode ECO_BREAK_MODE=$$mode \

@@ -27,6 +27,19 @@ proc drop_segment {operations} {
   return [lreplace $operations $start [expr {$end - 1}]]
 }
 
+# Move a cell one site to the east. ODB refuses to move a FIRM cell, so its status
+# is lifted for the move and given back.
+proc move_cell {inst} {
+  set block [ord::get_db_block]
+  set status [$inst getPlacementStatus]
+  lassign [$inst getLocation] x y
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setPlacementStatus $status
+  log_step "moved [$inst getName] ($status) from $x $y to [$inst getLocation]"
+}
+
 proc rebuild {net operations} {
   odb::dbWire_destroy [$net getWire]
   build_wire $net $operations
@@ -49,16 +62,28 @@ switch $mode {
     rebuild $net [drop_segment [wire_operations [$net getWire]]]
   }
   move_instance {
-    # The ECO's gates are FIRM, and ODB refuses to move a FIRM instance: free it for
-    # the move and give it its status back.
-    set inst [$block findInst $::env(ECO_BREAK_INST)]
-    set status [$inst getPlacementStatus]
-    lassign [$inst getLocation] x y
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $site_width}] $y
-    $inst setPlacementStatus $status
-    log_step "moved [$inst getName] ($status) from $x $y to [$inst getLocation]"
+    # One of the ECO's gates, one site to the east: its pins leave their wires
+    move_cell [$block findInst $::env(ECO_BREAK_INST)]
+  }
+  move_held_instance {
+    # The first cell of release 1.0 that has no pin on the ECO's nets, one site to
+    # the east: only the comparison with release 1.0 can see it
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED FIRM}} {
+        continue
+      }
+      set on_route 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $route_names} {
+          set on_route 1
+        }
+      }
+      if {!$on_route && ![string match eco_* [$inst getName]]} {
+        break
+      }
+    }
+    move_cell $inst
   }
   widen_route_via {
     # Add an M2 patch around the first via of a routed net that has M2 as its bottom
