@@ -293,12 +293,16 @@ Building and checking the views
 Open items
 ----------
 
-Release 1.1 (commit 68e6222) is signed off: ``make signoff`` from a clean checkout of
-that commit rebuilt release 1.1's ECO on release 1.0's layout, and the command gave
-SIGNOFF PASS with release 1.1's configuration (run ``signoff_refresh``); the own checks,
-the read-back of its views at SS, TT and FF and the south pin order passed after it
-(run ``own_refresh``). That run used ``--record``; the release bars (``--release``) have
-not been run on release 1.1. Release 1.0 (commit 8a60e77) was signed off under the
+Release 1.1 is a candidate, built at commit 68e6222 and not yet released. ``make
+signoff`` from a clean checkout of that commit rebuilt release 1.1's ECO on release 1.0's
+layout, and the command gave SIGNOFF PASS with release 1.1's configuration (run
+``signoff_refresh``); the own checks, the read-back of its views at SS, TT and FF and
+the south pin order passed after it (run ``own_refresh``). The last step of that ``make
+signoff``, the bad cases of the ECO's route check, failed because two broken copies
+could not be written, a fault of the bad-case script and not of the layout, and ``make
+signoff`` ended with exit status 2. Release 1.1 is released when a whole ``make
+signoff`` with the mended script ends with exit status 0. That run used ``--record``;
+the release bars (``--release``) have not been run on release 1.1. Release 1.0 (commit 8a60e77) was signed off under the
 release bars (run ``release_clean``).
 
 Release 1.0 has one known defect that touches software: its refresh measurements are

@@ -9,7 +9,8 @@ and to ``--record``::
    git clone <main> clean && cd clean && ln -s <cache> build
    make signoff
 
-It started at 23:41, under ``/usr/bin/time -v``.
+It started at 23:41, under ``/usr/bin/time -v``, and ended at 05:37 (5 h 55 min) with
+exit status 2, in its last step (see "Route check bad cases").
 
 Layout
 ------
@@ -21,7 +22,7 @@ added ``flow/scripts/refresh_image.py``, which the stage's digest holds with the
 ``refresh_`` scripts, after run ``refresh`` had been stamped. So ``make flow-refresh``
 ran in full into an emptied variant (run ``refresh_clean``, 23:42 to 01:15, 93 min):
 synthesis of release 1.1's RTL, slack before, insertion, the scratch route (299 s,
-5.7 GB in the tool's own line at eight threads), splice, route checks before and after,
+5.7 GB in the tool's own line), splice, route checks before and after,
 the dumps and their comparison, extraction, the six surveys, repair, final report, GDS
 and slack after. Its figures are those of run ``refresh`` (record 31)::
 
@@ -145,5 +146,85 @@ run ``own_eco_l5`` in the integration guide, at SS, TT and FF. The scan chain or
 Route check bad cases
 ---------------------
 
-``make refresh-route-check-bad`` started at 05:08 and had not ended when this record
-was written.
+``make refresh-route-check-bad`` came last (05:08 to 05:37) and failed, so ``make
+signoff`` ended with exit status 2 after 5 h 55 min (21.1 GB of peak resident memory in
+one process, from ``/usr/bin/time -v``). This target had not been run before. Two of
+its four broken copies could not be written::
+
+   move_instance.break.log       [ERROR ODB-0359] Attempt to change the origin of FIRM instance eco_refresh_gate_0
+   widen_route_via.break.log     Error: break_db.tcl, 77 no M2 via on _025616_
+
+The target counted those as failures, as it must, and the checks on the two missing
+copies stopped at reading them (``ORD-0007``). The two copies that were written were
+rejected for their own reasons::
+
+   drop_route_segment   [eco] OPEN _025616_: 2 pins, 2 wire shapes in 2 pieces
+                        NEW: violation type: Min Area | srcs: net:_025616_ ... on Layer M2 (two markers)
+   drop_held_segment    CHANGED _000000_: 1 shapes lost, 0 gained, 0 pins differ
+                        [compare] held nets: 151789 compared, 2960499 shapes, 1 changed
+                        [compare] result: FAIL
+
+Three faults of the target were found in reading its logs: it wrote each bad case's
+reports, routed dump and logs over the ECO's own (``check_drc.rpt``,
+``refresh_routed.dump``, ``6_refresh_check.log``), it printed lines that matched
+``result`` in file paths instead of the checks' verdicts, and it took any failure, a
+crash among them, as a rejection. Commit 6fcf495 mends the break script (the gate's
+FIRM status is lifted for the move and given back; the M2 via is found by its layers,
+since in the wire's operations a via follows its point rather than the path's layer)
+and the target: every bad case now writes into the folder ``bad``, the baseline is
+checked once there, and each broken copy must fail with its own line (``OPEN``,
+``NEW: violation``, ``CHANGED``, ``MOVED eco_refresh_gate_0``).
+
+After the fix, ``make refresh-route-check-bad`` ran alone in the clean clone at commit
+6fcf495 (run ``route_check_bad_a``, 05:39 to 06:08), beside ``make refresh-route-check``
+on the routed database, which wrote the ECO's own reports again and passed (``result:
+open nets 0, DRC markers 0, new DRC markers 0``; ``[compare] held nets: 151789 compared,
+2960499 shapes, 0 changed``; ``[compare] result: PASS``). All four copies were written,
+and three were rejected with their own lines::
+
+   drop_route_segment   [eco] OPEN _025616_: 2 pins, 2 wire shapes in 2 pieces
+                        [eco] result: open nets 1, DRC markers 2, new DRC markers 2
+   widen_route_via      NEW: violation type: Rect Only | srcs: net:_025616_ ... on Layer M2 (three markers)
+                        [eco] result: open nets 0, DRC markers 3, new DRC markers 3
+   drop_held_segment    CHANGED _000000_: 1 shapes lost, 0 gained, 0 pins differ
+                        [compare] held nets: 151789 compared, 2960499 shapes, 1 changed
+                        [compare] result: FAIL
+
+The fourth, ``move_instance``, failed the checks, but not with the line that the target
+expected (``MOVED eco_refresh_gate_0``), so the target failed. Its log shows why: the
+moved gate leaves its pins off their wires, so the route check stops it first
+(``OPEN _025620_``, ``OPEN _063529_``, four new markers), and the comparison, which is
+then not reached, could not have seen it anyway, since a gate that release 1.0 does not
+have has no place to be compared with. Commit 682f564 therefore expects ``OPEN`` for a
+moved ECO gate and adds a fifth case, ``move_held_instance``, which moves a cell of
+release 1.0 that has no pin on the ECO's nets (``_118911_``) one site to the east, which
+only the comparison can see.
+
+Run ``route_check_bad_b`` is ``make refresh-route-check-bad
+REFRESH_BAD_MODES="move_instance move_held_instance"`` in the clean clone at commit
+682f564 (06:10 to 06:34), the two cases that the fix changed or added; the other three
+are those of run ``route_check_bad_a``::
+
+   PASS refresh-route-check-bad: move_instance rejected
+   [eco] OPEN _025620_: 3 pins, 11 wire shapes in 2 pieces
+   [eco] OPEN _063529_: 6 pins, 81 wire shapes in 2 pieces
+   [eco] result: open nets 2, DRC markers 4, new DRC markers 4
+   PASS refresh-route-check-bad: move_held_instance rejected
+       MOVED _118911_: INVx1_ASAP7_75t_SL 331884 64800 R0 PLACED -> INVx1_ASAP7_75t_SL 331938 64800 R0 PLACED
+   [eco] result: open nets 0, DRC markers 0, new DRC markers 0
+   [compare] instances: 1394582 before, 1394573 after, 1 moved, 0 removed, 0 added, 15 listed as the ECO's own
+   [compare] result: FAIL
+   PASS refresh-route-check-bad: every broken copy fails for its own reason
+
+So each of the five broken copies is rejected for its own reason, in two runs. The
+whole target, all five cases in one run, has not been run, and neither has a whole
+``make signoff`` at a commit with the mended target.
+
+What this run decides
+---------------------
+
+Release 1.1's layout passes the command (SIGNOFF PASS, 29 groups) and every own check,
+the view read-back and the pin order check, from a clean checkout of commit 68e6222.
+That ``make signoff`` ended with exit status 2 in the bad cases of the ECO's route
+check, whose target was faulty. Release 1.1 is released when a whole ``make signoff``
+at a commit with the mended target ends with exit status 0.

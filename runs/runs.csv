@@ -63,3 +63,6 @@ refresh_rtl,3b0d4a2,signoff,,,,,,,,"signoff --only rtl on layout refresh against
 refresh_clean,68e6222,eco,,,,,,,,"make flow-refresh inside make signoff in a clean clone of 68e6222 (stamp of variant refresh differed after refresh_image.py was added): same figures as run refresh: 10 nets routed (299 s, 5.7 GB), 0 open, 0 new router markers, held nets unchanged, 6 threshold swaps, no hold buffer, busy D pins +35.11 ps setup at SS and +39.46 ps hold at FF; 93 min; record 32"
 signoff_refresh,68e6222,signoff,0.003,,0.004,0,pass,127920,22177,"signoff run signoff/maizet_prach_refresh.toml --record in make signoff from a clean clone of 68e6222 (release 1.1): SIGNOFF PASS, 29 groups passed, antenna, rebuilt, levels, faults, record N/A; bench 18 of 18 with refresh_reset; frozen 6 of 6, cells_added 3, nets_rerouted 10; goals 5 of 5; 2 h 17 min; record 32"
 own_refresh,68e6222,own_checks,,,,,,,,"make own-checks, views-check, views-check-bad, pin-order and pin-order-bad on release 1.1 (variant refresh) in make signoff from a clean clone of 68e6222: PASS own checks (four-state on release 1.1's RTL and the netlist, scan shift of 8 chains, floorplan, 1463 reset-crossing paths all bounded, clock slew 55.7 ps at TT, SLVT 12.6%, core_clk 90.5 ps skew and 486.9 ps insertion at SS), views read back within 1.9 ps at SS, TT and FF, south pin order, both bad cases rejected; record 32"
+make_signoff_refresh,68e6222,signoff,,,,,,,,"make signoff (release 1.1, --record) in a clean clone of 68e6222: base and release 1.0 stamps matched, release 1.1's ECO rebuilt (refresh_clean), views, command SIGNOFF PASS (signoff_refresh), own checks, view read-back and pin order with their bad cases pass (own_refresh); refresh-route-check-bad failed (two broken copies could not be written), exit status 2 after 5 h 55 min, 21.1 GB peak in one process; record 32"
+route_check_bad_a,6fcf495,own_checks,,,,,,,,"make refresh-route-check-bad alone in the clean clone after the fix of the break script and target: drop_route_segment (OPEN), widen_route_via (NEW markers) and drop_held_segment (CHANGED) rejected; move_instance failed the checks by its open nets, not with the expected MOVED line, so the target failed; beside it make refresh-route-check wrote the ECO's own reports again and passed; record 32"
+route_check_bad_b,682f564,own_checks,,,,,,,,"make refresh-route-check-bad REFRESH_BAD_MODES='move_instance move_held_instance': a moved ECO gate rejected by its open nets, a moved cell of release 1.0 (_118911_) rejected by the comparison (1 moved); PASS every broken copy fails for its own reason; record 32"

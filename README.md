@@ -10,14 +10,18 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: release 1.1, commit 68e6222, signed off by the command (run
-`signoff_refresh`, record `runs/32_signoff_refresh.rst`).** `make signoff` from a clean
-checkout of that commit built release 1.0's layout (its stamps matched), rebuilt release
-1.1's ECO on it, built the views, and the command gave SIGNOFF PASS with release 1.1's
-configuration, `signoff/maizet_prach_refresh.toml`; every own check, the view read-back,
-the pin order check and their bad cases passed after it. The last step of `make
-signoff`, the bad cases of the ECO's route check, was still running when this was
-written (see Release). The run used `--record`, as `make signoff` does by default; the release
+**Status: release 1.1's layout, built at commit 68e6222, passes the command (SIGNOFF
+PASS, run `signoff_refresh`, record `runs/32_signoff_refresh.rst`), but its `make
+signoff` ended with exit status 2, so release 1.1 is not yet released.** `make signoff`
+from a clean checkout of that commit built release 1.0's layout (its stamps matched),
+rebuilt release 1.1's ECO on it, built the views, and the command gave SIGNOFF PASS with
+release 1.1's configuration, `signoff/maizet_prach_refresh.toml`; every own check, the
+view read-back, the pin order check and their bad cases passed after it. Its last step,
+the bad cases of the ECO's route check, run there for the first time, failed: two of its
+four broken copies could not be written. Commits 6fcf495 and 682f564 mend that target,
+which then rejected each of its five broken copies for its own reason in two runs of
+its own (record 32). A whole `make signoff` from a clean checkout of a commit with that
+fix has not been run. The run used `--record`, as `make signoff` does by default; the release
 bars (`--release`) have not been run on release 1.1.
 
 Release 1.1 is a functional ECO on release 1.0's routed database: a front-end reset now
@@ -106,8 +110,10 @@ Among them:
   view read-back with its bad cases, and the south pin order with its bad case (run
   `own_refresh`).
 
-Open for release 1.1: the release bars. `signoff run --release` has not been run on its
-layout; the one run of the command was `--record`, which wrote the figures that a
+Open for release 1.1: a whole `make signoff` that ends with exit status 0. The one run
+(commit 68e6222) gave SIGNOFF PASS and passed every own check, and ended with status 2
+in the bad cases of the ECO's route check, whose target is mended in commits 6fcf495
+and 682f564 (record 32). The release bars: `signoff run --release` has not been run on its layout; the one run of the command was `--record`, which wrote the figures that a
 release run's `record` group would compare (`runs/signoff.csv`, name
 `maizet_prach_refresh`).
 
@@ -139,6 +145,10 @@ Weaknesses found and not yet mended:
   machine to itself. An ECO with new wires fits only as the scratch route of release
   1.1, cropped to windows around its nets (6.3 GB for ten nets, record 30).
 - The floorplan leaves a thin band of logic east of centre (record 18).
+- The bad cases of release 1.1's route check (`make refresh-route-check-bad`) were
+  first run inside `make signoff` and failed there for faults of their own script
+  (record 32). After the fix each of its five cases was rejected for its own reason,
+  in two separate runs; the five have not run together in one `make signoff`.
 - A stage's content stamp holds every file of its scripts, including those that do not
   change the layout: the picture script of release 1.1, committed after run `refresh`
   was stamped, made `make signoff` in the clean checkout build release 1.1's ECO again
@@ -230,8 +240,9 @@ On release 1.1's layout `refresh`, in `make signoff` from a clean checkout of co
 four-state on release 1.1's RTL and the netlist, scan shift of all eight chains,
 floorplan, reset-crossing bounds (1,463 crossing paths, all bounded), clock tree and
 clock slew, the view read-back within 1.9 ps at SS, TT and FF, the south pin order, and
-the bad cases of both. `make refresh-route-check-bad`, which follows them, had not
-ended when this was written.
+the bad cases of both. `make refresh-route-check-bad`, which follows them, failed in
+that run because two of its broken copies could not be written; after commits 6fcf495
+and 682f564 it rejected each of its five broken copies for its own reason (record 32).
 
 ## Using the repository
 
@@ -306,17 +317,22 @@ and `make views-check` reads back, as `doc/integration.rst` describes.
 
 ### Release 1.1
 
-**Release 1.1 is commit 68e6222.** It rests on run `signoff_refresh` (record
+**Release 1.1 is not released yet; its candidate is commit 68e6222.** It rests on run `signoff_refresh` (record
 `runs/32_signoff_refresh.rst`): `make signoff` in a fresh clone of that commit, with
 `build` linked to this machine's build cache. The stamps of the base layout and of
 release 1.0's layout matched, so neither flow ran again; release 1.1's ECO ran in full
 (93 min) and gave the figures of run `refresh` (record 31); the views were built; the
 command, with `signoff/maizet_prach_refresh.toml` and `--record`, gave SIGNOFF PASS
 (29 groups, 2 h 17 min); and the own checks, the view read-back, the pin order check
-and the bad cases of both passed. The bad cases of the ECO's route check
-(`make refresh-route-check-bad`, four broken copies of the routed database, never run
-before) were still running when this was written, so the exit status of that `make
-signoff` is not yet known. The release bars (`--release`) were not run on this layout.
+and the bad cases of both passed. The bad cases of the ECO's route check (`make
+refresh-route-check-bad`, four broken copies of the routed database, never run before)
+then failed, since two copies could not be written (the ECO's gates are FIRM, and the
+script looked for an M2 via in the wrong place), and `make signoff` ended with exit
+status 2 after 5 h 55 min. Commits 6fcf495 and 682f564 mend the target, and each of its five broken copies was
+then rejected for its own reason in two runs of the target alone (runs
+`route_check_bad_a` and `route_check_bad_b`). Until a whole
+`make signoff` of a commit with that fix ends with exit status 0, release 1.1 is a
+candidate, not a release. The release bars (`--release`) were not run on this layout.
 
 Release 1.1 mends a defect of release 1.0 that the specification now states: a
 front-end reset drops every refresh measurement whose refresh has not been triggered,
@@ -340,7 +356,9 @@ What changed from release 1.0:
 
 The commits after 68e6222 change no source that the layout, the views or the command
 read: they are this README, the integration guide, `runs/signoff.csv` as the run wrote
-it, and the run records.
+it, the run records, and commits 6fcf495 and 682f564, which change only the route check's targets in
+`flow/backend_targets.mk` and its bad-case script `tests/cases/refresh_route/break_db.tcl`,
+neither of which the stamps of the three layouts hold.
 
 ## Layout of the repository
 
