@@ -221,9 +221,12 @@ which the command does not make:
 | Reset-crossing bounds | `scripts/check_exceptions.tcl` | each reset-crossing bound of the functional SDC constrains real paths with positive slack |
 | View read-back | `scripts/views/` (make views-check) | LEF and Liberty load with the block as a black box, and tone and report paths agree with flat timing within 10 ps |
 | South pin order | `scripts/pin_order/check_south.tcl` (make pin-order) | order, pitch, layer and centering of the south pins against the front end's list |
+| ECO route check | `flow/scripts/refresh_check.tcl`, `refresh_compare.py` (make refresh-route-check) | release 1.1's ten nets join every pin and leave no new marker of the router's checker; every other net and cell is as in release 1.0 |
 
 Each was seen to fail on a bad input: `make views-check-bad` and `make pin-order-bad`
-in every `make signoff`, `make flow-check-bad` (a cell in the PLL keep-out) in CI, the
+in every `make signoff`, `make refresh-route-check-bad` (five broken copies of release
+1.1's routed database, runs `route_check_bad_a` and `route_check_bad_b`) in every
+`make signoff` of release 1.1, `make flow-check-bad` (a cell in the PLL keep-out) in CI, the
 four-state and scan-shift checks on the cases in `doc/scan.rst`, the reset-crossing
 check in record 15, and the clock tree and clock slew checks on the first layout
 (record 14).
