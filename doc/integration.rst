@@ -18,7 +18,7 @@ placed cell. Its only wire edits are at 22 of those buffers, where one pin via m
 figures of the outline, the pins, the grid and the clock tree that were measured on
 ``final_l2`` hold for it too.
 
-Release 1.1 (layout ``refresh``, sign-off run ``signoff_refresh``) is an ECO on
+Release 1.1 (layout ``refresh``, release run ``release_refresh`` at commit ec4c1a2) is an ECO on
 ``eco_l5`` that adds three gates in filler sites and reroutes ten nets. Its sign-off
 found ports, pins, pin order, outline, placement and clock tree unchanged against
 ``eco_l5``, and the same slack, power and IR drop; its own checks found the same clock
@@ -259,7 +259,7 @@ abstract with ``tone_valid`` and ``tone_ready`` swapped.
 ``tone_valid`` is the tone input with the least setup slack, and the worst report
 output is ``report_data[3]`` at SS and ``report_data[26]`` at TT and FF (``make
 views-check`` on ``eco_l5``, run ``own_eco_l5``; the same figures, every one, on
-release 1.1's layout ``refresh``, run ``own_refresh``). The hold slack at
+release 1.1's layout ``refresh``, runs ``own_refresh`` and ``own_release_refresh``). The hold slack at
 ``tone_valid`` is negative because the port delay counts from the clock pin here: the
 front end must hold the tone inputs that long after the ``clk_fe`` edge at the pin,
 which is what the model's hold arcs state. The worst functional setup slack at SS and
@@ -293,17 +293,15 @@ Building and checking the views
 Open items
 ----------
 
-Release 1.1 is a candidate, built at commit 68e6222 and not yet released. ``make
-signoff`` from a clean checkout of that commit rebuilt release 1.1's ECO on release 1.0's
-layout, and the command gave SIGNOFF PASS with release 1.1's configuration (run
-``signoff_refresh``); the own checks, the read-back of its views at SS, TT and FF and
-the south pin order passed after it (run ``own_refresh``). The last step of that ``make
-signoff``, the bad cases of the ECO's route check, failed because two broken copies
-could not be written, a fault of the bad-case script and not of the layout, and ``make
-signoff`` ended with exit status 2. Release 1.1 is released when a whole ``make
-signoff`` with the mended script ends with exit status 0. That run used ``--record``;
-the release bars (``--release``) have not been run on release 1.1. Release 1.0 (commit 8a60e77) was signed off under the
-release bars (run ``release_clean``).
+Release 1.1 is commit ec4c1a2. ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of that commit gave SIGNOFF PASS under the release bars with release 1.1's
+configuration (run ``release_refresh``), and the own checks, the read-back of its views
+at SS, TT and FF, the south pin order and the bad cases of the checks passed after it
+(run ``own_release_refresh``); it ended with exit status 0. Its layout is the one that
+``make signoff`` at commit 68e6222 built (run ``refresh_clean``); the release run took it
+by its content stamp. Release 1.0 (commit 8a60e77) was signed off under the release
+bars too (run ``release_clean``), and stays buildable with ``make signoff
+SIGNOFF_VARIANT=eco``, whose command now ends OPEN on its listed defect.
 
 Release 1.0 has one known defect that touches software: its refresh measurements are
 cleared by the core reset only, so a front-end reset (``rst_fe_n``) between a slot's

@@ -66,3 +66,6 @@ own_refresh,68e6222,own_checks,,,,,,,,"make own-checks, views-check, views-check
 make_signoff_refresh,68e6222,signoff,,,,,,,,"make signoff (release 1.1, --record) in a clean clone of 68e6222: base and release 1.0 stamps matched, release 1.1's ECO rebuilt (refresh_clean), views, command SIGNOFF PASS (signoff_refresh), own checks, view read-back and pin order with their bad cases pass (own_refresh); refresh-route-check-bad failed (two broken copies could not be written), exit status 2 after 5 h 55 min, 21.1 GB peak in one process; record 32"
 route_check_bad_a,6fcf495,own_checks,,,,,,,,"make refresh-route-check-bad alone in the clean clone after the fix of the break script and target: drop_route_segment (OPEN), widen_route_via (NEW markers) and drop_held_segment (CHANGED) rejected; move_instance failed the checks by its open nets, not with the expected MOVED line, so the target failed; beside it make refresh-route-check wrote the ECO's own reports again and passed; record 32"
 route_check_bad_b,682f564,own_checks,,,,,,,,"make refresh-route-check-bad REFRESH_BAD_MODES='move_instance move_held_instance': a moved ECO gate rejected by its open nets, a moved cell of release 1.0 (_118911_) rejected by the comparison (1 moved); PASS every broken copy fails for its own reason; record 32"
+release_refresh,ec4c1a2,signoff,0.003,,0.004,0,pass,127920,22177,"signoff run signoff/maizet_prach_refresh.toml --release in make signoff from a clean clone of ec4c1a2 (release 1.1): SIGNOFF PASS under the release bars, 30 groups passed, antenna, rebuilt, levels, faults N/A; record 19 of 19 against the maizet_prach_refresh rows of runs/signoff.csv; every figure equal to signoff_refresh; 2 h 15 min; record 33"
+own_release_refresh,ec4c1a2,own_checks,,,,,,,,"make own-checks, views-check, views-check-bad, pin-order and pin-order-bad on release 1.1 (variant refresh) in make signoff from a clean clone of ec4c1a2: PASS own checks, views read back within 1.9 ps at SS, TT and FF, south pin order, both bad cases rejected; then make refresh-route-check-bad with all five broken copies in one run: each rejected for its own reason; figures equal to own_refresh; record 33"
+make_release_refresh,ec4c1a2,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=--release (release 1.1) in a clean clone of ec4c1a2: base, release 1.0 and release 1.1 stamps matched, views, command SIGNOFF PASS under the release bars (release_refresh), own checks with read-back, pin order and route check bad cases (own_release_refresh); exit status 0 after 4 h 21 min, 20.9 GB peak in one process; release 1.1; record 33"

@@ -10,19 +10,14 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: release 1.1's layout, built at commit 68e6222, passes the command (SIGNOFF
-PASS, run `signoff_refresh`, record `runs/32_signoff_refresh.rst`), but its `make
-signoff` ended with exit status 2, so release 1.1 is not yet released.** `make signoff`
-from a clean checkout of that commit built release 1.0's layout (its stamps matched),
-rebuilt release 1.1's ECO on it, built the views, and the command gave SIGNOFF PASS with
-release 1.1's configuration, `signoff/maizet_prach_refresh.toml`; every own check, the
-view read-back, the pin order check and their bad cases passed after it. Its last step,
-the bad cases of the ECO's route check, run there for the first time, failed: two of its
-four broken copies could not be written. Commits 6fcf495 and 682f564 mend that target,
-which then rejected each of its five broken copies for its own reason in two runs of
-its own (record 32). A whole `make signoff` from a clean checkout of a commit with that
-fix has not been run. The run used `--record`, as `make signoff` does by default; the release
-bars (`--release`) have not been run on release 1.1.
+**Status: release 1.1 is released, commit ec4c1a2.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit ended with exit status 0
+(run `make_release_refresh`, record `runs/33_release_refresh.rst`): release 1.0's and
+release 1.1's layouts stood by their stamps, the views were built, the command gave
+SIGNOFF PASS under the release bars with release 1.1's configuration,
+`signoff/maizet_prach_refresh.toml` (30 groups, `record` 19 of 19 against
+`runs/signoff.csv`), and every own check, the view read-back, the pin order check and
+the bad cases of all three passed after it.
 
 Release 1.1 is a functional ECO on release 1.0's routed database: a front-end reset now
 drops the refresh measurements that have not been triggered (see Release). Three gates
@@ -47,35 +42,37 @@ The picture shows `final_l2`, whose placement both ECO layouts keep.
 ## Targets and results
 
 Figures come from release 1.1's layout, variant `refresh` (run `refresh_clean`, `make
-flow-refresh` on release 1.0's layout `eco_l5`), and from its sign-off run
-`signoff_refresh` and own checks `own_refresh`, both in `make signoff` from a clean
-checkout of commit 68e6222, unless the row names another run. Every figure of the command
-that release 1.0's run `signoff_eco_l5` also measured is equal on the two layouts, apart
-from the wire length (64 um longer) and the synthesis cell count, which is of release
-1.1's RTL (record 32).
+flow-refresh` on release 1.0's layout `eco_l5`, in `make signoff` from a clean checkout
+of commit 68e6222, record 32), and from its release run `release_refresh` and own checks
+`own_release_refresh`, both in `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit ec4c1a2 (record 33), unless the row names another run. Every figure
+of those two runs equals that of runs `signoff_refresh` and `own_refresh` of record 32.
+Every figure of the command that release 1.0's run `signoff_eco_l5` also measured is
+equal on the two layouts, apart from the wire length (64 um longer) and the synthesis
+cell count, which is of release 1.1's RTL (record 32).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | signoff_refresh |
-| Hold, functional mode | 0 | met: +8.2 ps at FF | signoff_refresh |
-| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | signoff_refresh |
-| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | signoff_refresh |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: worst setup slack +3.3 ps at SS (-18.98 ps on `final_l2`) | release_refresh |
+| Hold, functional mode | 0 | met: +8.2 ps at FF | release_refresh |
+| Output hold, shift mode | 0 | met: +3.6 ps at FF, +18.1 ps at TT, +41.7 ps at SS, at `report_data[46]` (-17.4 ps at FF on `eco_l2`) | release_refresh |
+| Hold, shift mode | 0 | met: +6.3 ps at FF (-5.6 ps on `eco_l2`) | release_refresh |
 | New paths of release 1.1 | 0 | busy registers' D pins: setup +35.1 ps at SS, hold +39.5 ps at FF (flow constraints) | refresh_clean |
-| Routing | no marker of the router's checker | met: 0 markers, no open or short (22 `NS Metal` markers on `eco_l3`) | signoff_refresh |
-| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_refresh |
-| ECO size (goals) | release 1.1: 3 cells added, 10 nets rerouted | 3 cells added, 10 nets rerouted, 6 resized, 0 moved | signoff_refresh |
+| Routing | no marker of the router's checker | met: 0 markers, no open or short (22 `NS Metal` markers on `eco_l3`) | release_refresh |
+| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | release_refresh |
+| ECO size (goals) | release 1.1: 3 cells added, 10 nets rerouted | 3 cells added, 10 nets rerouted, 6 resized, 0 moved | release_refresh |
 | Utilization | 52% at 1.6:1 | 52.7% of the core routed (22,510 um2 cells, 19,744 um2 macros) | final_l2 |
-| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_refresh bench |
-| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_refresh bench |
-| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | signoff_refresh |
-| SLVT share | at most 35% of cells | 12.6% of 149,766 standard cells (149,763 on release 1.0) | own_refresh |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass: 98.9% lines, 98.2% branches, 93.3% and 95% of mutants; 3 survivors listed below | signoff_refresh |
-| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS, as on release 1.0 | own_refresh |
-| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | signoff_refresh, own_refresh |
-| Electrical | Liberty's and the SDC's limits | pass | signoff_refresh |
-| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `refresh` | final_l2, signoff_refresh |
-| Power at the workload | | 115.4 mW, estimate | signoff_refresh |
-| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | signoff_refresh |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | release_refresh bench |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | release_refresh bench |
+| Cells | 1.5 times the planned cells (size check) | about 128,000 cells at synthesis; size passes | release_refresh |
+| SLVT share | at most 35% of cells | 12.6% of 149,766 standard cells (149,763 on release 1.0) | own_release_refresh |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass: 98.9% lines, 98.2% branches, 93.3% and 95% of mutants; 3 survivors listed below | release_refresh |
+| Core clock tree | 100 ps skew, 500 ps insertion | 90.5 ps skew and 486.9 ps insertion at SS, as on release 1.0 | own_release_refresh |
+| Clock slew at register pins | 60 ps at TT | every pin within 60 ps in both modes (55.7 ps) | release_refresh, own_release_refresh |
+| Electrical | Liberty's and the SDC's limits | pass | release_refresh |
+| Detailed route | no violation | 0 violations after 7 iterations on `final_l2`; 930.6 mm of wire; DRC and LVS pass on `refresh` | final_l2, release_refresh |
+| Power at the workload | | 115.4 mW, estimate | release_refresh |
+| Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | release_refresh |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
@@ -84,10 +81,10 @@ SRAM is an estimate, and so are the macros' share of the power and the IR drop.
 
 ## What is closed and what is open
 
-Closed on release 1.1 (layout `refresh`): run `signoff_refresh` gave SIGNOFF PASS, 29
-groups passing and antenna, rebuilt, levels, faults and record not applicable (record is
-not judged under `--record`), with no pending row that applies to its configuration.
-Among them:
+Closed on release 1.1 (layout `refresh`): run `release_refresh` gave SIGNOFF PASS under
+the release bars, 30 groups passing (`record` among them, 19 of 19 against
+`runs/signoff.csv`) and antenna, rebuilt, levels and faults not applicable, with no
+pending row that applies to its configuration. Among them:
 
 - Function: lock, design, bench (18 runs, `refresh_reset` among them), coverage and
   mutants pass on release 1.1's RTL (the frozen RTL with `eco/rtl.patch` and
@@ -107,15 +104,13 @@ Among them:
   against 2%, and 0.26% and 0.68% on the PLL's pair.
 - Own checks: four-state (release 1.1's RTL and the netlist), scan shift of all eight
   chains, floorplan, reset-crossing bounds, the clock tree and the clock slew at TT, the
-  view read-back with its bad cases, and the south pin order with its bad case (run
-  `own_refresh`).
+  view read-back with its bad cases, the south pin order with its bad case, and the
+  ECO's route check with its five bad cases (run `own_release_refresh`).
 
-Open for release 1.1: a whole `make signoff` that ends with exit status 0. The one run
-(commit 68e6222) gave SIGNOFF PASS and passed every own check, and ended with status 2
-in the bad cases of the ECO's route check, whose target is mended in commits 6fcf495
-and 682f564 (record 32). The release bars: `signoff run --release` has not been run on its layout; the one run of the command was `--record`, which wrote the figures that a
-release run's `record` group would compare (`runs/signoff.csv`, name
-`maizet_prach_refresh`).
+Open for release 1.1: nothing that its configuration judges. Its layout was last built
+in full by run `refresh_clean` (commit 68e6222, record 32); the release run at commit
+ec4c1a2 took it by its stamp. No `make signoff` of release 1.1 from an empty build
+folder has been run.
 
 Open for release 1.0 and the base layout: the bench run `refresh_reset`, which release
 1.0's RTL fails, and the coverage and mutants that it stops, are listed in
@@ -145,10 +140,6 @@ Weaknesses found and not yet mended:
   machine to itself. An ECO with new wires fits only as the scratch route of release
   1.1, cropped to windows around its nets (6.3 GB for ten nets, record 30).
 - The floorplan leaves a thin band of logic east of centre (record 18).
-- The bad cases of release 1.1's route check (`make refresh-route-check-bad`) were
-  first run inside `make signoff` and failed there for faults of their own script
-  (record 32). After the fix each of its five cases was rejected for its own reason,
-  in two separate runs; the five have not run together in one `make signoff`.
 - A stage's content stamp holds every file of its scripts, including those that do not
   change the layout: the picture script of release 1.1, committed after run `refresh`
   was stamped, made `make signoff` in the clean checkout build release 1.1's ECO again
@@ -225,7 +216,7 @@ which the command does not make:
 
 Each was seen to fail on a bad input: `make views-check-bad` and `make pin-order-bad`
 in every `make signoff`, `make refresh-route-check-bad` (five broken copies of release
-1.1's routed database, runs `route_check_bad_a` and `route_check_bad_b`) in every
+1.1's routed database, all five rejected in run `own_release_refresh`) in every
 `make signoff` of release 1.1, `make flow-check-bad` (a cell in the PLL keep-out) in CI, the
 four-state and scan-shift checks on the cases in `doc/scan.rst`, the reset-crossing
 check in record 15, and the clock tree and clock slew checks on the first layout
@@ -238,14 +229,15 @@ own-checks FLOW_VARIANT=eco_pt`, "PASS own checks", run `own_eco_l5`). The views
 back within 1.9 ps at SS, TT and FF, the south pin order passes, and both bad cases
 fail as they must (record 26).
 
-On release 1.1's layout `refresh`, in `make signoff` from a clean checkout of commit
-68e6222 (run `own_refresh`, record 32), the same checks pass with the same figures:
-four-state on release 1.1's RTL and the netlist, scan shift of all eight chains,
-floorplan, reset-crossing bounds (1,463 crossing paths, all bounded), clock tree and
-clock slew, the view read-back within 1.9 ps at SS, TT and FF, the south pin order, and
-the bad cases of both. `make refresh-route-check-bad`, which follows them, failed in
-that run because two of its broken copies could not be written; after commits 6fcf495
-and 682f564 it rejected each of its five broken copies for its own reason (record 32).
+On release 1.1's layout `refresh`, in `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit ec4c1a2 (run `own_release_refresh`, record 33), the same checks
+pass with the same figures: four-state on release 1.1's RTL and the netlist, scan shift
+of all eight chains, floorplan, reset-crossing bounds (1,463 crossing paths, all
+bounded), clock tree and clock slew, the view read-back within 1.9 ps at SS, TT and FF,
+the south pin order, and the bad cases of both. `make refresh-route-check-bad` followed
+them and rejected each of its five broken copies for its own reason in one run. In the
+earlier run at commit 68e6222 (record 32) that target had failed, because two of its
+broken copies could not be written; commits 6fcf495 and 682f564 mended it.
 
 ## Using the repository
 
@@ -263,8 +255,8 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells (with their pin vias moved onto the new pins where needed), final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V); skipped when the variant's stamp matches |
 | `make stamp-check` | the content stamps' test, on a matching and a differing digest (part of `make test`) |
 | `make eco-rtl` | applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco`, which release 1.0's sign-off configuration reads |
-| `make views` | the hand-off views of the ECO layout into `build/views` (`VIEWS_VARIANT=base` for the base layout) |
-| `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
+| `make views VIEWS_VARIANT=refresh` | the hand-off views of release 1.1 into `build/views`, as `make signoff` builds them (without the variable, release 1.0's layout `eco`; `VIEWS_VARIANT=base` for the base layout) |
+| `make own-checks FLOW_VARIANT=refresh` | the own checks on release 1.1's layout (`FLOW_VARIANT=eco` for release 1.0's) |
 | `make bench` | the top-level testbench on the RTL, every case |
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -312,30 +304,35 @@ signoff` ended with exit status 0 after 4 h 45 min. This is the one `signoff run
 only earlier one, on layout `eco_l3` (run `release_eco_l3`, record 23), failed on
 `routing` and on a stale pending row.
 
-The commits after 8a60e77 change no source that the layout, the views or the command
-read: commit cdc78d8 makes `make -n` refuse the targets whose recipe lines would run
-the tools under a dry run, and the rest are this README, the guide's open items and the
-run records. The hand-off views are those that `make views` builds from layout `eco_l5`
-and `make views-check` reads back, as `doc/integration.rst` describes.
+The commits after 8a60e77 change no source that release 1.0's layout reads: its stamp
+matched in the release run of release 1.1 at commit ec4c1a2 (record 33). They add
+release 1.1 (its patch, ECO scripts, configuration and bench case), make `make -n`
+refuse the targets whose recipe lines would run the tools under a dry run (commit
+cdc78d8), and list release 1.0's miss of the bench run `refresh_reset` in
+`signoff/pending`, so that `make signoff SIGNOFF_VARIANT=eco` now ends OPEN. Release
+1.0's hand-off views are those that `make views VIEWS_VARIANT=eco` builds from layout
+`eco_l5` and `make views-check` reads back, as `doc/integration.rst` describes.
 
 ### Release 1.1
 
-**Release 1.1 is not released yet; its candidate is commit 68e6222.** It rests on run `signoff_refresh` (record
-`runs/32_signoff_refresh.rst`): `make signoff` in a fresh clone of that commit, with
-`build` linked to this machine's build cache. The stamps of the base layout and of
-release 1.0's layout matched, so neither flow ran again; release 1.1's ECO ran in full
-(93 min) and gave the figures of run `refresh` (record 31); the views were built; the
-command, with `signoff/maizet_prach_refresh.toml` and `--record`, gave SIGNOFF PASS
-(29 groups, 2 h 17 min); and the own checks, the view read-back, the pin order check
-and the bad cases of both passed. The bad cases of the ECO's route check (`make
-refresh-route-check-bad`, four broken copies of the routed database, never run before)
-then failed, since two copies could not be written (the ECO's gates are FIRM, and the
-script looked for an M2 via in the wrong place), and `make signoff` ended with exit
-status 2 after 5 h 55 min. Commits 6fcf495 and 682f564 mend the target, and each of its five broken copies was
-then rejected for its own reason in two runs of the target alone (runs
-`route_check_bad_a` and `route_check_bad_b`). Until a whole
-`make signoff` of a commit with that fix ends with exit status 0, release 1.1 is a
-candidate, not a release. The release bars (`--release`) were not run on this layout.
+**Release 1.1 is commit ec4c1a2.** It rests on run `make_release_refresh` (record
+`runs/33_release_refresh.rst`): `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of that commit, with `build` linked to this machine's build cache. The stamps of the base
+layout, of release 1.0's layout and of release 1.1's layout matched, so no flow ran
+again: release 1.1's layout is the one that `make signoff` at commit 68e6222 built in
+full (run `refresh_clean`, 93 min, the figures of run `refresh`, record 32). The views
+were built; the command, with `signoff/maizet_prach_refresh.toml` and `--release`, gave
+SIGNOFF PASS under the release bars (run `release_refresh`, 30 groups, 2 h 15 min), its
+`record` group finding all 17 figures that run `signoff_refresh` wrote in
+`runs/signoff.csv`; and the own checks, the view read-back, the pin order check, the bad
+cases of both and the five bad cases of the ECO's route check passed (run
+`own_release_refresh`). `make signoff` ended with exit status 0 after 4 h 21 min.
+
+The earlier `make signoff` of the candidate commit 68e6222 (`--record`, record 32) gave
+SIGNOFF PASS and passed every own check, but ended with exit status 2 in the route
+check's bad cases, whose script could not write two of its broken copies. Commits
+6fcf495 and 682f564 mended that target; they change no file that the three layouts'
+stamps, the views or the command read.
 
 Release 1.1 mends a defect of release 1.0 that the specification now states: a
 front-end reset drops every refresh measurement whose refresh has not been triggered,
@@ -357,11 +354,8 @@ What changed from release 1.0:
 - Cells: three `OA21x2_ASAP7_75t_L` gates added (`eco_refresh_gate_0..2`), six cells
   swapped to a slower threshold voltage of the same footprint for hold; no cell moved.
 
-The commits after 68e6222 change no source that the layout, the views or the command
-read: they are this README, the integration guide, `runs/signoff.csv` as the run wrote
-it, the run records, and commits 6fcf495 and 682f564, which change only the route check's targets in
-`flow/backend_targets.mk` and its bad-case script `tests/cases/refresh_route/break_db.tcl`,
-neither of which the stamps of the three layouts hold.
+The commits after ec4c1a2 change no source that the layout, the views or the command
+read: they are this README, the integration guide and the run records.
 
 ## Layout of the repository
 
