@@ -125,6 +125,16 @@ module maizet_correlator_sequencer #(
     return mask;
   endfunction
 
+  // lanes that carry an antenna in every round of a slot
+  function automatic logic [LANES-1:0] lanes_in_every_round();
+    logic [LANES-1:0] mask;
+    mask = '1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      mask &= lanes_with_antenna(2'(round));
+    end
+    return mask;
+  endfunction
+
   function automatic logic [3:0] antennas_of(input logic [1:0] round);
     logic [3:0] mask;
     mask = '0;
@@ -386,6 +396,7 @@ module maizet_correlator_sequencer #(
   bin_tag_t tag_stage1;
   logic     valid_stage0;
   logic     valid_stage1;
+  logic [LANES-1:0] lane_valid_q;
 
   always_comb begin
     s1_tag.index = s1_bin;
@@ -415,9 +426,15 @@ module maizet_correlator_sequencer #(
       bin_first <= tag_stage1.first;
       bin_last <= tag_stage1.last;
       bin_buffer <= tag_stage1.buffer;
-      bin_lane_valid <= tag_stage1.lanes;
+      lane_valid_q <= tag_stage1.lanes;
     end
   end
+
+  // A lane that carries an antenna in every round is valid with every bin. It is
+  // driven as a constant, since its register would only ever load 1 and has no reset.
+  localparam logic [LANES-1:0] LANES_ALWAYS_VALID = lanes_in_every_round();
+
+  assign bin_lane_valid = lane_valid_q | LANES_ALWAYS_VALID;
 
   // last load of the slot has been read into the port registers
   always_ff @(posedge clk) begin

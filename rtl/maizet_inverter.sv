@@ -2,6 +2,7 @@
 module maizet_inverter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         abort_n,
   input  logic         test_enable,
   input  logic         refresh_trigger,
   input  logic [3:0]   refresh_load_shift,
@@ -420,6 +421,11 @@ module maizet_inverter (
         if (meas_open[k]) begin
           meas_busy[k] <= 1'b1;
           meas_count[k] <= 16'd1;
+        end
+        // An aborted slot never triggers its refresh, so a front-end reset drops every
+        // measurement that has not been triggered by the end of this cycle.
+        if (!abort_n && !meas_triggered[k] && !meas_bind[k]) begin
+          meas_busy[k] <= 1'b0;
         end
       end
     end

@@ -354,6 +354,7 @@ module maizet_prach
   maizet_inverter u_inverter (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .abort_n            (core_abort_n),
     .test_enable        (scan_en),
     .refresh_trigger    (refresh_trigger),
     .refresh_load_shift (refresh_load_shift),
