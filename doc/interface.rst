@@ -105,7 +105,7 @@ Every report is 64 bits. Bits 63:62 give its kind.
    63:62 1
    61:56 slot sequence number
    55    1 if the slot closed on a sequence error; detection was skipped
-   54    occasion 1 empty
+   54    occasion 1 empty (0 if the slot closed before its tone (0, 0, 1))
    53    occasion 0 empty
    52:49 repetitions N of the slot
    48:38 number of detection reports of the slot
@@ -134,21 +134,25 @@ with ``apb_pslverr``.
    ======= ====================== ==== =================================================================== ============================================================
    0x000   ``ID``                 RO   0x4D5A0101 [31:16] 0x4D5A, [11:8] TRANSFORM_LANES, [7:0] revision 1
    0x004   ``PLL_CONTROL``        RW   0                                                                   [0] ENABLE, [1] LOCKED (read only), [2] CORE_READY (read
-                                                                                                           only: the core is out of reset)
+                                                                                                           only: the core is out of reset); writes to LOCKED and
+                                                                                                           CORE_READY are ignored
    0x008   ``PLL_CONFIG``         RW   0x208D                                                              [15:10] integer and [9:0] fraction of the feedback divider
    0x010   ``SLOT_CONFIG``        RW   0x8401                                                              [3:0] REPETITIONS (1 to 12), [6:4] ROOTS minus 1,
                                                                                                            [11:8] LOAD_SHIFT, [15:12] WHITEN_GAIN
    0x014   ``DETECT_THRESHOLD``   RW   0x400                                                               [15:0] SCALE, unsigned, 8 fractional bits
    0x018   ``DETECT_WINDOW``      RW   0x400004                                                            [8:0] WIDTH (1 to 256), [22:16] COUNT (1 to 64)
-   0x020   ``ROOT_ADDRESS``       RW   0                                                                   [7:0] tone index, [9:8] table
+   0x020   ``ROOT_ADDRESS``       RW   0                                                                   [7:0] tone index (0 to 255), [9:8] table
    0x024   ``ROOT_DATA_LOW``      RW   0                                                                   bits 31:0 of the staged root word
    0x028   ``ROOT_DATA_HIGH``     RW   0                                                                   bits 63:32 of the staged root word
    0x030   ``STATUS``             core 0                                                                   [0] a slot is open or in the correlator or detector,
-                                                                                                           [1] a refresh is active or pending, [2] current factor bank
+                                                                                                           [1] a refresh is active or pending, [2] current factor bank;
+                                                                                                           the identity refresh sets bits 1 and 2 after the core leaves
+                                                                                                           reset
    0x034   ``SLOTS_GOOD``         core 0                                                                   end-of-slot reports sent without the error flag
    0x038   ``SLOTS_ERROR``        core 0                                                                   end-of-slot reports sent with the error flag
    0x03C   ``DETECTIONS``         core 0                                                                   detection reports sent
-   0x040   ``REFRESHES``          core 0                                                                   refreshes completed
+   0x040   ``REFRESHES``          core 0                                                                   refreshes completed, the identity refresh after a core reset
+                                                                                                           included
    0x044   ``REFRESH_MAX_CYCLES`` core 0                                                                   [15:0] longest time, in core cycles, from the last tone of a
                                                                                                            slot with an empty occasion to the last factor write of its
                                                                                                            refresh, saturating; a front-end reset keeps the value and
@@ -157,7 +161,8 @@ with ``apb_pslverr``.
 
 The reset value of ``SLOT_CONFIG`` gives one repetition, one root, a loading shift of 4
 and a whitening gain of 8. The counters ``SLOTS_GOOD`` to ``REFRESHES`` are 32 bits wide
-and wrap, and they return to 0 on a core reset only.
+and wrap, and they return to 0 on a core reset only. Reports are counted as they enter
+the report FIFO, so reports that ``rst_fe_n`` empties from it are counted.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -188,9 +193,10 @@ Root tables
 The root tables are written and read through a 64-bit staging register. To write, set
 ``ROOT_ADDRESS``, write ``ROOT_DATA_LOW``, then write ``ROOT_DATA_HIGH``: the second write
 commits the 64-bit word to table ``ROOT_ADDRESS.TABLE`` at the tone index, and then adds 1
-to the tone index. To read, set ``ROOT_ADDRESS`` and read ``ROOT_DATA_LOW``: that read
+to the tone index, wrapping from 255 to 0 within the table. To read, set ``ROOT_ADDRESS`` and read ``ROOT_DATA_LOW``: that read
 fetches the word into the staging register and returns its low half. A read of
-``ROOT_DATA_HIGH`` returns the staged high half and adds 1 to the tone index. Word k of
+``ROOT_DATA_HIGH`` returns the staged high half and adds 1 to the tone index, wrapping from 255 to 0 within
+the table. Word k of
 table m holds root 2m in bits 31:0 and root 2m+1 in bits 63:32, each with I in the low 16
 bits. A root table access waits for a cycle in which no lane reads the tables, so change
 the tables only while ``STATUS`` bit 0 is 0.

@@ -20,8 +20,9 @@ Tones enter from the front end on ``clk_fe`` through an asynchronous FIFO into t
 clock domain. The extractor accumulates the repetitions of one slot into a bank of tone
 buffers (one 256x128 SRAM per antenna and bank, both occasions in one word). While it
 does so, the covariance accumulator adds the sample covariance of every empty occasion
-into a 4x4 Hermitian matrix per 12-tone sub-band. When a slot closes, the inverter
-refreshes the whitening factor of every sub-band, and the correlator whitens the closed
+into a 4x4 Hermitian matrix per 12-tone sub-band. When a slot that wrote at least one
+covariance update closes, good or with an error, the inverter refreshes the whitening
+factor of every sub-band, and the correlator whitens the closed
 bank in place, multiplies each antenna's tones by the conjugate of each root and
 runs 256-point inverse DFTs on the transform lanes. The detector adds the antenna powers
 into a delay profile, compares the peak of each cyclic-shift window against a threshold
