@@ -9,15 +9,14 @@ include flow/flow.mk
 # make -n still runs every recipe line that calls $(MAKE). In these targets such a
 # line also runs the command, the own checks or the ECO's stamp, so a dry run of them
 # would judge or stamp a layout that it has not built: it is refused.
-DRY_RUN_REFUSED = signoff own-checks flow-eco flow-refresh clock-slew
+DRY_RUN_REFUSED = signoff own-checks flow-eco clock-slew
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 ifneq ($(filter $(DRY_RUN_REFUSED),$(MAKECMDGOALS)),)
 $(error make -n would run the tools in $(filter $(DRY_RUN_REFUSED),$(MAKECMDGOALS)): run it without -n)
 endif
 endif
 
-.PHONY: all test model-check stamp-check cases bench unit four-state signoff-ci signoff-early signoff own-checks eco-rtl \
-  refresh-rtl patched-rtl clean
+.PHONY: all test model-check stamp-check cases bench unit four-state signoff-ci signoff-early signoff own-checks clean
 
 all: bench
 
@@ -56,12 +55,10 @@ four-state:
 	bash scripts/four_state/run.sh rtl
 
 # the project's own checks on the final layout
-# The ECO layout's RTL is the patched copy of 'make eco-rtl'.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-OWN_RTL_DIR = $(if $(filter base,$(FLOW_VARIANT)),$(CURDIR)/rtl,$(CURDIR)/build/$(FLOW_VARIANT)/rtl)
 own-checks:
 	@failed=0; \
-	RTL_DIR=$(OWN_RTL_DIR) bash scripts/four_state/run.sh rtl || failed=$$((failed + 1)); \
+	bash scripts/four_state/run.sh rtl || failed=$$((failed + 1)); \
 	bash scripts/four_state/run.sh netlist $(FLOW_RESULTS)/6_final.v || failed=$$((failed + 1)); \
 	SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAIN_FILE=$(FLOW_WORK)/reports/asap7/maizet_prach/$(FLOW_VARIANT)/scan_chains.txt \
 	  bash scripts/scan_shift/run.sh || failed=$$((failed + 1)); \
@@ -74,46 +71,16 @@ own-checks:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: $$failed failed"; exit 1; fi
 
-# RTL of the ECO layouts
-# The frozen RTL stays as it is, so that make rebuilds the base layout from it. The
-# RTL changes of each ECO are patches that are applied in order to a copy, which
-# the layout's sign-off configuration names through build/VARIANT/design.json.
-# Release 1.0 (variant eco) takes rtl.patch, release 1.1 (variant refresh) takes
-# refresh_reset.patch after it.
-ECO_PATCHES_eco = eco/rtl.patch
-ECO_PATCHES_refresh = eco/rtl.patch eco/refresh_reset.patch
-ECO_SOURCE_DIR = build/eco
-REFRESH_SOURCE_DIR = build/refresh
-eco-rtl:
-	$(MAKE) patched-rtl RTL_VARIANT=eco
-
-refresh-rtl:
-	$(MAKE) patched-rtl RTL_VARIANT=refresh
-
-patched-rtl:
-	@test -n "$(ECO_PATCHES_$(RTL_VARIANT))" || { echo "patched-rtl: no patches for variant '$(RTL_VARIANT)'"; exit 1; }
-	rm -rf build/$(RTL_VARIANT)/rtl build/$(RTL_VARIANT)/design.json
-	mkdir -p build/$(RTL_VARIANT)
-	cp -r rtl build/$(RTL_VARIANT)/rtl
-	for patch in $(ECO_PATCHES_$(RTL_VARIANT)); do patch -s -d build/$(RTL_VARIANT) -p1 < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py design.json build/$(RTL_VARIANT) > build/$(RTL_VARIANT)/design.json.tmp
-	mv build/$(RTL_VARIANT)/design.json.tmp build/$(RTL_VARIANT)/design.json
-
 # whole sign-off from a clean checkout: layout, views, the command and the own checks
-# Each ECO layout is judged with its own configuration, which adds the frozen table
-# against the layout it starts from. SIGNOFF_VARIANT=eco judges release 1.0 and
-# SIGNOFF_VARIANT=base the base layout.
-SIGNOFF_VARIANT ?= refresh
-SIGNOFF_LAYOUT_refresh = flow-refresh
+# The timing ECO's layout is judged with its own configuration, which adds the
+# frozen table against the base layout. SIGNOFF_VARIANT=base judges the base layout.
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_LAYOUT_eco = flow-eco
 SIGNOFF_LAYOUT_base = flow-final
-SIGNOFF_CONFIG_refresh = signoff/maizet_prach_refresh.toml
 SIGNOFF_CONFIG_eco = signoff/maizet_prach_eco.toml
 SIGNOFF_CONFIG_base = $(SIGNOFF_CONFIG)
-SIGNOFF_SYNTH_refresh = refresh
 SIGNOFF_LAYOUT = $(SIGNOFF_LAYOUT_$(SIGNOFF_VARIANT))
 SIGNOFF_RUN_CONFIG = $(SIGNOFF_CONFIG_$(SIGNOFF_VARIANT))
-SIGNOFF_SYNTH = $(or $(SIGNOFF_SYNTH_$(SIGNOFF_VARIANT)),base)
 # --record renews runs/signoff.csv; SIGNOFF_FLAGS=--release judges the release bars
 # instead (the command takes one or the other), and its record check then compares
 # the figures with the committed runs/signoff.csv.
@@ -121,9 +88,8 @@ SIGNOFF_FLAGS ?= --record
 
 signoff: $(SIGNOFF_LAYOUT)
 	@test -n "$(SIGNOFF_LAYOUT)" || { echo "signoff: no layout named '$(SIGNOFF_VARIANT)'"; exit 1; }
-	$(if $(filter-out base,$(SIGNOFF_VARIANT)),$(MAKE) patched-rtl RTL_VARIANT=$(SIGNOFF_VARIANT))
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_VARIANT)
-	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) -D synth_variant=$(SIGNOFF_SYNTH) \
+	signoff run $(SIGNOFF_RUN_CONFIG) -D variant=$(SIGNOFF_VARIANT) \
 	  $(SIGNOFF_FLAGS) --out build/signoff/maizet_prach; \
 	status=$$?; \
 	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
@@ -131,7 +97,6 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) views-check-bad VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) pin-order VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) pin-order-bad VIEWS_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
-	$(if $(filter refresh,$(SIGNOFF_VARIANT)),$(MAKE) refresh-route-check-bad || status=1;) \
 	exit $$status
 
 # content stamps of the flow's stages, on a good and a bad digest

@@ -1,4 +1,5 @@
-RTL change of release 1.1, applied by 'make eco-rtl' after rtl.patch (patch -p1).
+RTL change of release 1.1, applied after rtl.patch (patch -p1) by 'make refresh-rtl'
+at commit ec4c1a2. rtl/ holds it since.
 
 - maizet_inverter: a front-end reset drops every refresh measurement that has not
   been triggered. An aborted slot never triggers its refresh, so its measurement

@@ -1,6 +1,6 @@
-RTL changes of the ECO layout, applied by 'make eco-rtl' to a copy of rtl/ in
-build/eco/rtl (patch -p1). The frozen rtl/ stays as it is, so that make rebuilds
-the base layout from it. Neither change alters the routed netlist: each writes in
+RTL changes of release 1.0's ECO layout, applied by 'make eco-rtl' to a copy of
+rtl/ in build/eco/rtl (patch -p1) at commits 8a60e77 and ec4c1a2. rtl/ holds them
+since. Neither change alters the routed netlist: each writes in
 the RTL the structure that synthesis built from the frozen RTL.
 
 - maizet_inverter_seed: the seed table is read from the normalised value and its

@@ -33,18 +33,6 @@ ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 # its thread count.
 ROUTE_NUM_CORES ?= 6
 
-# Release 1.1 ECO
-# It starts from release 1.0's final database and writes a variant of its own.
-# The gate and the search for free sites beside the busy registers are set here,
-# and so is the router's thread count, pinned so that runs repeat exactly.
-REFRESH_VARIANT ?= refresh
-REFRESH_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(REFRESH_VARIANT)
-REFRESH_GATE ?= OA21x2_ASAP7_75t_L
-REFRESH_SEARCH_UM ?= 6
-REFRESH_WINDOW_UM ?= 20
-REFRESH_ROUTE_THREADS ?= 4
-REFRESH_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REFRESH_VARIANT)
-
 # Hand-off views
 VIEWS_DIR ?= $(BACKEND_ROOT)/build/views
 VIEWS_VARIANT ?= $(ECO_VARIANT)
@@ -92,15 +80,9 @@ ECO_STAMP_SETTINGS = "BASE=$(FLOW_DIGEST)" "FLOW_VARIANT=$(FLOW_VARIANT)" "ECO_S
   "ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS)" "ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS)" \
   "ECO_SWAP_HOLD_PS=$(ECO_SWAP_HOLD_PS)"
 ECO_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest eco $(ECO_STAMP_SETTINGS))
-REFRESH_STAMP_SETTINGS = "ECO=$(ECO_DIGEST)" "REFRESH_GATE=$(REFRESH_GATE)" \
-  "REFRESH_SEARCH_UM=$(REFRESH_SEARCH_UM)" "REFRESH_ROUTE_THREADS=$(REFRESH_ROUTE_THREADS)" \
-  "REFRESH_WINDOW_UM=$(REFRESH_WINDOW_UM)"
-REFRESH_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest refresh $(REFRESH_STAMP_SETTINGS))
 FLOW_STAMP_FOLDERS = $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT))
 
-.PHONY: flow-cts flow-route flow-final flow-eco flow-eco-run eco-extract eco-repair views views-abstract views-check \
-  flow-refresh flow-refresh-run refresh-synth refresh-insert refresh-route refresh-route-check refresh-route-baseline \
-  refresh-route-compare refresh-route-check-bad route-memory \
+.PHONY: flow-cts flow-route flow-final flow-eco flow-eco-run eco-extract eco-repair views views-abstract views-check route-memory \
   views-check-bad pin-order pin-order-bad pin-table clock-slew flow-stamp-record
 
 # Without a digest (no git, say) make decides by dates alone.
@@ -142,166 +124,6 @@ flow-eco-run:
 	$(MAKE) eco-extract
 	$(MAKE) -j $(ECO_SURVEY_JOBS) $(ECO_SURVEYS)
 	$(MAKE) eco-repair
-
-# Release 1.1 ECO on release 1.0's layout
-flow-refresh: flow-eco
-	@if [ -n "$(REFRESH_DIGEST)" ] && $(STAMP_TOOL) match $(REFRESH_RESULTS) $(REFRESH_DIGEST); then \
-	  echo "flow-refresh: the stamp of $(REFRESH_RESULTS) matches, the ECO layout stands"; \
-	else \
-	  rm -f $(REFRESH_RESULTS)/.flow_stamp; \
-	  $(MAKE) flow-refresh-run && { [ -z "$(REFRESH_DIGEST)" ] || $(STAMP_TOOL) record $(REFRESH_RESULTS) $(REFRESH_DIGEST); }; \
-	fi
-
-flow-refresh-run:
-	rm -rf $(REFRESH_RESULTS) $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/$(REFRESH_VARIANT)
-	mkdir -p $(REFRESH_RESULTS) $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(REFRESH_VARIANT)
-	cp $(ECO_RESULTS)/6_final.odb $(REFRESH_RESULTS)/6_refresh_start.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(REFRESH_RESULTS)/6_eco_base.sdc
-	cp $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/scan_chains.txt \
-	  $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(REFRESH_VARIANT)/scan_chains.txt
-	$(MAKE) refresh-synth
-	$(MAKE) refresh-paths-before-slow refresh-paths-before-fast
-	$(MAKE) refresh-insert
-	$(MAKE) refresh-route
-	$(MAKE) eco-extract ECO_VARIANT=$(REFRESH_VARIANT)
-	$(MAKE) -j $(ECO_SURVEY_JOBS) $(ECO_SURVEYS) ECO_VARIANT=$(REFRESH_VARIANT)
-	$(MAKE) eco-repair ECO_VARIANT=$(REFRESH_VARIANT)
-	$(MAKE) refresh-paths-after-slow refresh-paths-after-fast
-
-# Synthesis of release 1.1's RTL, the netlist that equivalence compares the layout with
-refresh-synth:
-	$(MAKE) -C $(BACKEND_ROOT) refresh-rtl
-	$(REFRESH_MAKE) VERILOG_FILES="$$(ls $(BACKEND_ROOT)/build/refresh/rtl/*.sv | sort | tr '\n' ' ')" synth
-
-refresh-insert:
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_insert.tcl RUN_LOG_NAME_STEM=6_refresh_insert \
-	  REFRESH_GATE=$(REFRESH_GATE) REFRESH_SEARCH_UM=$(REFRESH_SEARCH_UM)
-
-# Route the touched nets with every other wire held
-# The router works on a scratch copy cropped to windows of REFRESH_WINDOW_UM
-# around the nets, in which every other net is special, and the new wires are
-# spliced into the database. The heap sampler records the router's memory.
-REFRESH_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(REFRESH_VARIANT)
-REFRESH_ROUTE_FILES = ECO_NETS=$(REFRESH_RESULTS)/refresh_nets.txt ECO_WIRES=$(REFRESH_RESULTS)/refresh.wires \
-  ECO_REPORT_DIR=$(REFRESH_REPORTS)
-refresh-route:
-	gcc -O2 -Wall -shared -fPIC -o $(REFRESH_RESULTS)/malloc_sampler.so \
-	  $(BACKEND_ROOT)/scripts/memory/malloc_sampler.c -lpthread
-	rm -f $(REFRESH_RESULTS)/refresh_route_heap.csv
-	MALLOC_SAMPLER_OUT=$(REFRESH_RESULTS)/refresh_route_heap.csv MALLOC_SAMPLER_COMMAND=openroad.bin \
-	  MALLOC_SAMPLER_SECONDS=5 LD_PRELOAD=$(REFRESH_RESULTS)/malloc_sampler.so \
-	  $(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_route.tcl RUN_LOG_NAME_STEM=6_refresh_route \
-	  ECO_DB=$(REFRESH_RESULTS)/6_refresh_edit.odb $(REFRESH_ROUTE_FILES) ECO_MARGIN=$(REFRESH_WINDOW_UM) \
-	  ECO_THREADS=$(REFRESH_ROUTE_THREADS)
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_splice.tcl RUN_LOG_NAME_STEM=6_refresh_splice \
-	  ECO_PATCHED_DB=$(REFRESH_RESULTS)/6_refresh_edit.odb $(REFRESH_ROUTE_FILES) \
-	  ECO_OUT_DB=$(REFRESH_RESULTS)/6_eco_base.odb
-	$(MAKE) refresh-route-check
-
-# The new wires join every pin of their nets and leave no marker of the router's
-# checker near them, and every other net and cell is as in release 1.0.
-# Markers that the database had before the new wires, over the same tiles, are
-# listed and not counted. refresh-route-baseline checks the database before the
-# wires and dumps release 1.0's layout; refresh-route-compare checks
-# REFRESH_ROUTE_CHECK_DB against them. The REFRESH_CHECK_ variables say where
-# their reports, dumps and logs go, so that the bad cases below leave the ECO's
-# own reports as they are.
-REFRESH_ROUTE_CHECK_DB ?= $(REFRESH_RESULTS)/6_eco_base.odb
-REFRESH_CHECK_REPORTS ?= $(REFRESH_REPORTS)
-REFRESH_CHECK_BASELINE ?= $(REFRESH_REPORTS)/check_before
-REFRESH_CHECK_DUMPS ?= $(REFRESH_RESULTS)
-REFRESH_CHECK_ROUTED_DUMP ?= $(REFRESH_CHECK_DUMPS)/refresh_routed.dump
-REFRESH_CHECK_STEM ?= 6_refresh
-refresh-route-check:
-	$(MAKE) refresh-route-baseline
-	$(MAKE) refresh-route-compare
-
-refresh-route-baseline:
-	mkdir -p $(REFRESH_CHECK_BASELINE) $(REFRESH_CHECK_DUMPS)
-	printf '# no nets\n' > $(REFRESH_CHECK_DUMPS)/refresh_no_nets.txt
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl \
-	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_check_before \
-	  ECO_CHECK_DB=$(REFRESH_RESULTS)/6_refresh_edit.odb ECO_NETS=$(REFRESH_CHECK_DUMPS)/refresh_no_nets.txt \
-	  ECO_WIRES=$(REFRESH_RESULTS)/refresh.wires ECO_DRC_SCOPE=wires ECO_REPORT_DIR=$(REFRESH_CHECK_BASELINE)
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl \
-	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_dump_start \
-	  ECO_DUMP_DB=$(REFRESH_RESULTS)/6_refresh_start.odb ECO_DUMP_FILE=$(REFRESH_CHECK_DUMPS)/refresh_start.dump
-
-refresh-route-compare:
-	mkdir -p $(REFRESH_CHECK_REPORTS)
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl \
-	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_check \
-	  ECO_CHECK_DB=$(REFRESH_ROUTE_CHECK_DB) ECO_NETS=$(REFRESH_RESULTS)/refresh_nets.txt \
-	  ECO_WIRES=$(REFRESH_RESULTS)/refresh.wires ECO_REPORT_DIR=$(REFRESH_CHECK_REPORTS) ECO_DRC_SCOPE=wires \
-	  ECO_DRC_BASELINE=$(REFRESH_CHECK_BASELINE)/check_drc.rpt
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl \
-	  RUN_LOG_NAME_STEM=$(REFRESH_CHECK_STEM)_dump_routed \
-	  ECO_DUMP_DB=$(REFRESH_ROUTE_CHECK_DB) ECO_DUMP_FILE=$(REFRESH_CHECK_ROUTED_DUMP)
-	python3 $(BACKEND_ROOT)/flow/scripts/refresh_compare.py $(REFRESH_CHECK_DUMPS)/refresh_start.dump \
-	  $(REFRESH_CHECK_ROUTED_DUMP) $(REFRESH_RESULTS)/refresh_nets.txt $(REFRESH_RESULTS)/refresh_cells.txt
-
-# The route checks must fail on broken copies of the routed database, each for its
-# own reason: a routed net missing a segment (an open net), an M2 patch on a
-# routed net (a new marker of the router's checker), a held net missing a segment
-# (a changed held net), a moved ECO gate (its nets open) and a moved cell of
-# release 1.0 away from the ECO's nets (a moved cell). A broken copy that
-# cannot be written, a check that stops without its result line, or a failure
-# without the expected line counts as a failure of this target. Everything goes
-# into REFRESH_BAD_DIR.
-REFRESH_BAD_DIR = $(REFRESH_RESULTS)/bad
-REFRESH_BAD_BREAK = $(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/tests/cases/refresh_route/break_db.tcl \
-  ECO_BREAK_IN=$(REFRESH_RESULTS)/6_eco_base.odb ECO_NETS=$(REFRESH_RESULTS)/refresh_nets.txt \
-  ECO_BREAK_INST=eco_refresh_gate_0
-REFRESH_BAD_CHECK = REFRESH_CHECK_BASELINE=$(REFRESH_BAD_DIR)/check_before REFRESH_CHECK_DUMPS=$(REFRESH_BAD_DIR)
-REFRESH_BAD_MODES = drop_route_segment widen_route_via drop_held_segment move_instance move_held_instance
-refresh-route-check-bad:
-	rm -rf $(REFRESH_BAD_DIR)
-	mkdir -p $(REFRESH_BAD_DIR)
-	@failed=0; \
-	$(MAKE) refresh-route-baseline $(REFRESH_BAD_CHECK) REFRESH_CHECK_STEM=6_refresh_bad \
-	  > $(REFRESH_BAD_DIR)/baseline.log 2>&1 \
-	  || { echo "FAIL refresh-route-check-bad: baseline, see $(REFRESH_BAD_DIR)/baseline.log"; failed=1; }; \
-	for mode in $(REFRESH_BAD_MODES); do \
-	  case $$mode in \
-	    drop_route_segment) expect='^\[eco\].* OPEN _' ;; \
-	    widen_route_via)    expect='^ *NEW: violation' ;; \
-	    drop_held_segment)  expect='^ *CHANGED _' ;; \
-	    move_instance)      expect='^\[eco\].* OPEN _' ;; \
-	    move_held_instance) expect='^ *MOVED ' ;; \
-	    *) echo "FAIL refresh-route-check-bad: no expected line for $$mode"; failed=1; continue ;; \
-	  esac; \
-	  if ! $(REFRESH_BAD_BREAK) RUN_LOG_NAME_STEM=6_refresh_bad_break_$$mode ECO_BREAK_MODE=$$mode \
-	       ECO_BREAK_OUT=$(REFRESH_BAD_DIR)/$$mode.odb > $(REFRESH_BAD_DIR)/$$mode.break.log 2>&1; then \
-	    echo "FAIL refresh-route-check-bad: no broken copy $$mode, see $(REFRESH_BAD_DIR)/$$mode.break.log"; \
-	    failed=1; \
-	  elif $(MAKE) refresh-route-compare $(REFRESH_BAD_CHECK) REFRESH_ROUTE_CHECK_DB=$(REFRESH_BAD_DIR)/$$mode.odb \
-	       REFRESH_CHECK_REPORTS=$(REFRESH_BAD_DIR)/$$mode REFRESH_CHECK_STEM=6_refresh_bad_$$mode \
-	       REFRESH_CHECK_ROUTED_DUMP=$(REFRESH_BAD_DIR)/$$mode.dump > $(REFRESH_BAD_DIR)/$$mode.log 2>&1; then \
-	    echo "FAIL refresh-route-check-bad: the checks passed $$mode"; failed=1; \
-	  elif ! grep -Eq "$$expect" $(REFRESH_BAD_DIR)/$$mode.log; then \
-	    echo "FAIL refresh-route-check-bad: $$mode failed without its expected line, see $(REFRESH_BAD_DIR)/$$mode.log"; \
-	    failed=1; \
-	  else \
-	    echo "PASS refresh-route-check-bad: $$mode rejected"; \
-	    grep -E "$$expect" $(REFRESH_BAD_DIR)/$$mode.log | head -3; \
-	    grep -E '^\[eco\].*result:|^\[compare\] (instances|held nets|result)' $(REFRESH_BAD_DIR)/$$mode.log; \
-	  fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS refresh-route-check-bad: every broken copy fails for its own reason"; \
-	else exit 1; fi
-
-# Slack at the refresh registers and the new gates, on release 1.0 and on the ECO
-REFRESH_PATHS_ODB_before = $(REFRESH_RESULTS)/6_refresh_start.odb
-REFRESH_PATHS_SPEF_before = $(ECO_RESULTS)/6_eco_base.spef
-REFRESH_PATHS_ODB_after = $(REFRESH_RESULTS)/6_final.odb
-REFRESH_PATHS_SPEF_after = $(REFRESH_RESULTS)/6_eco_base.spef
-refresh-paths-%:
-	$(REFRESH_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_paths.tcl RUN_LOG_NAME_STEM=6_refresh_paths_$* \
-	  CORNERS=$(lastword $(subst -, ,$*)) \
-	  REFRESH_PATHS_ODB=$(REFRESH_PATHS_ODB_$(firstword $(subst -, ,$*))) \
-	  REFRESH_PATHS_SPEF=$(REFRESH_PATHS_SPEF_$(firstword $(subst -, ,$*))) \
-	  REFRESH_PATHS_SDC=$(BACKEND_ROOT)/constraints/$(DESIGN_NAME)_func.sdc \
-	  REFRESH_PATHS_OUT=$(REFRESH_RESULTS)/refresh_paths_$(subst -,_,$*).txt
 
 # Memory of the detailed route
 # The flow's route step runs again on a copy of the base layout's global route,

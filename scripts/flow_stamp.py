@@ -33,8 +33,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # What each stage reads, as path prefixes in the repository. 'base' is the
 # implementation flow from synthesis to the routed and finished block; 'eco' is the
-# scripted ECO on it, whose digest also holds the base digest; 'refresh' is the
-# ECO of release 1.1 on the ECO layout, whose digest holds the ECO's.
+# scripted ECO on it, whose digest also holds the base digest. The scripts of
+# release 1.1's ECO (refresh_) are read by no stage.
 SETS = {
     "base": {
         "include": ["rtl/", "constraints/", "design.json", "flow/config.mk", "flow/backend.mk",
@@ -44,10 +44,6 @@ SETS = {
     },
     "eco": {
         "include": ["flow/scripts/eco_"],
-        "exclude": [],
-    },
-    "refresh": {
-        "include": ["flow/scripts/refresh_", "eco/"],
         "exclude": [],
     },
 }

@@ -1,5 +1,5 @@
-# Settings shared by the base layout (maizet_prach.toml) and the ECO layout
-# (maizet_prach_eco.toml), which differ in their RTL and in the frozen table.
+# Settings shared by the base layout (maizet_prach.toml) and the timing ECO layout
+# (maizet_prach_eco.toml), which adds the frozen table.
 include = "signoff/maizet_prach.limits.toml"
 
 # The layout comes from the base flow, or from the ECO variant with -D variant=eco.

@@ -1,5 +1,5 @@
 # Release 1.1 layout
-# Run with -D variant=refresh -D synth_variant=refresh, after 'make refresh-rtl'. It
+# It runs at commit ec4c1a2, whose Makefile builds release 1.1. Run with -D variant=refresh -D synth_variant=refresh, after 'make refresh-rtl'. It
 # shares the base configuration's settings, takes release 1.1's RTL (the frozen RTL
 # with eco/rtl.patch and eco/refresh_reset.patch applied, listed in
 # build/refresh/design.json), compares the layout with the synthesis of that RTL and
