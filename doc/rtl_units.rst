@@ -105,10 +105,13 @@ Extractor to covariance
 one slot are in stream order. ``load_shift`` is the slot's ``LOAD_SHIFT`` on every item.
 The covariance unit pulses ``close_done`` for one cycle once every update of that slot
 is written, with ``close_updated`` = 1 if any was. In the same cycle it pulses
-``refresh_trigger`` with ``refresh_load_shift`` when ``close_updated`` is 1. On
-``abort_n`` the covariance unit drops queued tone items and partial sums, but finishes a
-read-modify-write and a close that it has started. The extractor keeps counting the
-triggers that it sees during an abort.
+``refresh_trigger`` with ``refresh_load_shift`` when ``close_updated`` is 1. While
+``abort_n`` is low the covariance unit accepts no item. If no close is in flight, it drops
+the tones in its pipeline and the held sums that wait for their update, and finishes only
+a read-modify-write that it has started. A close that it has already accepted is finished
+with its slot: every update of that slot is written, including one that waits for a
+refresh, before ``close_done`` and ``refresh_trigger`` pulse. The extractor keeps counting
+the triggers that it sees during an abort.
 
 Covariance and inverter
 -----------------------

@@ -350,8 +350,11 @@ asserted in the core, the measurements whose refresh has not been triggered by t
 of that cycle are dropped. Without this, the next slot's trigger would take the aborted
 slot's measurement and report a time from the wrong slot (release 1.0 reported 11,566
 cycles for a refresh of 813). Note that a slot whose close had already reached the
-covariance unit when the reset arrived still refreshes and counts in ``REFRESHES``, but
-its refresh is not measured when its trigger comes after the reset reached the core.
+covariance unit when the reset arrived still writes every covariance update of the slot,
+then refreshes and counts in ``REFRESHES``, but its refresh is not measured when its
+trigger comes after the reset reached the core. A slot whose close had not reached the
+covariance unit does not refresh, and its updates that were not yet being written when
+the reset arrived are dropped.
 
 Every SRAM output is registered before any logic (the fakeram clock-to-output is 218 ps,
 plus the 10% derate of a view that exists only at the typical corner), and every

@@ -69,6 +69,7 @@ module maizet_covariance
   logic       close_pending;
   logic [1:0] hold_valid;
   logic       close_in_flight;
+  logic       flush;
   logic [1:0] last_in_flight;
   logic       in_contributes;
   logic       samples_busy;
@@ -77,6 +78,12 @@ module maizet_covariance
   logic       accept_tone;
 
   assign close_in_flight = (|close_stage) || close_pending;
+
+  // Drop tones and holds on an abort only while no close is in flight, so that a slot whose close
+  // was accepted writes every update before its refresh. A tone taken behind that close cannot end
+  // a sub-band while the close is in flight, so keeping it writes nothing to the SRAM.
+  assign flush = !abort_n && !close_in_flight;
+
   for (genvar o = 0; o < 2; o++) begin : g_last_in_flight
     assign last_in_flight[o] = (multiply_token.tone && multiply_token.last && (multiply_token.occasion == 1'(o)))
                                || (product_token.tone && product_token.last && (product_token.occasion == 1'(o)))
@@ -117,7 +124,7 @@ module maizet_covariance
       end
       product_token <= multiply_token;
       term_token <= product_token;
-      if (!abort_n) begin
+      if (flush) begin
         product_token.tone <= 1'b0;
         term_token.tone <= 1'b0;
       end
@@ -488,7 +495,7 @@ module maizet_covariance
   end
 
   assign start_read = engine_free && inv_rd_req && !inv_rd_grant;
-  assign start_update = engine_free && !start_read && abort_n && (|update_ok);
+  assign start_update = engine_free && !start_read && !flush && (|update_ok);
   assign start_occasion = !update_ok[0];
   assign close_ready = close_pending && (hold_valid == 2'b00);
 
@@ -534,7 +541,7 @@ module maizet_covariance
           hold_valid[o] <= 1'b1;
         end else if (op_last && !op_read && (op_occasion == 1'(o))) begin
           hold_valid[o] <= 1'b0;
-        end else if (!abort_n && !(op_active && !op_read && (op_occasion == 1'(o)))) begin
+        end else if (flush && !(op_active && !op_read && (op_occasion == 1'(o)))) begin
           hold_valid[o] <= 1'b0;
         end
       end
@@ -550,7 +557,7 @@ module maizet_covariance
         slot_updated <= 1'b1;
       end else if (close_ready) begin
         slot_updated <= 1'b0;
-      end else if (!abort_n && !close_in_flight) begin
+      end else if (flush) begin
         slot_updated <= 1'b0;
       end
     end
