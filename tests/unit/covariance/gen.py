@@ -114,6 +114,16 @@ def build(rng):
     model.drop()
     slot(2, (0, 1))
 
+    # An abort right after an accepted close still writes the slot's updates before its refresh:
+    # first with the last updates in the pipeline, then with one that waits for the slot before
+    slot(1, (1, 1))
+    ops.append((OP_ABORT, 1))
+    model.drop()
+    slot(1, (1, 1))
+    slot(1, (1, 1), cut=30)
+    ops.append((OP_ABORT, 1))
+    model.drop()
+
     # A core reset clears every valid bit
     slot(1, (1, 1), cut=200, error_close=False)
     ops.append((OP_RESET, 0))
