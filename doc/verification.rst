@@ -26,9 +26,11 @@ tone has been taken.
    0x01 APB_WRITE        [43:32] address, [31:0] data, [48] 1 if ``apb_pslverr`` is expected
    0x02 APB_READ         [43:32] address, [31:0] expected data, [95:64] mask of the bits compared,
                          [48] 1 if ``apb_pslverr`` is expected (data is then not compared),
-                         [50] 1 to repeat the read until the compared bits match (a poll)
+                         [50] 1 to repeat the read until the compared bits match (a poll),
+                         [113:112] the orders that expect it (0 for every order)
    0x03 TONE             [141:0] {empty, occasion, symbol[3:0], index[7:0], data[127:0]}
-   0x04 REPORT           [63:0] the next expected report, in order
+   0x04 REPORT           [63:0] the next expected report, in order, [65:64] the orders that
+                         expect it (0 for every order)
    0x05 SYNC             wait until every expected report so far has arrived, then [31:0] more
                          ``clk_fe`` cycles
    0x06 RESET            [2:0] resets to pulse (bit 0 ``rst_core_n``, bit 1 ``rst_fe_n``, bit 2
@@ -46,16 +48,29 @@ tone has been taken.
    0x0B APB_READ_RANGE   [43:32] address, [31:0] least and [95:64] greatest value accepted,
                          unsigned, [49] 1 if 0 is also accepted, [48] 1 if ``apb_pslverr`` is
                          expected (the value is then not compared), [50] 1 if the least value
-                         is raised to the figure of the last poll less [111:96] core cycles
+                         is raised to the figure of the last poll less [111:96] core cycles,
+                         [113:112] the orders that expect it (0 for every order)
    0x0C RESET_AFTER_TONE as RESET, but placed after the last queued tone: the resets are asserted
                          in the ``clk_fe`` cycle that begins [63:48] rising edges after the edge
-                         on which that tone was taken (0 is that edge's own cycle)
+                         on which that tone was taken (0 is that edge's own cycle), or, with
+                         [96] set, exactly [95:64] ps after that edge
+   0x0D ORDERS           [1:0] the orders that are live from here (bit 0 order 0, bit 1 order 1)
    ==== ================ =======================================================================
 
 RESET starts a random time of up to 10 ns after the operation is reached when the seed is
 not 0. RESET_AFTER_TONE starts at a random point inside its ``clk_fe`` cycle when the seed
 is not 0, and 0.1 ns after the cycle's edge otherwise. It makes its own wait for the last
 tone, because the usual wait can end a cycle after the transfer.
+
+Where the specification lets two events inside the core come in either order, and the
+reports or reads depend on it, a case gives the expectations of both orders. ORDERS makes
+both orders live, and each REPORT and read then names the orders that expect it. The
+testbench keeps one queue of expected reports per order. A report or read that fits some
+live orders and not others rules the others out, and the testbench prints the order that
+remains. It fails only when a report or read fits no live order, or when an order has
+received all of its reports and another still expects some, which rules the other out.
+The orders then stay as they are until the next ORDERS, and operations that name every
+order are checked against the live ones.
 
 APB_READ_RANGE checks a register whose value depends on the timing of the crossings and so
 cannot be predicted to the cycle. The generator uses it for ``REFRESH_MAX_CYCLES`` wherever a
@@ -145,6 +160,9 @@ that kind.
                  tone to past its close, each followed by a clean slot and a range read of
                  ``REFRESH_MAX_CYCLES``, then two back-to-back slots whose second refresh
                  waits behind the first, bounded from below by a poll of ``STATUS``
+   close_reset   a front-end reset while an empty slot's close passes to the covariance unit,
+                 then an occupied slot whose reports and ``REFRESHES`` must fit one of the two
+                 orders that the specification allows
    ============= =============================================================================
 
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
@@ -309,3 +327,30 @@ release 1.0 and 8.7 and 7.1 s on release 1.1, and building the testbench took ab
 more. On ``rtl/`` every other case passes, ``crossing`` with seed 2 included, and a
 scratch case with the pair alone passes on ``rtl/`` and on release 1.0 (1,042 read,
 least value 955).
+
+A front-end reset after a slot's close
+--------------------------------------
+
+A front-end reset that comes just after a slot's last tone can reach the core before or
+after the slot's close reaches the covariance unit (specification, sections "Ordering
+rules inside the core" and "Budgets"). In the first order the slot does not refresh and
+``REFRESHES`` does not count it. In the second every covariance update of the slot is
+written, then the refresh runs and is counted. Any other outcome, such as a refresh that
+misses the slot's last update, is an error.
+
+The case ``close_reset`` has four parts, each after a core reset and the identity refresh
+that follows it. The configuration is N = 1, one root, ``LOAD_SHIFT`` 4, gain 8, threshold
+0x400 and 16 windows of 16. A slot X with both occasions empty is sent at one tone per
+``clk_fe`` cycle, and ``rst_fe_n`` is asserted for 8 ``clk_fe`` cycles, 4, 5 or 6 cycles
+after X's last tone is taken, at a point inside the cycle that the seed picks. In the
+fourth part X follows another empty slot without a gap, so that X's occasion 1 updates wait
+for that slot's refresh, and the reset comes exactly 10 ns after X's last tone. Each part
+then waits 2 us, sends a slot Z with one preamble in each occasion, and reads
+``REFRESHES``.
+
+Z has no empty occasion, so it is whitened with the factors of X's refresh in the second
+order and with the factors before it in the first (the identity, or the refresh of the
+slot before X). The generator follows both orders in the model from the reset on (ORDERS),
+and Z's reports and ``REFRESHES`` differ between them in every part. In the first order the
+covariance holds an unknown part of X's updates, so the generator stops if a refresh
+would read it before the next core reset.

@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import copy
 import filecmp
 import math
 import os
@@ -47,6 +48,12 @@ FIGURE = 0x09
 TONE_MODE = 0x0A
 APB_READ_RANGE = 0x0B
 RESET_AFTER_TONE = 0x0C
+ORDERS = 0x0D
+
+# Orders that the block may follow after a front-end reset, as a mask (0 names every order)
+EVERY_ORDER = 0
+ORDER_NOT_REACHED = 1
+ORDER_REACHED = 2
 
 # Reset masks and minimum lengths in ps
 CORE = 1
@@ -81,9 +88,13 @@ def zadoff_chu_tones(u):
     return tones
 
 
+def root_values(tones_of_roots):
+    return [[(arith.sat(round(ROOT_AMPLITUDE * v.real), 16), arith.sat(round(ROOT_AMPLITUDE * v.imag), 16))
+             for v in tones] for tones in tones_of_roots]
+
+
 ZC_TONES = [zadoff_chu_tones(u) for u in ROOT_SEQUENCES]
-ROOT_VALUES = [[(arith.sat(round(ROOT_AMPLITUDE * v.real), 16), arith.sat(round(ROOT_AMPLITUDE * v.imag), 16))
-                for v in tones] for tones in ZC_TONES]
+ROOT_VALUES = root_values(ZC_TONES)
 
 
 def quantize(value):
@@ -129,16 +140,17 @@ class Scene:
 class Preamble:
     """One UE: root entry, target bin, and a static channel per antenna."""
 
-    def __init__(self, rng, root, target_bin, amplitude):
+    def __init__(self, rng, root, target_bin, amplitude, root_tones=ZC_TONES):
         self.root = root
         self.target_bin = target_bin
         self.amplitude = amplitude
+        self.root_tones = root_tones[root]
         self.delay = [target_bin * 139.0 / 256.0 + rng.uniform(0.0, 0.3) for _ in range(4)]
         self.gain = [rng.uniform(0.6, 1.3) * cmath.exp(1j * rng.uniform(0, 2 * math.pi)) for _ in range(4)]
 
     def tone(self, antenna, index):
         ramp = cmath.exp(-2j * math.pi * index * self.delay[antenna] / 139.0)
-        return self.amplitude * self.gain[antenna] * ZC_TONES[self.root][index] * ramp
+        return self.amplitude * self.gain[antenna] * self.root_tones[index] * ramp
 
 
 class Case:
@@ -153,6 +165,11 @@ class Case:
         self.transforms = 0
         self.expect_reports = True
         self.small_pivots = []
+        self.root_tones = ZC_TONES
+        self.root_values = ROOT_VALUES
+        self.orders = None
+        self.refreshes_at_fork = None
+        self.before_last_tone = None
 
     # Operation encoding
 
@@ -162,42 +179,74 @@ class Case:
     def comment(self, text):
         self.lines.append(f"// {text}")
 
+    def models(self):
+        if self.orders is None:
+            return [(EVERY_ORDER, self.model)]
+        return self.orders
+
     def pll_start(self):
         self.emit(PLL_START, PLL_TIMEOUT_US)
-        self.model.pll_start()
+        for _, model in self.models():
+            model.pll_start()
 
     def write(self, address, data):
-        error = self.model.apb_write(address, data)
+        errors = {model.apb_write(address, data) for _, model in self.models()}
+        assert len(errors) == 1, "the orders disagree on an APB write"
+        error = errors.pop()
         self.emit(APB_WRITE, (int(error) << 48) | (address << 32) | (data & 0xFFFFFFFF))
         return error
 
-    def read(self, address, force=False):
-        bounds = self.model.apb_read_range(address)
+    def read_operand(self, model, address, force):
+        bounds = model.apb_read_range(address)
         if bounds is not None:
             least, greatest, zero, error, polled = bounds
             raise_least = (POLL_ALLOWANCE_CYCLES << 96) | POLL if polled else 0
-            self.emit(APB_READ_RANGE, raise_least | (greatest << 64) | (int(zero) << 49) | (int(error) << 48)
-                      | (address << 32) | least)
-            return least, 0, error
-        data, mask, error = self.model.apb_read(address)
+            return APB_READ_RANGE, (raise_least | (greatest << 64) | (int(zero) << 49) | (int(error) << 48)
+                                    | (address << 32) | least)
+        data, mask, error = model.apb_read(address)
         if error:
             data, mask = 0, 0
+        elif address == blk.REFRESHES and self.orders is not None:
+            # The counters survive a front-end reset, and each order fixes whether the last close refreshed.
+            data, mask = model.refreshes, 0xFFFFFFFF
         if mask or error or force:
-            self.emit(APB_READ, (mask << 64) | (int(error) << 48) | (address << 32) | (data & mask))
-        return data, mask, error
+            return APB_READ, (mask << 64) | (int(error) << 48) | (address << 32) | (data & mask)
+        return None
+
+    def read(self, address, force=False):
+        reads = [(order, self.read_operand(model, address, force)) for order, model in self.models()]
+        if all(operation == reads[0][1] for _, operation in reads):
+            reads = [(EVERY_ORDER, reads[0][1])]
+        for order, operation in reads:
+            if operation is not None:
+                code, operand = operation
+                self.emit(code, (order << 112) | operand)
 
     def poll_refresh(self):
+        assert self.orders is None, "a poll after a front-end reset that may follow a close"
         self.emit(APB_READ, POLL | (0x2 << 64) | (blk.STATUS << 32))
         self.model.poll_refresh()
 
     def sync(self, cycles=0):
         self.emit(SYNC, cycles)
         if self.expect_reports:
-            self.model.settle()
+            for _, model in self.models():
+                model.settle()
+
+    def join_orders(self, mask):
+        # A core or APB reset clears every covariance valid bit, so the orders join again. Until then the
+        # covariance of the order whose close did not reach the covariance unit is not known.
+        if self.orders is None:
+            return
+        assert mask & (CORE | APB), "a front-end reset before the orders of the last one have joined"
+        assert self.orders[0][1].refreshes == self.refreshes_at_fork, \
+            "a refresh read the covariance that a front-end reset left unknown"
+        self.orders = None
 
     def reset(self, mask, length=None, settled=True):
         if length is None:
             length = APB_MINIMUM if mask & APB else FE_MINIMUM
+        self.join_orders(mask)
         self.emit(RESET, (length << 16) | mask)
         self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB),
                          settled=settled)
@@ -206,8 +255,29 @@ class Case:
         # Reports of the last slot may still be in flight, so the reset is never settled.
         if length is None:
             length = APB_MINIMUM if mask & APB else FE_MINIMUM
+        self.join_orders(mask)
         self.emit(RESET_AFTER_TONE, (cycles << 48) | (length << 16) | mask)
         self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB), settled=False)
+
+    def reset_after_close(self, cycles=0, delay_ps=None):
+        """Front-end reset just after the last tone of a slot that refreshes.
+
+        The reset can reach the core before or after the slot's close reaches the covariance unit,
+        so the case follows both orders from here on, and the testbench accepts either.
+        """
+        assert self.orders is None
+        factors, refreshes = self.before_last_tone
+        assert self.model.refreshes == refreshes + 1, "the last tone did not trigger a refresh"
+        not_reached = copy.deepcopy(self.model)
+        not_reached.factors = factors
+        not_reached.refreshes = refreshes
+        timing = (cycles << 48) if delay_ps is None else (1 << 96) | (delay_ps << 64)
+        self.emit(RESET_AFTER_TONE, timing | (FE_MINIMUM << 16) | FRONT_END)
+        for model in (not_reached, self.model):
+            model.reset(fe=True, settled=False)
+        self.orders = [(ORDER_NOT_REACHED, not_reached), (ORDER_REACHED, self.model)]
+        self.refreshes_at_fork = refreshes
+        self.emit(ORDERS, ORDER_NOT_REACHED | ORDER_REACHED)
 
     def ready_mode(self, mode, cycles=0):
         self.emit(READY_MODE, (cycles << 16) | mode)
@@ -219,6 +289,9 @@ class Case:
         self.emit(FIGURE, number)
 
     def end(self):
+        if self.orders is not None:
+            assert self.orders[0][1].refreshes == self.refreshes_at_fork, \
+                "a refresh read the covariance that a front-end reset left unknown"
         self.emit(END)
 
     def tone(self, empty, occasion, symbol, index, samples):
@@ -226,10 +299,14 @@ class Case:
         self.emit(TONE, operand | pack_tone_data(samples))
         self.tone_count += 1
         before = len(self.model.records)
-        reports = self.model.tone(empty, occasion, symbol, index, samples)
+        self.before_last_tone = (self.model.factors, self.model.refreshes)
+        reports = [(order, model.tone(empty, occasion, symbol, index, samples)) for order, model in self.models()]
+        if all(listed == reports[0][1] for _, listed in reports):
+            reports = [(EVERY_ORDER, reports[0][1])]
         if self.expect_reports:
-            for report in reports:
-                self.emit(REPORT, report)
+            for order, listed in reports:
+                for report in listed:
+                    self.emit(REPORT, (order << 64) | report)
         for record in self.model.records[before:]:
             if not record.error:
                 occupied = sum(1 for e in record.empty if not e)
@@ -248,7 +325,8 @@ class Case:
         for table in range((roots + 1) // 2):
             self.write(blk.ROOT_ADDRESS, table << 8)
             for index in range(139):
-                word = arith.pack_root_word(ROOT_VALUES[2 * table][index], ROOT_VALUES[2 * table + 1][index])
+                word = arith.pack_root_word(self.root_values[2 * table][index],
+                                            self.root_values[2 * table + 1][index])
                 self.write(blk.ROOT_DATA_LOW, word & 0xFFFFFFFF)
                 self.write(blk.ROOT_DATA_HIGH, word >> 32)
         if verify:
@@ -282,7 +360,8 @@ class Case:
 
     def preambles(self, scene, plan, width):
         """plan: list of (root, window); the target bin is the window's centre."""
-        return [Preamble(self.rng, root, window * width + width // 2, scene.preamble) for root, window in plan]
+        return [Preamble(self.rng, root, window * width + width // 2, scene.preamble, self.root_tones)
+                for root, window in plan]
 
     def send_slot(self, scene, repetitions, occasions, width=32, stop_after=None, drop=(), swap=None,
                   before_last=None):
@@ -759,6 +838,41 @@ def case_refresh_reset():
     return case
 
 
+# clk_fe cycles from a slot's last tone to a front-end reset that lands while the slot's close
+# passes from the extractor to the covariance unit
+CLOSE_RESET_CYCLES = (4, 5, 6)
+CLOSE_RESET_DELAY_PS = 10000
+# 2 us from the end of the front-end reset to the next slot
+CLOSE_RESET_GAP_CYCLES = 983
+
+
+def case_close_reset():
+    case = Case("close_reset", 1212)
+    scene = small_scene(case)
+    case.pll_start()
+    case.tone_mode(0)
+    case.configure(repetitions=1, roots=1, load_shift=4, gain=8, scale=0x400, width=16, count=16)
+    case.load_roots(1)
+    case.sync(BUNDLE_CYCLES)
+    occupied = lambda w0, w1: (case.preambles(scene, [(0, w0)], 16), case.preambles(scene, [(0, w1)], 16))
+    schedule = [(cycles, None, 1) for cycles in CLOSE_RESET_CYCLES] + [(None, CLOSE_RESET_DELAY_PS, 2)]
+    for cycles, delay_ps, empty_slots in schedule:
+        when = f"{cycles} clk_fe cycles" if delay_ps is None else f"{delay_ps} ps"
+        case.comment(f"core reset, {empty_slots} empty slots back to back, front-end reset {when} after the "
+                     f"last tone, then an occupied slot")
+        case.reset(CORE)
+        case.sync(BUNDLE_CYCLES)
+        for _ in range(empty_slots):
+            case.send_slot(scene, 1, (None, None))
+        case.reset_after_close(cycles=cycles, delay_ps=delay_ps)
+        case.sync(CLOSE_RESET_GAP_CYCLES)
+        case.send_slot(scene, 1, occupied(case.rng.randrange(2, 14), case.rng.randrange(2, 14)), width=16)
+        case.sync(0)
+        case.read(blk.REFRESHES)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -771,6 +885,7 @@ CASES = {
     "config": case_config,
     "abort": case_abort,
     "refresh_reset": case_refresh_reset,
+    "close_reset": case_close_reset,
 }
 
 
@@ -802,16 +917,24 @@ def summarize(case, seconds):
 
 
 def write_cases(folder, names, quiet=False):
+    """Write each case, and return the names of those whose own checks failed."""
     os.makedirs(folder, exist_ok=True)
+    failed = []
     for name in names:
         start = time.time()
-        case = CASES[name]()
+        try:
+            case = CASES[name]()
+        except AssertionError as error:
+            print(f"{name}: not written: {error}")
+            failed.append(name)
+            continue
         path = os.path.join(folder, f"{name}.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(case.lines) + "\n")
         if not quiet:
             summarize(case, time.time() - start)
             print(f"  wrote {os.path.relpath(path)}")
+    return failed
 
 
 def main():
@@ -823,22 +946,30 @@ def main():
 
     if arguments.check:
         with tempfile.TemporaryDirectory() as folder:
-            write_cases(folder, arguments.names, quiet=True)
+            failed = write_cases(folder, arguments.names, quiet=True)
             differing = []
             for name in arguments.names:
+                if name in failed:
+                    continue
                 committed = os.path.join(arguments.out, f"{name}.hex")
                 fresh = os.path.join(folder, f"{name}.hex")
                 same = os.path.exists(committed) and filecmp.cmp(committed, fresh, shallow=False)
                 print(f"{name}: {'same' if same else 'DIFFERS'}")
                 if not same:
                     differing.append(name)
+        if failed:
+            print(f"FAIL: cases that cannot be generated: {', '.join(failed)}")
         if differing:
             print(f"FAIL: case files differ from the generator: {', '.join(differing)}")
+        if failed or differing:
             return 1
         print("PASS: case files match the generator")
         return 0
 
-    write_cases(arguments.out, arguments.names)
+    failed = write_cases(arguments.out, arguments.names)
+    if failed:
+        print(f"FAIL: cases that cannot be generated: {', '.join(failed)}")
+        return 1
     return 0
 
 

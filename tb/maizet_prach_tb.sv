@@ -16,6 +16,7 @@ module maizet_prach_tb;
   localparam logic [7:0] OP_TONE_MODE        = 8'h0A;
   localparam logic [7:0] OP_APB_READ_RANGE   = 8'h0B;
   localparam logic [7:0] OP_RESET_AFTER_TONE = 8'h0C;
+  localparam logic [7:0] OP_ORDERS           = 8'h0D;
 
   localparam int MAX_OPERATIONS = 65536;
   localparam int MAX_ERRORS = 8;
@@ -354,13 +355,44 @@ module maizet_prach_tb;
     endcase
   end
 
-  // scoreboard
-  logic [63:0] expected_reports[$];
-  int          expected_operations[$];
+  // Scoreboard. Where the specification leaves the order of two events free, a case gives the
+  // reports and reads of both orders, and each order stays live while everything seen fits it.
+  logic [63:0] expected_reports[2][$];
+  int          expected_operations[2][$];
+  logic [1:0]  orders_live = 2'b11;
   logic [63:0] tolerated_reports[$];
   int unsigned reports_checked = 0;
   int unsigned end_of_slot_seen = 0;
   real         report_progress_ns = 0.0;
+
+  function automatic int first_live();
+    return orders_live[0] ? 0 : 1;
+  endfunction
+
+  function automatic logic [1:0] orders_of(input logic [1:0] named);
+    return (named == 2'b00) ? 2'b11 : named;
+  endfunction
+
+  function automatic logic some_order_done();
+    for (int order = 0; order < 2; order++)
+      if (orders_live[order] && expected_reports[order].size() == 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Rule out the named live orders when a check fails for them, and fail only when no order is left.
+  task automatic judge_orders(input logic [1:0] named, input logic passed, input string message);
+    logic [1:0] relevant;
+    relevant = orders_of(named) & orders_live;
+    if (passed || relevant == 2'b00)
+      return;
+    if (relevant == orders_live) begin
+      fail(message);
+    end else begin
+      orders_live = orders_live & ~relevant;
+      $display("%s: %s, so the block did not follow order %0d", now(), message, relevant[1]);
+    end
+  endtask
 
   always @(posedge clk_fe) begin
     if (checks_on && report_valid === 1'b1 && report_ready === 1'b1) begin
@@ -383,18 +415,40 @@ module maizet_prach_tb;
         void'(tolerated_reports.pop_front());
         $display("%s: report %016h taken after the APB reset and before the core stopped: %s",
                  now(), received, decode_report(received));
-      end else if (expected_reports.size() == 0) begin
-        fail($sformatf("unexpected report %016h: %s", received, decode_report(received)));
       end else begin
-        logic [63:0] wanted;
-        int          operation;
-        wanted = expected_reports.pop_front();
-        operation = expected_operations.pop_front();
-        reports_checked++;
-        if (wanted !== received) begin
-          $display("  expected %016h: %s (case operation %0d)", wanted, decode_report(wanted), operation + 1);
-          $display("  received %016h: %s", received, decode_report(received));
-          fail($sformatf("report %0d differs from the case", reports_checked));
+        logic [1:0] waiting;
+        logic [1:0] matched;
+        waiting = 2'b00;
+        matched = 2'b00;
+        for (int order = 0; order < 2; order++) begin
+          if (orders_live[order] && expected_reports[order].size() > 0) begin
+            waiting[order] = 1'b1;
+            matched[order] = expected_reports[order][0] === received;
+          end
+        end
+
+        if (waiting == 2'b00) begin
+          fail($sformatf("unexpected report %016h: %s", received, decode_report(received)));
+        end else begin
+          reports_checked++;
+          if (matched == 2'b00) begin
+            for (int order = 0; order < 2; order++)
+              if (waiting[order] && (order == 0 || !waiting[0] || expected_reports[0][0] !== expected_reports[1][0]))
+                $display("  expected %016h: %s (case operation %0d)", expected_reports[order][0],
+                         decode_report(expected_reports[order][0]), expected_operations[order][0] + 1);
+            $display("  received %016h: %s", received, decode_report(received));
+            fail($sformatf("report %0d differs from the case", reports_checked));
+          end else if (matched != orders_live) begin
+            $display("%s: report %0d fits only order %0d: %s", now(), reports_checked, matched[1],
+                     decode_report(received));
+            orders_live = matched;
+          end
+          for (int order = 0; order < 2; order++) begin
+            if (waiting[order]) begin
+              void'(expected_reports[order].pop_front());
+              void'(expected_operations[order].pop_front());
+            end
+          end
         end
       end
     end
@@ -511,15 +565,26 @@ module maizet_prach_tb;
   endtask
 
   task automatic wait_reports(input string purpose);
+    int order;
     report_progress_ns = $realtime;
-    while (expected_reports.size() > 0) begin
+    while (!some_order_done()) begin
       @(posedge clk_fe);
       if ($realtime - report_progress_ns > REPORT_TIMEOUT_NS) begin
-        $display("  next expected %016h: %s (case operation %0d)", expected_reports[0],
-                 decode_report(expected_reports[0]), expected_operations[0] + 1);
+        order = first_live();
+        $display("  next expected %016h: %s (case operation %0d)", expected_reports[order][0],
+                 decode_report(expected_reports[order][0]), expected_operations[order][0] + 1);
         fail($sformatf("%s: no report for %0.0f ns, %0d still expected", purpose, REPORT_TIMEOUT_NS,
-                       expected_reports.size()));
+                       expected_reports[order].size()));
         finish_run();
+      end
+    end
+
+    // rule out an order that still expects reports once another has all of its own
+    for (order = 0; order < 2; order++) begin
+      if (orders_live[order] && expected_reports[order].size() > 0) begin
+        $display("%s: order %0d still expects %0d reports, so the block did not follow it", now(), order,
+                 expected_reports[order].size());
+        orders_live[order] = 1'b0;
       end
     end
   endtask
@@ -539,6 +604,7 @@ module maizet_prach_tb;
   task automatic apply_reset(input logic [2:0] which, input int unsigned length_ps, input int unsigned phase_limit_ps);
     real minimum_ns;
     real length_ns;
+    int  source;
     length_ns = length_ps * 0.001;
 
     // check the minimum lengths
@@ -551,7 +617,7 @@ module maizet_prach_tb;
       fail($sformatf("reset length %0.3f ns is below the minimum of %0.3f ns", length_ns, minimum_ns));
 
     // start at a random phase when a seed is given
-    if (seed != 0) begin
+    if (seed != 0 && phase_limit_ps > 0) begin
       phase_random = next_random(phase_random);
       #((phase_random % phase_limit_ps) * 0.001);
     end
@@ -571,14 +637,17 @@ module maizet_prach_tb;
     timer_armed = 1'b0;
     timer_running = 1'b0;
     tolerated_reports.delete();
+    source = first_live();
     if (which[1:0] == 2'b00) begin
-      foreach (expected_reports[index])
-        tolerated_reports.push_back(expected_reports[index]);
+      for (int index = 0; index < expected_reports[source].size(); index++)
+        tolerated_reports.push_back(expected_reports[source][index]);
     end
-    if (expected_reports.size() > 0)
-      $display("%s: %0d expected reports dropped by the reset", now(), expected_reports.size());
-    expected_reports.delete();
-    expected_operations.delete();
+    if (expected_reports[source].size() > 0)
+      $display("%s: %0d expected reports dropped by the reset", now(), expected_reports[source].size());
+    for (int order = 0; order < 2; order++) begin
+      expected_reports[order].delete();
+      expected_operations[order].delete();
+    end
     if (which[2]) begin
       core_stopped = 1'b1;
       core_epoch++;
@@ -594,8 +663,9 @@ module maizet_prach_tb;
   // Sample the edge count a drive delay after each clk_fe edge, once the tone driver has counted
   // that edge, so that the reset lands in the cycle asked for and not one edge late.
   task automatic reset_after_tone(input logic [2:0] which, input int unsigned length_ps, input int unsigned cycles,
-                                  input int number);
+                                  input logic fixed, input int unsigned delay_ps, input int number);
     real         start_ns;
+    real         wait_ns;
     int unsigned target;
     start_ns = $realtime;
 
@@ -607,6 +677,18 @@ module maizet_prach_tb;
         fail($sformatf("no tone taken for %0.0f ns, %0d tones still queued", TONE_TIMEOUT_NS, tone_queue.size()));
         finish_run();
       end
+    end
+
+    // wait a fixed time from its transfer
+    if (fixed) begin
+      wait_ns = last_tone_ns + delay_ps * 0.001 - $realtime;
+      if (wait_ns < 0.0)
+        fail($sformatf("RESET_AFTER_TONE on case operation %0d comes %0.3f ns late", number + 1, -wait_ns));
+      else
+        #(wait_ns);
+      $display("%s: reset %0.3f ns after the last tone", now(), $realtime - last_tone_ns);
+      apply_reset(which, length_ps, 0);
+      return;
     end
 
     // count the cycles from its transfer
@@ -651,11 +733,13 @@ module maizet_prach_tb;
     logic [31:0] rdata;
     logic        slverr;
     real         start_ns;
+    int          source;
     case (which)
       0: begin
         timer_skip = 0;
-        foreach (expected_reports[index])
-          if (expected_reports[index][63:62] == 2'd1)
+        source = first_live();
+        for (int index = 0; index < expected_reports[source].size(); index++)
+          if (expected_reports[source][index][63:62] == 2'd1)
             timer_skip++;
         timer_armed = 1'b1;
         timer_running = 1'b0;
@@ -694,7 +778,8 @@ module maizet_prach_tb;
 
   task automatic progress(input int number, input string text);
     $display("%s: %s operation %0d/%0d %s | tones %0d, reports %0d checked, %0d expected",
-             now(), case_name, number + 1, operation_count, text, tones_sent, reports_checked, expected_reports.size());
+             now(), case_name, number + 1, operation_count, text, tones_sent, reports_checked,
+             expected_reports[first_live()].size());
   endtask
 
   initial begin
@@ -760,8 +845,25 @@ module maizet_prach_tb;
         end
 
         OP_REPORT: begin
-          expected_reports.push_back(op[63:0]);
-          expected_operations.push_back(number);
+          for (int order = 0; order < 2; order++) begin
+            if (orders_of(op[65:64])[order]) begin
+              expected_reports[order].push_back(op[63:0]);
+              expected_operations[order].push_back(number);
+            end
+          end
+        end
+
+        OP_ORDERS: begin
+          progress(number, $sformatf("ORDERS %0d", op[1:0]));
+          if (op[1:0] == 2'b00)
+            fail($sformatf("ORDERS on case operation %0d names no order", number + 1));
+          for (int order = 0; order < 2; order++) begin
+            if (!orders_live[order]) begin
+              expected_reports[order] = expected_reports[first_live()];
+              expected_operations[order] = expected_operations[first_live()];
+            end
+          end
+          orders_live = op[1:0];
         end
 
         OP_APB_WRITE: begin
@@ -771,17 +873,21 @@ module maizet_prach_tb;
         end
 
         OP_APB_READ: begin
-          progress(number, $sformatf("APB_READ 0x%03h%s", op[43:32], when(op[50], ", repeated until it matches")));
-          if (op[50]) begin
+          progress(number, $sformatf("APB_READ 0x%03h%s%s", op[43:32], when(op[50], ", repeated until it matches"),
+                                   when(op[113:112] != 0, $sformatf(", order %0d", op[113]))));
+          if ((orders_of(op[113:112]) & orders_live) == 2'b00) begin
+            $display("%s: read skipped, because the block did not follow its order", now());
+          end else if (op[50]) begin
             apb_poll(op[43:32], op[31:0], op[95:64], number);
           end else begin
             apb_read(op[43:32], rdata, slverr);
             if (slverr !== op[48])
-              fail($sformatf("APB read 0x%03h: apb_pslverr %0d, expected %0d (case operation %0d)", op[43:32], slverr,
-                             op[48], number + 1));
-            else if (!op[48] && ((rdata ^ op[31:0]) & op[95:64]) != 0)
-              fail($sformatf("APB read 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h (case operation %0d)",
-                             op[43:32], rdata, op[31:0], op[95:64], number + 1));
+              judge_orders(op[113:112], 1'b0, $sformatf("APB read 0x%03h: apb_pslverr %0d, expected %0d (case operation %0d)",
+                                                        op[43:32], slverr, op[48], number + 1));
+            else if (!op[48])
+              judge_orders(op[113:112], ((rdata ^ op[31:0]) & op[95:64]) == 0,
+                           $sformatf("APB read 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h (case operation %0d)",
+                                     op[43:32], rdata, op[31:0], op[95:64], number + 1));
           end
         end
 
@@ -790,19 +896,25 @@ module maizet_prach_tb;
           least = op[31:0];
           if (op[50] && poll_cycles > op[111:96] && poll_cycles - op[111:96] > least)
             least = poll_cycles - op[111:96];
-          progress(number, $sformatf("APB_READ_RANGE 0x%03h, %0d to %0d%s%s", op[43:32], least, op[95:64],
+          progress(number, $sformatf("APB_READ_RANGE 0x%03h, %0d to %0d%s%s%s", op[43:32], least, op[95:64],
                                    when(op[49], " or 0"), when(op[50], $sformatf(" (poll %0d less %0d)", poll_cycles,
-                                                                             op[111:96]))));
-          apb_read(op[43:32], rdata, slverr);
-          if (slverr !== op[48])
-            fail($sformatf("APB read 0x%03h: apb_pslverr %0d, expected %0d (case operation %0d)", op[43:32], slverr,
-                           op[48], number + 1));
-          else if (!op[48] && !(op[49] && rdata == 0) && (rdata < least || rdata > op[95:64]))
-            fail($sformatf("APB read 0x%03h: %0d, outside %0d to %0d%s (case operation %0d)", op[43:32], rdata,
-                           least, op[95:64], when(op[49], " or 0"), number + 1));
-          else if (!op[48])
-            $display("%s: 0x%03h reads %0d, within %0d to %0d%s", now(), op[43:32], rdata, least, op[95:64],
-                     when(op[49], " or 0"));
+                                                                             op[111:96])),
+                                   when(op[113:112] != 0, $sformatf(", order %0d", op[113]))));
+          if ((orders_of(op[113:112]) & orders_live) == 2'b00) begin
+            $display("%s: read skipped, because the block did not follow its order", now());
+          end else begin
+            apb_read(op[43:32], rdata, slverr);
+            if (slverr !== op[48])
+              judge_orders(op[113:112], 1'b0, $sformatf("APB read 0x%03h: apb_pslverr %0d, expected %0d (case operation %0d)",
+                                                        op[43:32], slverr, op[48], number + 1));
+            else if (!op[48] && !(op[49] && rdata == 0) && (rdata < least || rdata > op[95:64]))
+              judge_orders(op[113:112], 1'b0, $sformatf("APB read 0x%03h: %0d, outside %0d to %0d%s (case operation %0d)",
+                                                        op[43:32], rdata, least, op[95:64], when(op[49], " or 0"),
+                                                        number + 1));
+            else if (!op[48])
+              $display("%s: 0x%03h reads %0d, within %0d to %0d%s", now(), op[43:32], rdata, least, op[95:64],
+                       when(op[49], " or 0"));
+          end
         end
 
         OP_SYNC: begin
@@ -820,12 +932,12 @@ module maizet_prach_tb;
         end
 
         OP_RESET_AFTER_TONE: begin
-          progress(number, $sformatf("RESET_AFTER_TONE %s%s%sfor %0d ps, %0d clk_fe cycles after the last tone",
+          progress(number, $sformatf("RESET_AFTER_TONE %s%s%sfor %0d ps, %s after the last tone",
                                    when(op[0], "core "), when(op[1], "fe "), when(op[2], "apb "), op[47:16],
-                                   op[63:48]));
+                                   op[96] ? $sformatf("%0d ps", op[95:64]) : $sformatf("%0d clk_fe cycles", op[63:48])));
           if (op[2:0] == 3'b000)
             fail($sformatf("RESET_AFTER_TONE on case operation %0d names no reset", number + 1));
-          reset_after_tone(op[2:0], op[47:16], op[63:48], number);
+          reset_after_tone(op[2:0], op[47:16], op[63:48], op[96], op[95:64], number);
         end
 
         OP_PLL_START: begin
@@ -863,6 +975,8 @@ module maizet_prach_tb;
           if (tolerated_reports.size() > 0)
             $display("%s: %0d reports set aside at an APB reset never came", now(), tolerated_reports.size());
           $display("%s: %0d tones sent, %0d reports checked", now(), tones_sent, reports_checked);
+          if (orders_live != 2'b11 && errors + monitor_errors == 0)
+            $display("%s: the reports and reads since the last ORDERS fit order %0d", now(), orders_live[1]);
           finish_run();
         end
 
