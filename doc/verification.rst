@@ -163,6 +163,8 @@ that kind.
    close_reset   a front-end reset while an empty slot's close passes to the covariance unit,
                  then an occupied slot whose reports and ``REFRESHES`` must fit one of the two
                  orders that the specification allows
+   interference  preambles at the noise level under a rank-1 interferer 30 dB above the
+                 noise, learned on empty slots at ``LOAD_SHIFT`` 10
    ============= =============================================================================
 
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
@@ -354,3 +356,20 @@ slot before X). The generator follows both orders in the model from the reset on
 and Z's reports and ``REFRESHES`` differ between them in every part. In the first order the
 covariance holds an unknown part of X's updates, so the generator stops if a refresh
 would read it before the next core reset.
+
+Interference rejection
+----------------------
+
+The case ``interference`` checks that the whitening rejects a strong interferer. Its root
+tables hold the Zadoff-Chu roots u = 1, 2, 3, 5, 7, 11, 13 and 17 (TS 38.211, section
+6.3.3.1) at amplitude 16,000, and the configuration is N = 2, eight roots, ``LOAD_SHIFT``
+10, gain 8, threshold 0x1000 and 8 windows of 32. Every tone carries Gaussian noise of 300
+per I and Q on each antenna and a rank-1 interferer 30 dB above it (31.6 times the noise
+amplitude, with one random phase per antenna). Four slots with both occasions empty train
+the covariance, and six slots follow with one preamble in each occasion, of a random root
+and cyclic shift, at the noise level.
+
+The expected reports are the model's. The generator also requires the model to detect at
+least 10 of the 12 preambles at their root and window, and writes no case file otherwise,
+so ``model/generate_cases.py --check`` fails while the model's factor cannot whiten the
+interferer.

@@ -873,6 +873,49 @@ def case_close_reset():
     return case
 
 
+# Zadoff-Chu roots of the interference case (TS 38.211, section 6.3.3.1)
+INTERFERENCE_ROOTS = [1, 2, 3, 5, 7, 11, 13, 17]
+INTERFERENCE_NOISE = 300.0 * math.sqrt(2.0)
+# 30 dB above the noise on every antenna
+INTERFERENCE_GAIN = 31.6
+INTERFERENCE_FOUND_LEAST = 10
+
+
+def case_interference():
+    case = Case("interference", 1313)
+    case.root_tones = [zadoff_chu_tones(u) for u in INTERFERENCE_ROOTS]
+    case.root_values = root_values(case.root_tones)
+    scene = Scene(case.rng, noise=INTERFERENCE_NOISE, wideband=INTERFERENCE_GAIN * INTERFERENCE_NOISE,
+                  preamble=INTERFERENCE_NOISE)
+    scene.signature = [cmath.exp(1j * case.rng.uniform(0, 2 * math.pi)) for _ in range(4)]
+    case.pll_start()
+    case.tone_mode(0)
+    case.configure(repetitions=2, roots=8, load_shift=10, gain=8, scale=0x1000, width=32, count=8)
+    case.load_roots(8)
+    case.sync(BUNDLE_CYCLES)
+    case.comment("empty slots under a rank-1 interferer 30 dB above the noise")
+    for _ in range(4):
+        case.send_slot(scene, 2, (None, None))
+    case.comment("one preamble at the noise level in each occasion, under the same interferer")
+    for _ in range(6):
+        occasions = []
+        for _ in (0, 1):
+            target_bin = 32 * case.rng.randrange(8) + case.rng.randrange(2, 30)
+            occasions.append([Preamble(case.rng, case.rng.randrange(8), target_bin, scene.preamble,
+                                       case.root_tones)])
+        case.send_slot(scene, 2, occasions)
+    case.sync(SETTLE_CYCLES)
+    read_counters(case)
+    case.end()
+
+    # Check that the whitening rejects the interferer
+    found = sum(1 for p in case.planted if p[4])
+    assert found >= INTERFERENCE_FOUND_LEAST, \
+        f"the model detects {found} of {len(case.planted)} preambles under the interferer, " \
+        f"fewer than {INTERFERENCE_FOUND_LEAST}"
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -886,6 +929,7 @@ CASES = {
     "abort": case_abort,
     "refresh_reset": case_refresh_reset,
     "close_reset": case_close_reset,
+    "interference": case_interference,
 }
 
 
