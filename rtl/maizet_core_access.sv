@@ -9,6 +9,7 @@ module maizet_core_access
   input  slot_config_t cfg_bundle,
   output logic         cfg_ack,
   output slot_config_t config_live,
+  output logic         config_loaded,
 
   input  logic         acc_req,
   input  logic         acc_write,
@@ -64,6 +65,7 @@ module maizet_core_access
       cfg_armed_q <= 1'b0;
       cfg_ack_xq <= 1'b0;
       config_live <= CONFIG_DEFAULT;
+      config_loaded <= 1'b0;
     end else begin
       if (~cfg_req_synced) begin
         cfg_armed_q <= 1'b1;
@@ -71,6 +73,7 @@ module maizet_core_access
       cfg_ack_xq <= cfg_req_synced & cfg_armed_q;
       if (cfg_req_synced & cfg_armed_q & ~cfg_ack_xq) begin
         config_live <= cfg_bundle;
+        config_loaded <= 1'b1;
       end
     end
   end

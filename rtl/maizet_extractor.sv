@@ -9,6 +9,7 @@ module maizet_extractor
   output logic         in_ready,
   input  tone_t        in_tone,
   input  slot_config_t config_live,
+  input  logic         config_loaded,
   output logic         fill_bank,
   output logic [3:0]   fill_ce,
   output logic [3:0]   fill_we,
@@ -135,12 +136,14 @@ module maizet_extractor
   assign head_consume = take || discard;
   assign push = closing && !item_valid;
 
-  // Alternate read and write cycles
+  // Alternate read and write cycles. Stay in a write cycle, which takes no tone, until the
+  // configuration bundle has arrived after a core reset, because config_live holds the
+  // reset default until then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= 1'b0;
+      phase <= 1'b1;
     end else begin
-      phase <= !phase;
+      phase <= !phase || !config_loaded;
     end
   end
 

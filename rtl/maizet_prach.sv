@@ -189,6 +189,7 @@ module maizet_prach
 
   // configuration and status in the core
   slot_config_t config_live;
+  logic         config_loaded;
   logic         root_req;
   logic         root_write;
   logic [1:0]   root_table;
@@ -214,6 +215,7 @@ module maizet_prach
     .cfg_bundle         (cfg_bundle),
     .cfg_ack            (cfg_ack),
     .config_live        (config_live),
+    .config_loaded      (config_loaded),
     .acc_req            (acc_req),
     .acc_write          (acc_write),
     .acc_root           (acc_root),
@@ -272,6 +274,7 @@ module maizet_prach
     .in_ready          (core_tone_ready),
     .in_tone           (core_tone),
     .config_live       (config_live),
+    .config_loaded     (config_loaded),
     .fill_bank         (fill_bank),
     .fill_ce           (fill_ce),
     .fill_we           (fill_we),

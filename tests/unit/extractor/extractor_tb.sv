@@ -30,6 +30,7 @@ module extractor_tb;
   logic         in_ready;
   tone_t        in_tone;
   slot_config_t config_live;
+  logic         config_loaded;
   logic         fill_bank;
   logic [3:0]   fill_ce;
   logic [3:0]   fill_we;
@@ -62,6 +63,7 @@ module extractor_tb;
     .in_ready          (in_ready),
     .in_tone           (in_tone),
     .config_live       (config_live),
+    .config_loaded     (config_loaded),
     .fill_bank         (fill_bank),
     .fill_ce           (fill_ce),
     .fill_we           (fill_we),
@@ -207,6 +209,27 @@ module extractor_tb;
       default: begin
       end
     endcase
+  end
+
+  // Bundle channel stand-in, which loads the configuration some cycles after each core reset
+  int bundle_wait = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      config_loaded <= 1'b0;
+      bundle_wait <= 20 + $urandom_range(30);
+    end else if (bundle_wait > 0) begin
+      bundle_wait <= bundle_wait - 1;
+    end else begin
+      config_loaded <= 1'b1;
+    end
+  end
+
+  // Check that no slot opens before the configuration is loaded
+  always @(posedge clk) begin
+    if (rst_n && !config_loaded && slot_open) begin
+      fail("slot opened before the configuration was loaded");
+    end
   end
 
   // Covariance unit stand-in

@@ -136,6 +136,7 @@ module apb_tb;
 
   // core side
   slot_config_t config_live;
+  logic         config_loaded;
   logic         root_req;
   logic         root_write;
   logic [1:0]   root_table;
@@ -159,6 +160,7 @@ module apb_tb;
     .cfg_bundle         (cfg_bundle),
     .cfg_ack            (cfg_ack),
     .config_live        (config_live),
+    .config_loaded      (config_loaded),
     .acc_req            (acc_req),
     .acc_write          (acc_write),
     .acc_root           (acc_root),
@@ -356,11 +358,12 @@ module apb_tb;
   task automatic check_config_arrives(input string when);
     int waited;
     waited = 0;
-    while (config_live !== expected_config() && waited < 200) begin
+    while ((config_live !== expected_config() || config_loaded !== 1'b1) && waited < 200) begin
       @(posedge clk_apb);
       waited++;
     end
     check(config_live === expected_config(), {"configuration not copied to the core ", when});
+    check(config_loaded === 1'b1, {"configuration not marked as loaded ", when});
   endtask
 
   task automatic start_pll();
