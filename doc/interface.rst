@@ -167,7 +167,9 @@ bundle after every write to any of them, and after the core leaves reset. A writ
 arrives while the previous bundle is still crossing waits, with ``apb_pready`` at 0,
 until the copy is done (a few core cycles and three APB cycles). The core captures the
 bundle for each slot when the slot opens, so a write takes effect from the next slot on
-and never changes a slot in flight.
+and never changes a slot in flight. After a core reset no slot opens until the first
+copy is done (four APB cycles and a few core cycles after the core leaves reset), and
+tones that arrive before then wait.
 
 PLL control
 ~~~~~~~~~~~
