@@ -37,6 +37,7 @@ module tb_inverter;
   maizet_inverter dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .abort_n            (1'b1),
     .test_enable        (1'b0),
     .refresh_trigger    (refresh_trigger),
     .refresh_load_shift (refresh_load_shift),
