@@ -149,6 +149,77 @@ def check_refresh(rng, trials):
     check("identity", W == m.IDENTITY_FACTOR and f == 13, "invalid sub-band")
 
 
+def interfered_covariance(rng, noise, level_db, repetitions):
+    steering = np.exp(2j * np.pi * rng.random(4))
+    amplitude = noise * 10.0 ** (level_db / 20.0)
+    R = None
+    valid = False
+    for r in range(repetitions):
+        samples = (rng.normal(size=(12, 4)) + 1j * rng.normal(size=(12, 4))) * noise
+        samples += np.outer((rng.normal(size=12) + 1j * rng.normal(size=12)) * amplitude, steering)
+        tones = [[(m.sat(int(round(v.real)), 16), m.sat(int(round(v.imag)), 16)) for v in row]
+                 for row in samples]
+        T = [m.floor_shift(v, 12) for v in m.subband_sum(tones)]
+        R, valid = m.covariance_update(R, valid, T, r)
+    return R
+
+
+def check_interference(rng, trials):
+    print("refresh under a rank-1 interferer")
+
+    # L has no fraction bits, so an error of one unit against an entry of up to 2^15 moves a
+    # pivot of 2^20 by 2^-4. The same margin is allowed above the 16-bit range of each entry.
+    bound = 2.0 ** -4
+    worst = 0.0
+    worst_case = None
+    saturated = 0
+    clamped = 0
+    clamped_worst = 0.0
+    cases = 0
+    for level_db in (0, 6, 12, 18, 24, 30):
+        level_worst = 0.0
+        for load_shift in range(16):
+            for _ in range(trials):
+                noise = 10.0 ** rng.uniform(1.5, 3.0)
+                repetitions = int(rng.choice([1, 2, 4, 12]))
+                R = interfered_covariance(rng, noise, level_db, repetitions)
+                W, f = m.refresh_subband(R, True, load_shift)
+
+                # Load A as step 1 does, and find the pivots of B from step 2
+                a = [max(R[i], 0) for i in range(4)]
+                delta = m.floor_shift(sum(a), load_shift) + 1
+                A = hermitian(R)
+                for i in range(4):
+                    A[i, i] = a[i] + delta
+                p = (max(a) + delta).bit_length() - 1
+                cholesky = np.linalg.cholesky(A * 2.0 ** (2 * ((29 - p) // 2)))
+                in_clamp = np.min(np.abs(np.diag(cholesky)) ** 2) >= 2.0 ** 20
+
+                factor = lower(W) * 2.0 ** (f - 27)
+                deviation = np.max(np.abs(factor @ A @ factor.conj().T - np.eye(4)))
+                exact = np.linalg.inv(np.linalg.cholesky(A)) * 2.0 ** (27 - f)
+                beyond = max(np.max(np.abs(exact.real)), np.max(np.abs(exact.imag))) > 2.0 ** 15 * (1 + bound)
+                cases += 1
+                if not in_clamp:
+                    clamped += 1
+                    clamped_worst = max(clamped_worst, deviation)
+                    continue
+                saturated += int(beyond)
+                level_worst = max(level_worst, deviation)
+                if deviation > worst:
+                    worst = deviation
+                    worst_case = (level_db, load_shift, f, W[:4])
+        worst = max(worst, level_worst)
+        print(f"    {level_db:2d} dB: worst |W A W^H - I| {level_worst:.4f} over load shifts 0 to 15")
+    print(f"    {clamped} of {cases} covariances have a pivot below the clamp, worst deviation {clamped_worst:.3f}")
+    print(f"    worst case: level {worst_case[0]} dB, load shift {worst_case[1]}, exponent {worst_case[2]}, "
+          f"diagonal {worst_case[3]}")
+    check("no saturated entry", saturated == 0,
+          f"{saturated} factors with an exact entry beyond the 16-bit range, pivots within the clamp")
+    check("W A W^H under interference", worst <= bound,
+          f"worst deviation {worst:.4f} against {bound:.4f}, pivots within the clamp")
+
+
 def check_whiten():
     print("whitening")
     x = [(1000, -2000), (30, 40), (-7, 0), (0, 5)]
@@ -227,6 +298,7 @@ def main():
     parser.add_argument("--fault", choices=["twiddle-sign", "rsqrt-rom"],
                         help="corrupt the model on purpose to show that the check fails")
     parser.add_argument("--trials", type=int, default=200)
+    parser.add_argument("--interference-trials", type=int, default=8)
     arguments = parser.parse_args()
 
     # Inject a deliberate fault when asked
@@ -245,6 +317,7 @@ def main():
     check_rsqrt(rng_python)
     check_transform(rng_python)
     check_refresh(rng, arguments.trials)
+    check_interference(rng, arguments.interference_trials)
     check_whiten()
     check_reports()
     check_measurements()
