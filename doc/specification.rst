@@ -157,13 +157,26 @@ others, with ``LOAD_SHIFT`` from the configuration of the slot that triggered th
            C'   = sat(floor_shift(C_ij, 12), 20)              (each component)
            L_ij = sat(floor_shift(C' * y_j, 19 - s_j), 18)    (each component)
 
-4. Inverse, with 16-bit entries::
+4. Inverse, with 20-bit entries::
 
-       W_jj = sat(floor_shift(y_j, 4 - s_j), 16)
+       W_jj = floor_shift(y_j, 4 - s_j)
        for i > j, in the order (1,0), (2,1), (2,0), (3,2), (3,1), (3,0):
            V_ij = sum(k = j .. i-1) L_ik * W_kj
            V'   = sat(floor_shift(V_ij, 14), 20)              (each component)
-           W_ij = sat(-floor_shift(V' * y_i, 17 - s_i), 16)   (each component)
+           W_ij = sat(-floor_shift(V' * y_i, 17 - s_i), 20)   (each component)
+
+5. Factor format. g is the smallest shift, 0 to 4, for which ``floor_shift(v, g)`` lies in
+   the 16-bit range for every one of the 16 real entries v of W. The factor word holds
+   ``floor_shift(v, g)`` for each entry, and the exponent is f + g.
+
+W_jj is about 2^27 / sqrt(d_j), so a pivot near the clamp gives a diagonal entry near
+2^17. Taking the exponent from the largest entry keeps every entry unsaturated over the
+whole range of the clamp, and a factor whose entries all fit 16 bits (g = 0) is the one
+that a fixed 16-bit format gives. With ``W' = W * 2^(f + g - 27)``, every entry of
+``W' A W'^H - I`` stays within 2^-4 in magnitude when the pivots of B all lie within the
+clamp. L has no fraction bits, and one unit of error against an entry of up to 2^15 moves
+a pivot of 2^20 by 2 x 2^15 / 2^20, which sets that bound. A pivot below 2^20 is raised
+to it, which acts as extra loading on that pivot.
 
 The reciprocal square root takes d in [2^20, 2^30) and returns y (an unsigned value near
 2^31 / sqrt(d * 4^s)) and a shift s::
@@ -181,15 +194,15 @@ The reciprocal square root takes d in [2^20, 2^30) and returns y (an unsigned va
 ``ROM[i] = floor(2^16 / sqrt((i + 0.5) / 64) + 0.5)``. Every product in the inverter
 fits a 20 x 20 signed multiplier. The factor word holds, from bit 0 upward in 16-bit
 fields: W00, W11, W22, W33, W10.re, W10.im, W20.re, W20.im, W21.re, W21.im, W30.re,
-W30.im, W31.re, W31.im, W32.re, W32.im. The exponent f (-2 to 14, or 13 for the
-identity) is kept beside the word as a 5-bit two's complement value.
+W30.im, W31.re, W31.im, W32.re, W32.im. The exponent f + g (-2 to 18, or 13 for the
+identity) is kept beside the word as a 6-bit two's complement value.
 
 Whitening
 ~~~~~~~~~
 
 For every occupied occasion o and tone k, with x_j the tone sums of the closed bank taken
-as 20-bit values (exact, since the sums never exceed 12 x 2^15), W and f the factor of sub-band b
-and G the slot's ``WHITEN_GAIN``::
+as 20-bit values (exact, since the sums never exceed 12 x 2^15), W and f the factor word
+and exponent of sub-band b, and G the slot's ``WHITEN_GAIN``::
 
     acc_i = sum(j <= i) W_ij * x_j                 (complex, exact)
     n     = f + G - 27

@@ -22,7 +22,7 @@ module maizet_correlator
   output logic [4:0]          fac_rd_sb,
   input  logic                fac_rd_valid,
   input  logic [255:0]        fac_rd_data,
-  input  logic [4:0]          fac_rd_exp,
+  input  logic [5:0]          fac_rd_exp,
   input  logic [1:0]          flip_count,
   output logic                flip_allow,
   input  logic                root_req,

@@ -19,7 +19,7 @@ module maizet_inverter (
   input  logic [4:0]   fac_rd_sb,
   output logic         fac_rd_valid,
   output logic [255:0] fac_rd_data,
-  output logic [4:0]   fac_rd_exp,
+  output logic [5:0]   fac_rd_exp,
   output logic [1:0]   flip_count,
   input  logic         flip_allow,
   output logic         factor_bank,
@@ -30,8 +30,8 @@ module maizet_inverter (
 
   localparam int SUBBANDS = 24;
   localparam int LATENCY_LIMIT = 120;
-  localparam logic [255:0] IDENTITY_WORD = {192'd0, {4{16'd16384}}};
-  localparam logic [4:0] IDENTITY_EXPONENT = 5'd13;
+  localparam logic [319:0] IDENTITY_WIDE = {240'd0, {4{20'd16384}}};
+  localparam logic [5:0] IDENTITY_EXPONENT = 6'd13;
 
   // refresh sequencing
   logic       active;
@@ -183,9 +183,10 @@ module maizet_inverter (
   logic         write_issue;
   logic         writing;
   logic         result_valid;
-  logic [63:0]  result_high;
-  logic [31:0]  result_w30;
-  logic [159:0] result_low;
+  logic [79:0]  result_high;
+  logic [39:0]  result_w30;
+  logic [4:1]   result_w30_over;
+  logic [199:0] result_low;
   logic [4:0]   result_exponent;
   logic [4:0]   result_sb;
   logic         result_sb_valid;
@@ -222,6 +223,7 @@ module maizet_inverter (
     .result_valid    (result_valid),
     .result_high     (result_high),
     .result_w30      (result_w30),
+    .result_w30_over (result_w30_over),
     .result_low      (result_low),
     .result_exponent (result_exponent),
     .result_sb       (result_sb),
@@ -229,13 +231,16 @@ module maizet_inverter (
     .read_soon       (read_soon)
   );
 
-  // write register, loaded once per sub-band
-  logic         write_clk;
-  logic [255:0] write_word;
-  logic [4:0]   write_exponent;
-  logic [4:0]   write_sb;
-  logic         write_sb_valid;
+  // factor of 20-bit entries, loaded once per sub-band
+  logic         wide_clk;
+  logic [319:0] wide_word;
+  logic [4:0]   wide_exponent;
+  logic [4:0]   wide_sb;
+  logic         wide_sb_valid;
+  logic [4:1]   wide_over;
   logic         w30_load;
+  logic [319:0] result_wide;
+  logic [4:1]   result_over;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,25 +254,73 @@ module maizet_inverter (
     .clk         (clk),
     .enable      (result_valid || w30_load),
     .test_enable (test_enable),
-    .gated_clk   (write_clk)
+    .gated_clk   (wide_clk)
   );
 
-  // W30 arrives one cycle after the rest of the word, so it is loaded on the next edge.
-  always_ff @(posedge write_clk) begin
-    if (result_valid) begin
-      write_word[255:192] <= result_sb_valid ? result_high : IDENTITY_WORD[255:192];
-      write_word[159:0] <= result_sb_valid ? result_low : IDENTITY_WORD[159:0];
-      write_exponent <= result_sb_valid ? result_exponent : IDENTITY_EXPONENT;
-      write_sb <= result_sb;
-      write_sb_valid <= result_sb_valid;
+  // Bit k of the flags is set when the entry does not fit 16 bits after a shift of k - 1.
+  function automatic logic [4:1] over_flags(input logic [19:0] entry);
+    logic [4:1] flags;
+    flags[1] = (entry[19:15] != 5'b00000) && (entry[19:15] != 5'b11111);
+    flags[2] = (entry[19:16] != 4'b0000) && (entry[19:16] != 4'b1111);
+    flags[3] = (entry[19:17] != 3'b000) && (entry[19:17] != 3'b111);
+    flags[4] = entry[19] != entry[18];
+    return flags;
+  endfunction
+
+  assign result_wide = {result_high, 40'd0, result_low};
+
+  always_comb begin
+    result_over = '0;
+    for (int field = 0; field < 16; field++) begin
+      if (field != 10 && field != 11) begin
+        result_over |= over_flags(result_wide[20*field +: 20]);
+      end
     end
+  end
+
+  always_ff @(posedge wide_clk) begin
+    if (result_valid) begin
+      wide_word[319:240] <= result_sb_valid ? result_wide[319:240] : IDENTITY_WIDE[319:240];
+      wide_word[199:0] <= result_sb_valid ? result_wide[199:0] : IDENTITY_WIDE[199:0];
+      wide_exponent <= result_exponent;
+      wide_sb <= result_sb;
+      wide_sb_valid <= result_sb_valid;
+      wide_over <= result_sb_valid ? result_over : 4'd0;
+    end
+  end
+
+  // Normalise on the edge that brings W30, which arrives one cycle after the rest of the
+  // factor. The engine forms W30's flags a cycle ahead, so that only the shift select
+  // follows W30 here.
+  logic [319:0] full_word;
+  logic [4:1]   full_over;
+  logic [2:0]   shift;
+
+  assign full_word = {wide_word[319:240], wide_sb_valid ? result_w30 : IDENTITY_WIDE[239:200], wide_word[199:0]};
+  assign full_over = wide_over | (wide_sb_valid ? result_w30_over : 4'd0);
+  assign shift = 3'(full_over[1]) + 3'(full_over[2]) + 3'(full_over[3]) + 3'(full_over[4]);
+
+  // shift every entry into 16 bits, floor rounding, and add the shift to the exponent
+  logic [255:0] write_word;
+  logic [5:0]   write_exponent;
+  logic [4:0]   write_sb;
+
+  always_ff @(posedge wide_clk) begin
     if (w30_load) begin
-      write_word[191:160] <= write_sb_valid ? result_w30 : IDENTITY_WORD[191:160];
+      for (int field = 0; field < 16; field++) begin
+        write_word[16*field +: 16] <= 16'(full_word[20*field +: 20] >> shift);
+      end
+      if (wide_sb_valid) begin
+        write_exponent <= 6'(signed'(wide_exponent)) + 6'(shift);
+      end else begin
+        write_exponent <= IDENTITY_EXPONENT;
+      end
+      write_sb <= wide_sb;
     end
   end
 
   // Whitener reads take the port first, and a write waits for a free cycle and for W30. The
-  // write register may be reloaded on the edge that completes its write.
+  // 20-bit factor may be reloaded on the edge that completes the write.
   assign write_issue = write_full && !w30_load && !writing && !fac_rd_req;
 
   always_ff @(posedge clk) begin
@@ -332,8 +385,8 @@ module maizet_inverter (
   );
 
   // exponents of both banks
-  logic [4:0] exponent_bank0 [SUBBANDS];
-  logic [4:0] exponent_bank1 [SUBBANDS];
+  logic [5:0] exponent_bank0 [SUBBANDS];
+  logic [5:0] exponent_bank1 [SUBBANDS];
 
   always_ff @(posedge clk) begin
     if (writing) begin

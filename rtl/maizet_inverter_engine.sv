@@ -29,9 +29,10 @@ module maizet_inverter_engine (
   input  logic [17:0]        front_seed_t1,
   input  logic               result_free,
   output logic               result_valid,
-  output logic [63:0]        result_high,
-  output logic [31:0]        result_w30,
-  output logic [159:0]       result_low,
+  output logic [79:0]        result_high,
+  output logic [39:0]        result_w30,
+  output logic [4:1]         result_w30_over,
+  output logic [199:0]       result_low,
   output logic [4:0]         result_exponent,
   output logic [4:0]         result_sb,
   output logic               result_sb_valid,
@@ -66,28 +67,28 @@ module maizet_inverter_engine (
     logic [17:0]        yj;
     logic [2:0]         sj;
     logic [18:0]        rs_u;
-    logic signed [15:0] w00;
-    logic signed [15:0] w11;
-    logic signed [15:0] w22;
-    logic signed [15:0] w33;
-    logic signed [15:0] w10_re;
-    logic signed [15:0] w10_im;
-    logic signed [15:0] w20_re;
-    logic signed [15:0] w20_im;
-    logic signed [15:0] w21_re;
-    logic signed [15:0] w21_im;
-    logic signed [15:0] w31_re;
-    logic signed [15:0] w31_im;
-    logic signed [15:0] w32_re;
-    logic signed [15:0] w32_im;
-    logic signed [35:0] va_re;
-    logic signed [35:0] va_im;
-    logic signed [35:0] vb_re;
-    logic signed [35:0] vb_im;
-    logic signed [35:0] vc_re;
-    logic signed [35:0] vc_im;
-    logic signed [35:0] vd_re;
-    logic signed [35:0] vd_im;
+    logic signed [19:0] w00;
+    logic signed [19:0] w11;
+    logic signed [19:0] w22;
+    logic signed [19:0] w33;
+    logic signed [19:0] w10_re;
+    logic signed [19:0] w10_im;
+    logic signed [19:0] w20_re;
+    logic signed [19:0] w20_im;
+    logic signed [19:0] w21_re;
+    logic signed [19:0] w21_im;
+    logic signed [19:0] w31_re;
+    logic signed [19:0] w31_im;
+    logic signed [19:0] w32_re;
+    logic signed [19:0] w32_im;
+    logic signed [39:0] va_re;
+    logic signed [39:0] va_im;
+    logic signed [39:0] vb_re;
+    logic signed [39:0] vb_im;
+    logic signed [39:0] vc_re;
+    logic signed [39:0] vc_im;
+    logic signed [39:0] vd_re;
+    logic signed [39:0] vd_im;
   } context_t;
 
   // post-processing of products
@@ -108,36 +109,43 @@ module maizet_inverter_engine (
   typedef struct packed {
     logic        over;
     logic        under;
-    logic [15:0] low;
+    logic [19:0] low;
   } w_part_t;
 
   function automatic w_part_t prescale_w(input logic signed [39:0] p, input logic [2:0] s);
     logic signed [39:0] shifted;
     w_part_t part;
     shifted = p >>> (5'd17 - 5'(s));
-    part.over = shifted > 40'sd32768;
-    part.under = shifted < -40'sd32767;
-    part.low = shifted[15:0];
+    part.over = shifted > 40'sd524288;
+    part.under = shifted < -40'sd524287;
+    part.low = shifted[19:0];
     return part;
   endfunction
 
-  function automatic logic signed [15:0] finish_w(input w_part_t part);
+  // Bit k is set when the negated entry does not fit 16 bits after a shift of k - 1.
+  function automatic logic [4:1] negated_over(input logic signed [39:0] p, input logic [2:0] s);
+    logic signed [39:0] shifted;
+    logic [4:1] flags;
+    shifted = p >>> (5'd17 - 5'(s));
+    flags[1] = (shifted > 40'sd32768) || (shifted <= -40'sd32768);
+    flags[2] = (shifted > 40'sd65536) || (shifted <= -40'sd65536);
+    flags[3] = (shifted > 40'sd131072) || (shifted <= -40'sd131072);
+    flags[4] = (shifted > 40'sd262144) || (shifted <= -40'sd262144);
+    return flags;
+  endfunction
+
+  function automatic logic signed [19:0] finish_w(input w_part_t part);
     if (part.over) begin
-      return -16'sd32768;
+      return -20'sd524288;
     end
     if (part.under) begin
-      return 16'sd32767;
+      return 20'sd524287;
     end
     return -signed'(part.low);
   endfunction
 
-  function automatic logic signed [15:0] diagonal_w(input logic [17:0] y, input logic [2:0] s);
-    logic [17:0] shifted;
-    shifted = y >> (3'd4 - s);
-    if (shifted > 18'd32767) begin
-      return 16'sd32767;
-    end
-    return 16'(shifted);
+  function automatic logic signed [19:0] diagonal_w(input logic [17:0] y, input logic [2:0] s);
+    return signed'({2'b00, y >> (3'd4 - s)});
   endfunction
 
   function automatic logic signed [19:0] short12(input logic signed [37:0] c);
@@ -152,13 +160,13 @@ module maizet_inverter_engine (
     return 20'(shifted);
   endfunction
 
-  function automatic logic signed [19:0] short14(input logic signed [35:0] v);
-    logic signed [35:0] shifted;
+  function automatic logic signed [19:0] short14(input logic signed [39:0] v);
+    logic signed [39:0] shifted;
     shifted = v >>> 14;
-    if (shifted > 36'sd524287) begin
+    if (shifted > 40'sd524287) begin
       return 20'sd524287;
     end
-    if (shifted < -36'sd524288) begin
+    if (shifted < -40'sd524288) begin
       return -20'sd524288;
     end
     return 20'(shifted);
@@ -380,17 +388,17 @@ module maizet_inverter_engine (
         end
         5'd12: begin
           next_a[1] = ring_p.l10_re;
-          next_b[1] = 20'(ring_p.w00);
+          next_b[1] = ring_p.w00;
           next_a[2] = ring_p.l10_im;
-          next_b[2] = 20'(ring_p.w00);
+          next_b[2] = ring_p.w00;
         end
 
         // column 1
         5'd13: begin
           next.yj = y_new;
           next.w11 = diagonal_w(y_new, ring_p.sj);
-          next.va_re = 36'(short14(36'(p1)));
-          next.va_im = 36'(short14(36'(p2)));
+          next.va_re = 40'(short14(p1));
+          next.va_im = 40'(short14(p2));
           next_a[0] = short12(ring_p.c21_re);
           next_b[0] = y20;
           next_a[1] = short12(ring_p.c21_im);
@@ -434,50 +442,50 @@ module maizet_inverter_engine (
           next_a[2] = 20'(ring_p.c31_re);
           next_b[2] = 20'(ring_p.c21_im);
           next_a[3] = 20'(ring_p.c21_re);
-          next_b[3] = 20'(ring_p.w11);
+          next_b[3] = ring_p.w11;
         end
         5'd17: begin
-          next.va_re = 36'(short14(36'(p3)));
+          next.va_re = 40'(short14(p3));
           next_a[1] = 20'(ring_p.c21_im);
-          next_b[1] = 20'(ring_p.w11);
+          next_b[1] = ring_p.w11;
           next_a[2] = ring_p.l20_re;
-          next_b[2] = 20'(ring_p.w00);
+          next_b[2] = ring_p.w00;
           next_a[3] = 20'(ring_p.c21_re);
-          next_b[3] = 20'(ring_p.w10_re);
+          next_b[3] = ring_p.w10_re;
         end
         5'd18: begin
-          next.va_im = 36'(short14(36'(p1)));
+          next.va_im = 40'(short14(p1));
           next_a[1] = 20'(ring_p.c21_im);
-          next_b[1] = 20'(ring_p.w10_im);
+          next_b[1] = ring_p.w10_im;
           next_a[2] = ring_p.l20_im;
-          next_b[2] = 20'(ring_p.w00);
+          next_b[2] = ring_p.w00;
           next_a[3] = 20'(ring_p.c21_re);
-          next_b[3] = 20'(ring_p.w10_im);
+          next_b[3] = ring_p.w10_im;
         end
         5'd19: begin
           next_a[1] = 20'(ring_p.c21_im);
-          next_b[1] = 20'(ring_p.w10_re);
+          next_b[1] = ring_p.w10_re;
           next_a[2] = 20'(ring_p.c31_re);
-          next_b[2] = 20'(ring_p.w11);
+          next_b[2] = ring_p.w11;
           next_a[3] = 20'(ring_p.c31_im);
-          next_b[3] = 20'(ring_p.w11);
+          next_b[3] = ring_p.w11;
         end
         5'd20: begin
-          next.vc_re = 36'(p2);
-          next.vc_im = 36'(p3);
+          next.vc_re = p2;
+          next.vc_im = p3;
           next_a[1] = ring_p.l30_re;
-          next_b[1] = 20'(ring_p.w00);
+          next_b[1] = ring_p.w00;
           next_a[2] = ring_p.l30_im;
-          next_b[2] = 20'(ring_p.w00);
+          next_b[2] = ring_p.w00;
           next_a[3] = 20'(ring_p.c31_re);
-          next_b[3] = 20'(ring_p.w10_re);
+          next_b[3] = ring_p.w10_re;
         end
 
         // column 2
         5'd21: begin
           next.yj = y_new;
           next.w22 = diagonal_w(y_new, ring_p.sj);
-          next.vd_im = 36'(p2);
+          next.vd_im = p2;
           next_a[0] = short12(ring_p.c32_re);
           next_b[0] = y20;
           next_a[1] = short12(ring_p.c32_im);
@@ -503,41 +511,41 @@ module maizet_inverter_engine (
         end
         5'd23: begin
           next_a[0] = 20'(ring_p.c31_im);
-          next_b[0] = 20'(ring_p.w10_im);
+          next_b[0] = ring_p.w10_im;
           next_a[1] = 20'(ring_p.c31_re);
-          next_b[1] = 20'(ring_p.w10_im);
+          next_b[1] = ring_p.w10_im;
           next_a[2] = 20'(ring_p.c31_im);
-          next_b[2] = 20'(ring_p.w10_re);
+          next_b[2] = ring_p.w10_re;
           next_a[3] = 20'(ring_p.c32_re);
-          next_b[3] = 20'(ring_p.w22);
+          next_b[3] = ring_p.w22;
         end
 
         // inverse sums under the last square root
         5'd24: begin
-          next.va_re = 36'(short14(36'(p3)));
+          next.va_re = 40'(short14(p3));
           next_a[1] = 20'(ring_p.c32_im);
-          next_b[1] = 20'(ring_p.w22);
+          next_b[1] = ring_p.w22;
           next_a[2] = 20'(ring_p.c32_re);
-          next_b[2] = 20'(ring_p.w21_re);
+          next_b[2] = ring_p.w21_re;
           next_a[3] = 20'(ring_p.c32_im);
-          next_b[3] = 20'(ring_p.w21_im);
+          next_b[3] = ring_p.w21_im;
         end
         5'd25: begin
-          next.va_im = 36'(short14(36'(p1)));
+          next.va_im = 40'(short14(p1));
           next_a[1] = 20'(ring_p.c32_re);
-          next_b[1] = 20'(ring_p.w21_im);
+          next_b[1] = ring_p.w21_im;
           next_a[2] = 20'(ring_p.c32_im);
-          next_b[2] = 20'(ring_p.w21_re);
+          next_b[2] = ring_p.w21_re;
           next_a[3] = 20'(ring_p.c32_re);
-          next_b[3] = 20'(ring_p.w20_re);
+          next_b[3] = ring_p.w20_re;
         end
         5'd26: begin
           next_a[1] = 20'(ring_p.c32_im);
-          next_b[1] = 20'(ring_p.w20_im);
+          next_b[1] = ring_p.w20_im;
           next_a[2] = 20'(ring_p.c32_re);
-          next_b[2] = 20'(ring_p.w20_im);
+          next_b[2] = ring_p.w20_im;
           next_a[3] = 20'(ring_p.c32_im);
-          next_b[3] = 20'(ring_p.w20_re);
+          next_b[3] = ring_p.w20_re;
         end
 
         // column 3
@@ -603,37 +611,38 @@ module maizet_inverter_engine (
   // Accumulations and inverse entries that only update the context are formed in P and
   // applied in S1, so that no product meets a wide add and a saturation in one cycle. Every
   // field is read again no earlier than the next step, two cycles after S1.
-  logic signed [37:0] sum_a;
-  logic signed [37:0] sum_b;
+  logic signed [39:0] sum_a;
+  logic signed [39:0] sum_b;
 
   always_comb begin
     sum_a = '0;
     sum_b = '0;
     case (step_p)
-      5'd7, 5'd8, 5'd15, 5'd16, 5'd23: sum_a = 38'(p0 + p1);
-      5'd9, 5'd11, 5'd17: sum_a = 38'(p2 - p1);
-      5'd10, 5'd12, 5'd19, 5'd20, 5'd27: sum_a = 38'(p1);
-      5'd21: sum_a = 38'(p1 + p3);
-      5'd24: sum_a = 38'(p0);
-      5'd26: sum_a = 38'(p1 + p2);
+      5'd7, 5'd8, 5'd15, 5'd16, 5'd23: sum_a = 40'(p0 + p1);
+      5'd9, 5'd11, 5'd17: sum_a = 40'(p2 - p1);
+      5'd10, 5'd12, 5'd19, 5'd20, 5'd27: sum_a = 40'(p1);
+      5'd21: sum_a = 40'(p1 + p3);
+      5'd24: sum_a = 40'(p0);
+      5'd26: sum_a = 40'(p1 + p2);
       default: begin
       end
     endcase
     case (step_p)
-      5'd8, 5'd10, 5'd16, 5'd18, 5'd19, 5'd27: sum_b = 38'(p2 + p3);
-      5'd9, 5'd11, 5'd26: sum_b = 38'(p3);
-      5'd12: sum_b = 38'(p3 - p2);
-      5'd24: sum_b = 38'(p1 + p2);
-      5'd25: sum_b = 38'(p2 - p3);
+      5'd8, 5'd10, 5'd16, 5'd18, 5'd19, 5'd27: sum_b = 40'(p2 + p3);
+      5'd9, 5'd11, 5'd26: sum_b = 40'(p3);
+      5'd12: sum_b = 40'(p3 - p2);
+      5'd24: sum_b = 40'(p1 + p2);
+      5'd25: sum_b = 40'(p2 - p3);
       default: begin
       end
     endcase
   end
 
   logic [4:0]         settle_step;
-  logic signed [37:0] settle_a;
-  logic signed [37:0] settle_b;
+  logic signed [39:0] settle_a;
+  logic signed [39:0] settle_b;
   w_part_t            settle_w [4];
+  logic [4:1]         w30_over;
 
   always_ff @(posedge gated_clk) begin
     settle_step <= (active_p && !load) ? step_p : 5'd0;
@@ -642,6 +651,7 @@ module maizet_inverter_engine (
     for (int m = 0; m < 4; m++) begin
       settle_w[m] <= prescale_w(prod[m], ring_p.sj);
     end
+    w30_over <= negated_over(prod[0], ring_p.sj) | negated_over(prod[1], ring_p.sj);
   end
 
   // apply the deferred updates in S1
@@ -686,17 +696,17 @@ module maizet_inverter_engine (
         settled.c32_im = ring_s1.c32_im + settle_a;
       end
       5'd18: begin
-        settled.vb_re = 36'(settle_b);
+        settled.vb_re = settle_b;
       end
       5'd19: begin
-        settled.vb_re = ring_s1.vb_re - 36'(settle_a);
-        settled.vb_im = 36'(settle_b);
+        settled.vb_re = ring_s1.vb_re - settle_a;
+        settled.vb_im = settle_b;
       end
       5'd20: begin
-        settled.vb_im = ring_s1.vb_im + 36'(settle_a);
+        settled.vb_im = ring_s1.vb_im + settle_a;
       end
       5'd21: begin
-        settled.vd_re = 36'(settle_a);
+        settled.vd_re = settle_a;
       end
       5'd22: begin
         settled.w21_re = finish_w(settle_w[2]);
@@ -708,19 +718,19 @@ module maizet_inverter_engine (
         settled.w20_im = finish_w(settle_w[3]);
       end
       5'd24: begin
-        settled.vd_re = ring_s1.vd_re - 36'(settle_a);
-        settled.vd_im = ring_s1.vd_im + 36'(settle_b);
+        settled.vd_re = ring_s1.vd_re - settle_a;
+        settled.vd_im = ring_s1.vd_im + settle_b;
       end
       5'd25: begin
-        settled.vc_re = ring_s1.vc_re + 36'(settle_b);
+        settled.vc_re = ring_s1.vc_re + settle_b;
       end
       5'd26: begin
-        settled.vc_im = ring_s1.vc_im + 36'(settle_a);
-        settled.vd_re = ring_s1.vd_re + 36'(settle_b);
+        settled.vc_im = ring_s1.vc_im + settle_a;
+        settled.vd_re = ring_s1.vd_re + settle_b;
       end
       5'd27: begin
-        settled.vd_re = ring_s1.vd_re - 36'(settle_a);
-        settled.vd_im = ring_s1.vd_im + 36'(settle_b);
+        settled.vd_re = ring_s1.vd_re - settle_a;
+        settled.vd_im = ring_s1.vd_im + settle_b;
       end
       5'd30: begin
         settled.w32_re = finish_w(settle_w[0]);
@@ -770,6 +780,7 @@ module maizet_inverter_engine (
 
   // W30 is ready one cycle after result_valid, from the products of the last step.
   assign result_w30 = {finish_w(settle_w[1]), finish_w(settle_w[0])};
+  assign result_w30_over = w30_over;
 
   // ask for the next sub-band while a context is idle or about to finish
   assign read_soon = !active_s1 || !active_s2 || !active_p

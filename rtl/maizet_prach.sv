@@ -347,7 +347,7 @@ module maizet_prach
   logic [4:0]   fac_rd_sb;
   logic         fac_rd_valid;
   logic [255:0] fac_rd_data;
-  logic [4:0]   fac_rd_exp;
+  logic [5:0]   fac_rd_exp;
   logic [1:0]   flip_count;
   logic         flip_allow;
 

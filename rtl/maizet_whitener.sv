@@ -17,7 +17,7 @@ module maizet_whitener (
   output logic [4:0]   fac_rd_sb,
   input  logic         fac_rd_valid,
   input  logic [255:0] fac_rd_data,
-  input  logic [4:0]   fac_rd_exp
+  input  logic [5:0]   fac_rd_exp
 );
 
   // With step = 16 block + phase, tone k is read at phase 13 of block k,
@@ -148,13 +148,13 @@ module maizet_whitener (
     end
   end
 
-  // Derive the output shift 29 - f - G, 0 to 31 for valid exponents
-  logic [4:0] shift_loaded;
-  logic [4:0] scale_shift;
+  // Derive the output shift 33 - f - G, 0 to 35 for valid exponents
+  logic [5:0] shift_loaded;
+  logic [5:0] scale_shift;
 
   always_ff @(posedge datapath_clk) begin
     if (fac_rd_valid) begin
-      shift_loaded <= 5'(7'sd29 - 7'(signed'(fac_rd_exp)) - 7'(signed'({1'b0, gain_q})));
+      shift_loaded <= 6'(8'sd33 - 8'(signed'(fac_rd_exp)) - 8'(signed'({1'b0, gain_q})));
     end
     if (phase[2:0] == 3'd5) begin
       scale_shift <= shift_loaded;
@@ -312,26 +312,26 @@ module maizet_whitener (
     sum_im <= base_im + 38'(term_im);
   end
 
-  // Scale in two steps: t = (sum << 3) >>> shift, then (t + 1) >>> 1 with
+  // Scale in two steps: t = (sum << 7) >>> shift, then (t + 1) >>> 1 with
   // saturation. This equals round_shift(sum, -n) for n < 0 and sum << n for
   // n >= 0, both saturated to 16 bits.
-  logic signed [40:0] shifted_re;
-  logic signed [40:0] shifted_im;
+  logic signed [44:0] shifted_re;
+  logic signed [44:0] shifted_im;
   logic [17:0]        scaled_re;
   logic [17:0]        scaled_im;
   logic [1:0]         above;
   logic [1:0]         below;
 
-  assign shifted_re = signed'({sum_re, 3'b000}) >>> scale_shift;
-  assign shifted_im = signed'({sum_im, 3'b000}) >>> scale_shift;
+  assign shifted_re = signed'({sum_re, 7'b0000000}) >>> scale_shift;
+  assign shifted_im = signed'({sum_im, 7'b0000000}) >>> scale_shift;
 
   always_ff @(posedge datapath_clk) begin
     scaled_re <= shifted_re[17:0];
     scaled_im <= shifted_im[17:0];
-    above[0] <= !shifted_re[40] & (shifted_re[39:17] != '0);
-    above[1] <= !shifted_im[40] & (shifted_im[39:17] != '0);
-    below[0] <= shifted_re[40] & (shifted_re[39:17] != '1);
-    below[1] <= shifted_im[40] & (shifted_im[39:17] != '1);
+    above[0] <= !shifted_re[44] & (shifted_re[43:17] != '0);
+    above[1] <= !shifted_im[44] & (shifted_im[43:17] != '0);
+    below[0] <= shifted_re[44] & (shifted_re[43:17] != '1);
+    below[1] <= shifted_im[44] & (shifted_im[43:17] != '1);
   end
 
   // Round and saturate
@@ -402,7 +402,7 @@ module maizet_whitener (
   always_ff @(posedge clk) begin
     if (rst_n && busy && fac_rd_valid) begin
       assert (phase[2:0] == 3'd0);
-      assert ((signed'(fac_rd_exp) >= -5'sd2) && (signed'(fac_rd_exp) <= 5'sd14));
+      assert ((signed'(fac_rd_exp) >= -6'sd2) && (signed'(fac_rd_exp) <= 6'sd18));
     end
     if (rst_n && busy && copy_phase && (block >= 8'd1) && (block <= LAST_TONE + 8'd1)) begin
       for (int field = 0; field < 16; field++) begin

@@ -206,10 +206,10 @@ def refresh_subband(R, valid, load_shift):
             L[i][j] = tuple(sat(floor_shift(component * y[j], 19 - s[j]), 18)
                             for component in short)
 
-    # Invert the triangle
+    # Invert the triangle with 20-bit entries
     W = [[(0, 0)] * 4 for _ in range(4)]
     for j in range(4):
-        W[j][j] = (sat(floor_shift(y[j], 4 - s[j]), 16), 0)
+        W[j][j] = (floor_shift(y[j], 4 - s[j]), 0)
     for i, j in [(1, 0), (2, 1), (2, 0), (3, 2), (3, 1), (3, 0)]:
         v_re = 0
         v_im = 0
@@ -218,7 +218,7 @@ def refresh_subband(R, valid, load_shift):
             v_re += product[0]
             v_im += product[1]
         short = (sat(floor_shift(v_re, 14), 20), sat(floor_shift(v_im, 14), 20))
-        W[i][j] = tuple(sat(-floor_shift(component * y[i], 17 - s[i]), 16)
+        W[i][j] = tuple(sat(-floor_shift(component * y[i], 17 - s[i]), 20)
                         for component in short)
 
     entries = [0] * 16
@@ -227,7 +227,12 @@ def refresh_subband(R, valid, load_shift):
     for (i, j), position in _LOWER.items():
         entries[position] = W[i][j][0]
         entries[position + 1] = W[i][j][1]
-    return entries, f
+
+    # Shift the largest entry into 16 bits
+    g = 0
+    while not all(-(1 << 15) <= floor_shift(v, g) < (1 << 15) for v in entries):
+        g += 1
+    return [floor_shift(v, g) for v in entries], f + g
 
 
 # Whitening

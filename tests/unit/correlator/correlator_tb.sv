@@ -28,7 +28,7 @@ module correlator_tb;
   logic [4:0]          fac_rd_sb;
   logic                fac_rd_valid;
   logic [255:0]        fac_rd_data;
-  logic [4:0]          fac_rd_exp;
+  logic [5:0]          fac_rd_exp;
   logic [1:0]          flip_count;
   logic                flip_allow;
   logic                root_req;
@@ -157,11 +157,11 @@ module correlator_tb;
     if (factor_pipe_valid[0]) begin
       fac_rd_valid <= 1'b1;
       fac_rd_data <= factor_words[factor_pipe_sb[0]];
-      fac_rd_exp <= exponents[factor_pipe_sb[0]][4:0];
+      fac_rd_exp <= exponents[factor_pipe_sb[0]][5:0];
     end else begin
       fac_rd_valid <= 1'b0;
       fac_rd_data <= {256{1'bx}};
-      fac_rd_exp <= 5'bx;
+      fac_rd_exp <= 6'bx;
     end
   end
 
@@ -444,8 +444,8 @@ module correlator_tb;
       $display("loading a tone sum outside the 20-bit range");
     end
     if (corrupt == "exponent") begin
-      exponents[3] = 8'h0F;
-      $display("loading a factor exponent outside -2 to 14");
+      exponents[3] = 8'h13;
+      $display("loading a factor exponent outside -2 to 18");
     end
 
     for (int a = 0; a < 4; a++) begin

@@ -29,10 +29,10 @@ def random_factor(rng, kind):
     if kind == "extreme":
         diagonal = [rng.choice([32767, 0, 16384]) for _ in range(4)]
         lower = [rng.choice([32767, -32768, 0]) for _ in range(12)]
-        return diagonal + lower, rng.choice([-2, 14, 13])
+        return diagonal + lower, rng.choice([-2, 18, 13])
     diagonal = [rng.randint(0, 32767) for _ in range(4)]
     lower = [rng.randint(-32768, 32767) >> rng.randint(0, 8) for _ in range(12)]
-    return diagonal + lower, rng.randint(-2, 14)
+    return diagonal + lower, rng.randint(-2, 18)
 
 
 def random_root(rng, kind):
@@ -104,7 +104,7 @@ def main():
     write("bank.hex", [bank[a][k] for a in range(4) for k in range(256)], 32)
     write("whitened.hex", [whitened[a][k] for a in range(4) for k in range(256)], 32)
     write("factor.hex", [pack_factor_word(W) for W, _ in factors], 64)
-    write("exponent.hex", [f & 0x1F for _, f in factors], 2)
+    write("exponent.hex", [f & 0x3F for _, f in factors], 2)
     write("roots.hex", [pack_root_word(roots[2 * m][k], roots[2 * m + 1][k])
                         for m in range(4) for k in range(256)], 16)
     write("bins.hex", bins, 8)

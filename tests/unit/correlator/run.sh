@@ -51,6 +51,7 @@ case_of random --kind random --seed 11 --roots 8
 case_of extreme --kind extreme --seed 12 --roots 3
 case_of occasion1 --kind random --seed 13 --roots 2 --empty 1
 case_of occasion0 --kind random --seed 14 --roots 2 --empty 2
+case_of largest_gain --kind extreme --seed 15 --roots 1 --gain 15
 
 for lanes in 2 1 3 4; do
   build "$lanes"
@@ -65,6 +66,7 @@ run 1 random PASS +seed=12
 run 1 extreme PASS +seed=13
 run 4 random PASS +seed=6
 run 3 extreme PASS +seed=9
+run 1 largest_gain PASS +seed=14
 run 2 random FAIL +seed=7 +corrupt=bins
 run 2 occasion1 FAIL +seed=8 +corrupt=whitened
 run 2 random ASSERT +seed=10 +corrupt=range

@@ -2,6 +2,7 @@
 """Inverter unit vectors"""
 
 import argparse
+import cmath
 import os
 import random
 import sys
@@ -37,7 +38,26 @@ def outer_sum(rng, count, magnitude, loading):
     return m
 
 
+def interfered_sum(rng, count, noise, interferer):
+    steering = [cmath.exp(2j * cmath.pi * rng.random()) for _ in range(4)]
+    m = [[[0, 0] for _ in range(4)] for _ in range(4)]
+    for _ in range(count):
+        common = complex(rng.gauss(0, interferer), rng.gauss(0, interferer))
+        x = []
+        for a in range(4):
+            v = common * steering[a] + complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            x.append((max(-32768, min(32767, round(v.real))), max(-32768, min(32767, round(v.imag)))))
+        for i in range(4):
+            for j in range(i + 1):
+                m[i][j][0] += x[i][0] * x[j][0] + x[i][1] * x[j][1]
+                m[i][j][1] += x[i][1] * x[j][0] - x[i][0] * x[j][1]
+    return m
+
+
 def covariance(rng, kind):
+    if kind == "interfered":
+        noise = rng.choice([30, 100, 300, 1000])
+        return from_matrix(interfered_sum(rng, 12, noise, noise * rng.choice([4, 10, 20, 32])))
     if kind == "conditioned":
         magnitude = 1 << rng.randint(4, 14)
         return from_matrix(outer_sum(rng, 12, magnitude, magnitude * magnitude * rng.randint(0, 8)))
@@ -64,7 +84,14 @@ def covariance(rng, kind):
     return [rng.randint(MIN32, MAX32) for _ in range(16)]
 
 
-KINDS = ["conditioned", "conditioned", "ill", "zero", "negative", "saturating", "large", "small", "random"]
+KINDS = ["conditioned", "conditioned", "ill", "zero", "negative", "saturating", "large", "small", "random",
+         "interfered", "interfered"]
+
+
+def normalisation_exponent(R, load_shift):
+    a = [max(v, 0) for v in R[:4]]
+    p = (max(a) + (sum(a) >> load_shift) + 1).bit_length() - 1
+    return (29 - p) // 2
 
 
 def main():
@@ -84,6 +111,7 @@ def main():
     exponent_lines = []
     job_lines = []
     kinds_seen = {}
+    shifts_seen = {}
     for job in range(args.jobs + 1):
         # Job 0 is the identity refresh after reset, whose covariance words are never valid.
         load_shift = rng.randint(0, 15)
@@ -99,8 +127,11 @@ def main():
             cov_lines += [f"{w0:064x}", f"{w1:064x}"]
             valid_lines.append("1" if valid else "0")
             W, f = refresh_subband(R, valid, load_shift)
+            if valid:
+                shift = f - normalisation_exponent(R, load_shift)
+                shifts_seen[shift] = shifts_seen.get(shift, 0) + 1
             factor_lines.append(f"{pack_factor_word(W):064x}")
-            exponent_lines.append(f"{f & 0x1F:02x}")
+            exponent_lines.append(f"{f & 0x3F:02x}")
 
     if args.corrupt:
         index = rng.randrange(24, len(factor_lines))
@@ -114,6 +145,7 @@ def main():
             handle.write("\n".join(lines) + "\n")
     print(f"wrote {args.jobs + 1} refreshes to {args.out}: " +
           ", ".join(f"{k} {v}" for k, v in sorted(kinds_seen.items())))
+    print("factor shifts: " + ", ".join(f"{k}: {v}" for k, v in sorted(shifts_seen.items())))
     return 0
 
 

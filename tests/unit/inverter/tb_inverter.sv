@@ -22,7 +22,7 @@ module tb_inverter;
   logic [4:0]   fac_rd_sb = '0;
   logic         fac_rd_valid;
   logic [255:0] fac_rd_data;
-  logic [4:0]   fac_rd_exp;
+  logic [5:0]   fac_rd_exp;
   logic [1:0]   flip_count;
   logic         flip_allow = 1'b1;
   logic         factor_bank;
@@ -86,7 +86,7 @@ module tb_inverter;
   logic [255:0] cov_now [48];
   logic         valid_now [24];
   logic [255:0] expected_word [2][24];
-  logic [4:0]   expected_exp [2][24];
+  logic [5:0]   expected_exp [2][24];
   logic         expected_known [2][24];
   int           done_count = 0;
   int           write_total = 0;
@@ -273,7 +273,7 @@ module tb_inverter;
       end
       for (int b = 0; b < 24; b++) begin
         expected_word[bank][b] = factor_mem[24 * job + b];
-        expected_exp[bank][b] = exponent_mem[24 * job + b][4:0];
+        expected_exp[bank][b] = exponent_mem[24 * job + b][5:0];
         expected_known[bank][b] = 1'b1;
       end
       done_count <= done_count + 1;
