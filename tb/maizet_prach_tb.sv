@@ -16,6 +16,7 @@ module maizet_prach_tb;
   localparam logic [7:0] OP_TONE_MODE        = 8'h0A;
   localparam logic [7:0] OP_APB_READ_RANGE   = 8'h0B;
   localparam logic [7:0] OP_RESET_AFTER_TONE = 8'h0C;
+  localparam logic [7:0] OP_RESET_OFFER      = 8'h0D;
 
   localparam int MAX_OPERATIONS = 65536;
   localparam int MAX_ERRORS = 8;
@@ -271,6 +272,7 @@ module maizet_prach_tb;
   // tone driver
   logic [141:0] tone_queue[$];
   int unsigned  tone_mode = 0;
+  logic         tone_hold = 1'b0;
   int unsigned  tones_queued = 0;
   int unsigned  tones_sent = 0;
   int unsigned  fe_edges = 0;
@@ -302,7 +304,7 @@ module maizet_prach_tb;
     end
     if (!tone_valid || tone_ready) begin
       offer = 1'b0;
-      if (tone_queue.size() > 0) begin
+      if (tone_queue.size() > 0 && !tone_hold) begin
         if (tone_mode == 0) begin
           offer = 1'b1;
         end else begin
@@ -325,9 +327,13 @@ module maizet_prach_tb;
   int unsigned ready_mode = 0;
   int unsigned ready_hold = 0;
   int unsigned ready_phase = 0;
+  int unsigned ready_delay = 0;
 
   always @(posedge clk_fe) begin
-    case (ready_mode)
+    if (ready_delay > 0) begin
+      ready_delay--;
+      report_ready <= #(DRIVE_NS) 1'b1;
+    end else case (ready_mode)
       0: report_ready <= #(DRIVE_NS) 1'b1;
       1: begin
         ready_random = next_random(ready_random);
@@ -501,7 +507,7 @@ module maizet_prach_tb;
   task automatic wait_tones_taken();
     real start_ns;
     start_ns = $realtime;
-    while (tone_queue.size() > 0 || tone_valid) begin
+    while (tone_queue.size() > 0 || tone_valid || tone_hold) begin
       @(posedge clk_fe);
       if ($realtime - start_ns > TONE_TIMEOUT_NS && $realtime - tone_progress_ns > TONE_TIMEOUT_NS) begin
         fail($sformatf("no tone taken for %0.0f ns, %0d tones still queued", TONE_TIMEOUT_NS, tone_queue.size()));
@@ -536,7 +542,7 @@ module maizet_prach_tb;
     join_none
   endtask
 
-  task automatic apply_reset(input logic [2:0] which, input int unsigned length_ps, input int unsigned phase_limit_ps);
+  task automatic start_reset(input logic [2:0] which, input int unsigned length_ps, input int unsigned phase_limit_ps);
     real minimum_ns;
     real length_ns;
     length_ns = length_ps * 0.001;
@@ -584,11 +590,48 @@ module maizet_prach_tb;
       core_epoch++;
       mark_core_off_later(core_epoch);
     end
+  endtask
 
-    #(length_ns);
+  task automatic end_reset();
     rst_core_n = 1'b1;
     rst_fe_n = 1'b1;
     rst_apb_n = 1'b1;
+  endtask
+
+  task automatic apply_reset(input logic [2:0] which, input int unsigned length_ps, input int unsigned phase_limit_ps);
+    start_reset(which, length_ps, phase_limit_ps);
+    #(length_ps * 0.001);
+    end_reset();
+  endtask
+
+  // Hold the tone driver from the start of the resets until offset_ps after their end, so that the
+  // tones queued next wait at the port. A negative offset offers them while the resets are held.
+  task automatic reset_offer(input logic [2:0] which, input int unsigned length_ps, input int offset_ps);
+    real length_ns;
+    real offer_ns;
+    length_ns = length_ps * 0.001;
+    offer_ns = length_ns + offset_ps * 0.001;
+    if (offer_ns < 0.0)
+      offer_ns = 0.0;
+    tone_hold = 1'b1;
+    start_reset(which, length_ps, 10000);
+
+    // release the resets and the tones in time order
+    fork
+      begin
+        if (offer_ns < length_ns) begin
+          #(offer_ns);
+          tone_hold = 1'b0;
+          #(length_ns - offer_ns);
+          end_reset();
+        end else begin
+          #(length_ns);
+          end_reset();
+          #(offer_ns - length_ns);
+          tone_hold = 1'b0;
+        end
+      end
+    join_none
   endtask
 
   // Sample the edge count a drive delay after each clk_fe edge, once the tone driver has counted
@@ -750,7 +793,8 @@ module maizet_prach_tb;
     // run the operations
     for (number = 0; number < operation_count; number++) begin
       op = operations[number];
-      if (op[191:184] != OP_TONE && op[191:184] != OP_REPORT && op[191:184] != OP_RESET_AFTER_TONE)
+      if (op[191:184] != OP_TONE && op[191:184] != OP_REPORT && op[191:184] != OP_RESET_AFTER_TONE
+          && !(op[191:184] == OP_PLL_START && op[32]))
         wait_tones_taken();
 
       case (op[191:184])
@@ -828,17 +872,29 @@ module maizet_prach_tb;
           reset_after_tone(op[2:0], op[47:16], op[63:48], number);
         end
 
+        OP_RESET_OFFER: begin
+          progress(number, $sformatf("RESET_OFFER %s%s%sfor %0d ps, tones offered from %0d ps after the end",
+                                   when(op[0], "core "), when(op[1], "fe "), when(op[2], "apb "), op[47:16],
+                                   $signed(op[79:48])));
+          if (op[2:0] == 3'b000)
+            fail($sformatf("RESET_OFFER on case operation %0d names no reset", number + 1));
+          reset_offer(op[2:0], op[47:16], $signed(op[79:48]));
+        end
+
         OP_PLL_START: begin
-          progress(number, $sformatf("PLL_START, at most %0d us", op[31:0]));
+          progress(number, $sformatf("PLL_START, at most %0d us%s", op[31:0],
+                                   when(op[32], $sformatf(", %0d tones waiting", tone_queue.size()))));
           pll_start(op[31:0]);
         end
 
         OP_READY_MODE: begin
-          progress(number, $sformatf("READY_MODE %0d, %0d cycles", op[1:0], op[47:16]));
+          progress(number, $sformatf("READY_MODE %0d, %0d cycles, from %0d cycles on", op[1:0], op[47:16],
+                                   op[79:48]));
           if (op[1:0] == 2'd3 && op[47:16] < 2)
             fail($sformatf("READY_MODE 3 on case operation %0d needs a period of 2 or more cycles", number + 1));
           ready_hold = op[47:16];
           ready_phase = 0;
+          ready_delay = op[79:48];
           ready_mode = op[1:0];
         end
 
