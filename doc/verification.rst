@@ -35,10 +35,12 @@ tone has been taken.
                          ``rst_apb_n``), [47:16] length in ps; all named resets are asserted
                          together, and any report still expected is dropped from the scoreboard
    0x07 PLL_START        write ``PLL_CONTROL.ENABLE`` = 1 and poll ``PLL_CONTROL.CORE_READY``
-                         until it reads 1, at most [31:0] microseconds
+                         until it reads 1, at most [31:0] microseconds, with [32] 1 if the
+                         queued tones wait at the port (the usual wait for them is skipped)
    0x08 READY_MODE       [1:0] ``report_ready`` pattern: 0 always 1, 1 random with 50% ones,
                          2 held at 0 for [47:16] ``clk_fe`` cycles then always 1, 3 at 1 in one
-                         ``clk_fe`` cycle out of every [47:16] (2 or more)
+                         ``clk_fe`` cycle out of every [47:16] (2 or more), starting after
+                         [79:48] ``clk_fe`` cycles with ``report_ready`` at 1
    0x09 FIGURE           [7:0] figure: 0 starts the ``slot_cycles`` timer at the next tone's
                          transfer, 1 stops it at the next end-of-slot report, 2 reads
                          ``REFRESH_MAX_CYCLES`` and prints it as ``refresh_cycles``
@@ -50,6 +52,9 @@ tone has been taken.
    0x0C RESET_AFTER_TONE as RESET, but placed after the last queued tone: the resets are asserted
                          in the ``clk_fe`` cycle that begins [63:48] rising edges after the edge
                          on which that tone was taken (0 is that edge's own cycle)
+   0x0D RESET_OFFER      as RESET, but it returns once the resets are asserted, and the tones
+                         queued after it are held back until [79:48] ps (signed) after the
+                         resets end, so a negative time offers them while the resets are held
    ==== ================ =======================================================================
 
 RESET starts a random time of up to 10 ns after the operation is reached when the seed is
@@ -107,7 +112,7 @@ random gaps. Runs stay short, because the gate-level and mutant checks repeat th
 (``NAME`` or ``NAME:SEED``). To run it on a patched copy of the RTL, set ``RTL_DIR`` to the
 copy's ``rtl`` folder and ``BENCH_WORK`` to a build folder of its own.
 
-The sign-off bench (``design.json``, at most twelve runs) runs every case with seed 1, and
+The sign-off bench (``design.json``) runs every case with seed 1, and
 ``resets`` a second time with seed 0. Seed 0 is the only run in which every reset starts
 without a random delay, right after the operation before it. The twelfth run used to be
 ``crossing`` with seed 2. It differed from the seed 1 run only in its random streams (the
@@ -145,6 +150,11 @@ that kind.
                  tone to past its close, each followed by a clean slot and a range read of
                  ``REFRESH_MAX_CYCLES``, then two back-to-back slots whose second refresh
                  waits behind the first, bounded from below by a poll of ``STATUS``
+   config_reset  a slot of N = 2 offered during a core reset, in the first cycle after it,
+                 30 ns after it, and while the PLL relocks after a clear and set of ENABLE
+                 and after a new ``PLL_CONFIG``, each opening with the registers' bundle
+   report_hold   ``report_ready`` held for about 55 us while closed slots queue behind a
+                 slot whose reports are held, then once more with a random start and length
    ============= =============================================================================
 
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
@@ -309,3 +319,43 @@ release 1.0 and 8.7 and 7.1 s on release 1.1, and building the testbench took ab
 more. On ``rtl/`` every other case passes, ``crossing`` with seed 2 included, and a
 scratch case with the pair alone passes on ``rtl/`` and on release 1.0 (1,042 read,
 least value 955).
+
+Configuration after a core reset
+--------------------------------
+
+The case ``config_reset`` sets ``SLOT_CONFIG`` to 0x8472 (N = 2, eight roots),
+``DETECT_THRESHOLD`` to 0x180 and ``DETECT_WINDOW`` to 16 windows of 16, and loads all
+eight roots. It then sends five slots of N = 2 with both occasions occupied, one tone per
+``clk_fe`` cycle, each after a core reset of 8 ``clk_fe`` cycles or a PLL relock:
+
+- offered from the reset's start, so the first tone waits at the port (RESET_OFFER with
+  the negative length),
+- offered in the first cycle after the reset ends, and 30 ns after it,
+- waiting at the port while ``PLL_CONTROL.ENABLE`` is cleared, ``CORE_READY`` has read 0
+  and ENABLE is set again (PLL_START with the queued tones waiting),
+- waiting at the port after a write of a new ``PLL_CONFIG``, from the read of
+  ``CORE_READY`` at 0 until the PLL has locked again.
+
+Every slot must give the model's reports for the registers' bundle. The PLL model locks
+2 us after its enable, so the relock parts take the same path as a real relock. The bundle
+crosses into the core 36 to 46 ns after the core leaves reset, so a slot that opens
+before it shows at its first end-of-slot report, which then gives N = 1.
+
+Held reports and the factor bank
+--------------------------------
+
+The case ``report_hold`` follows a core reset with N = 1, eight roots, threshold 0x400
+and 16 windows of 16. Slot A has both occasions occupied, B has occasion 0 empty and
+twelve preambles of root 6 on occasion 1, C has both occasions empty, S both occupied
+and R both empty, all sent one tone per ``clk_fe`` cycle. ``report_ready`` is held at 0
+for 27,000 ``clk_fe`` cycles (54.9 us) from 23,500 cycles after A's last tone, which is
+just after A's last report. B's twelve detections of root 6 fill the report FIFO in its
+seventh job, after its last load has freed its tone bank. S then fills that bank and
+closes while the correlator cannot hand over C's end-of-slot item, and R fills C's bank,
+closes and triggers a refresh. Every slot must give the model's reports, which whiten S
+with the factors of C's refresh, the last one triggered at or before its close. The five
+slots are then sent once more with a hold whose start and length are drawn from the range
+that stops release 1.1 (starts of 20,000 to 33,000 cycles, lengths of 12,000 or more).
+
+A slot that never reports ends the run through the report time-out of SYNC: no report
+for 200 us fails the run, which then stops.

@@ -47,6 +47,7 @@ FIGURE = 0x09
 TONE_MODE = 0x0A
 APB_READ_RANGE = 0x0B
 RESET_AFTER_TONE = 0x0C
+RESET_OFFER = 0x0D
 
 # Reset masks and minimum lengths in ps
 CORE = 1
@@ -153,6 +154,7 @@ class Case:
         self.transforms = 0
         self.expect_reports = True
         self.small_pivots = []
+        self.waiting = []
 
     # Operation encoding
 
@@ -163,8 +165,15 @@ class Case:
         self.lines.append(f"// {text}")
 
     def pll_start(self):
-        self.emit(PLL_START, PLL_TIMEOUT_US)
+        # Tones queued while the core was off wait at the port and reach the model only now.
+        self.emit(PLL_START, (int(bool(self.waiting)) << 32) | PLL_TIMEOUT_US)
         self.model.pll_start()
+        waiting, self.waiting = self.waiting, []
+        for tone in waiting:
+            self.model_tone(*tone)
+
+    def poll_core_ready(self, ready):
+        self.emit(APB_READ, POLL | (0x4 << 64) | (blk.PLL_CONTROL << 32) | (int(ready) << 2))
 
     def write(self, address, data):
         error = self.model.apb_write(address, data)
@@ -202,6 +211,12 @@ class Case:
         self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB),
                          settled=settled)
 
+    def reset_offer(self, mask, offset_ps, length=None):
+        if length is None:
+            length = APB_MINIMUM if mask & APB else FE_MINIMUM
+        self.emit(RESET_OFFER, ((offset_ps & 0xFFFFFFFF) << 48) | (length << 16) | mask)
+        self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB))
+
     def reset_after_tone(self, mask, cycles, length=None):
         # Reports of the last slot may still be in flight, so the reset is never settled.
         if length is None:
@@ -209,8 +224,8 @@ class Case:
         self.emit(RESET_AFTER_TONE, (cycles << 48) | (length << 16) | mask)
         self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB), settled=False)
 
-    def ready_mode(self, mode, cycles=0):
-        self.emit(READY_MODE, (cycles << 16) | mode)
+    def ready_mode(self, mode, cycles=0, delay=0):
+        self.emit(READY_MODE, (delay << 48) | (cycles << 16) | mode)
 
     def tone_mode(self, mode):
         self.emit(TONE_MODE, mode)
@@ -225,6 +240,12 @@ class Case:
         operand = (int(empty) << 141) | (occasion << 140) | (symbol << 136) | (index << 128)
         self.emit(TONE, operand | pack_tone_data(samples))
         self.tone_count += 1
+        if not self.model.core_ready:
+            self.waiting.append((empty, occasion, symbol, index, samples))
+            return
+        self.model_tone(empty, occasion, symbol, index, samples)
+
+    def model_tone(self, empty, occasion, symbol, index, samples):
         before = len(self.model.records)
         reports = self.model.tone(empty, occasion, symbol, index, samples)
         if self.expect_reports:
@@ -759,6 +780,103 @@ def case_refresh_reset():
     return case
 
 
+# Offers of a slot after a core reset ends, in ns. Before the bundle has crossed into the core, which
+# takes up to about 46 ns, a slot could open with the reset value of the configuration.
+CONFIG_RESET_OFFSETS_NS = (0, 30)
+
+
+def case_config_reset():
+    case = Case("config_reset", 1212)
+    scene = small_scene(case)
+    case.pll_start()
+    case.tone_mode(0)
+    case.comment("N = 2, eight roots, threshold 0x180, 16 windows of 16")
+    case.load_roots(8)
+    case.configure(repetitions=2, roots=8, load_shift=4, gain=8, scale=0x180, width=16, count=16)
+    case.sync(BUNDLE_CYCLES)
+    occupied = lambda: (case.preambles(scene, [(case.rng.randrange(8), case.rng.randrange(16))], 16),
+                        case.preambles(scene, [(case.rng.randrange(8), case.rng.randrange(16))], 16))
+
+    case.comment("core reset with the slot offered from its first tone on")
+    case.reset_offer(CORE, -FE_MINIMUM)
+    case.send_slot(scene, 2, occupied(), width=16)
+    case.sync(0)
+
+    for offset in CONFIG_RESET_OFFSETS_NS:
+        case.comment(f"core reset, then the slot offered {offset} ns after its end")
+        case.reset_offer(CORE, offset * 1000)
+        case.send_slot(scene, 2, occupied(), width=16)
+        case.sync(0)
+
+    case.comment("ENABLE cleared and set again with the slot waiting at the port")
+    case.write(blk.PLL_CONTROL, 0)
+    case.poll_core_ready(False)
+    case.send_slot(scene, 2, occupied(), width=16)
+    case.pll_start()
+    case.sync(0)
+
+    case.comment("new PLL configuration with the slot waiting at the port")
+    case.write(blk.PLL_CONFIG, 0x208E)
+    case.poll_core_ready(False)
+    case.send_slot(scene, 2, occupied(), width=16)
+    case.sync(SETTLE_CYCLES)
+    read_counters(case)
+    case.end()
+    return case
+
+
+# report_ready is held from just after the first slot's last report for about 55 us. Start and
+# length are in clk_fe cycles, the start counted from that slot's last tone. Holds that start
+# from 20,000 to 33,000 cycles and last 12,000 cycles or more stop release 1.1, and one more hold
+# is drawn from that range.
+REPORT_HOLD_START_CYCLES = 23500
+REPORT_HOLD_CYCLES = 27000
+REPORT_HOLD_RANDOM = 1
+REPORT_HOLD_START_RANGE = (20000, 33001)
+REPORT_HOLD_LENGTH_RANGE = (12000, 30001)
+
+
+def report_hold_slots(case, scene, start, length):
+    width = 16
+    occupied = lambda: case.preambles(scene, [(case.rng.randrange(8), case.rng.randrange(16))], width)
+    case.send_slot(scene, 1, (occupied(), occupied()), width=width)
+    case.ready_mode(2, length, start)
+
+    # Fill the report FIFO at the next slot's seventh job, so that its search stalls after the
+    # slot's last load, with the search of the sixth job done.
+    case.send_slot(scene, 1, (None, case.preambles(scene, [(6, window) for window in range(12)], width)), width=width)
+    case.send_slot(scene, 1, (None, None), width=width)
+    case.send_slot(scene, 1, (occupied(), occupied()), width=width)
+    case.send_slot(scene, 1, (None, None), width=width)
+    case.sync(0)
+
+
+def case_report_hold():
+    case = Case("report_hold", 1313)
+    scene = small_scene(case)
+    case.pll_start()
+    case.tone_mode(0)
+    case.comment("N = 1, eight roots, 16 windows of 16")
+    case.load_roots(8)
+    case.configure(repetitions=1, roots=8, scale=0x400, width=16, count=16)
+    case.sync(BUNDLE_CYCLES)
+    case.reset(CORE)
+    case.sync(BUNDLE_CYCLES)
+
+    case.comment("slots A, B (occasion 0 empty), C (both empty), S (both occupied) and R (both empty), "
+                 f"report_ready held for {REPORT_HOLD_CYCLES} cycles from A's last reports")
+    report_hold_slots(case, scene, REPORT_HOLD_START_CYCLES, REPORT_HOLD_CYCLES)
+    for _ in range(REPORT_HOLD_RANDOM):
+        start = case.rng.randrange(*REPORT_HOLD_START_RANGE)
+        length = case.rng.randrange(*REPORT_HOLD_LENGTH_RANGE)
+        case.comment(f"the same slots, report_ready held for {length} cycles from {start} cycles after A's last tone")
+        report_hold_slots(case, scene, start, length)
+    case.sync(SETTLE_CYCLES)
+    read_counters(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -771,6 +889,8 @@ CASES = {
     "config": case_config,
     "abort": case_abort,
     "refresh_reset": case_refresh_reset,
+    "config_reset": case_config_reset,
+    "report_hold": case_report_hold,
 }
 
 
