@@ -97,7 +97,9 @@
       "+case=config +seed=1",
       "+case=abort +seed=1",
       "+case=resets +seed=0",
-      "+case=refresh_reset +seed=1"
+      "+case=refresh_reset +seed=1",
+      "+case=config_reset +seed=1",
+      "+case=report_hold +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
