@@ -97,11 +97,7 @@
       "+case=config +seed=1",
       "+case=abort +seed=1",
       "+case=resets +seed=0",
-      "+case=refresh_reset +seed=1",
-      "+case=close_reset +seed=1",
-      "+case=interference +seed=1",
-      "+case=config_reset +seed=1",
-      "+case=report_hold +seed=1"
+      "+case=refresh_reset +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

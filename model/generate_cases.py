@@ -502,6 +502,10 @@ def case_empty():
     case.sync(SETTLE_CYCLES)
     case.figure(2)
     read_counters(case)
+
+    # Until the model's whitening rejects the interferer, the part's own check fails and the case is not written.
+    start_part(case, "interference", 1313, "preambles at the noise level under a rank-1 interferer 30 dB above it")
+    part_interference(case)
     case.end()
     return case
 
@@ -562,6 +566,9 @@ def case_backpressure():
     case.send_slot(scene, 1, (case.preambles(scene, [(1, 20)], 4), None), width=4)
     case.sync(SETTLE_CYCLES)
     read_counters(case)
+
+    start_part(case, "report_hold", 1313, "report_ready held while closed slots wait for the correlator")
+    part_report_hold(case)
     case.end()
     return case
 
@@ -613,6 +620,17 @@ def case_fullscale():
     read_counters(case)
     case.end()
     return case
+
+
+def start_part(case, name, seed, text):
+    """Begin a further part of a case from the block's power-up state, with a random stream of its own.
+
+    The parts before it keep their stimulus and reports, and the part runs as it would alone.
+    """
+    case.comment(f"part {name}: {text}")
+    case.reset(CORE | FRONT_END | APB)
+    case.ready_mode(0)
+    case.rng = random.Random(seed)
 
 
 def small_scene(case):
@@ -787,6 +805,9 @@ def case_config():
     case.sync(SETTLE_CYCLES)
     read_counters(case)
     case.read(blk.REFRESH_MAX_CYCLES)
+
+    start_part(case, "config_reset", 1212, "slots offered across a core reset and across PLL relocks")
+    part_config_reset(case)
     case.end()
     return case
 
@@ -856,6 +877,9 @@ def case_refresh_reset():
     case.poll_refresh()
     case.sync(SETTLE_CYCLES)
     case.read(blk.REFRESH_MAX_CYCLES)
+
+    start_part(case, "close_reset", 1212, "a front-end reset while an empty slot's close reaches the covariance unit")
+    part_close_reset(case)
     case.end()
     return case
 
@@ -868,8 +892,7 @@ CLOSE_RESET_DELAY_PS = 10000
 CLOSE_RESET_GAP_CYCLES = 983
 
 
-def case_close_reset():
-    case = Case("close_reset", 1212)
+def part_close_reset(case):
     scene = small_scene(case)
     case.pll_start()
     case.tone_mode(0)
@@ -891,11 +914,9 @@ def case_close_reset():
         case.send_slot(scene, 1, occupied(case.rng.randrange(2, 14), case.rng.randrange(2, 14)), width=16)
         case.sync(0)
         case.read(blk.REFRESHES)
-    case.end()
-    return case
 
 
-# Zadoff-Chu roots of the interference case (TS 38.211, section 6.3.3.1)
+# Zadoff-Chu roots of the interference part (TS 38.211, section 6.3.3.1)
 INTERFERENCE_ROOTS = [1, 2, 3, 5, 7, 11, 13, 17]
 INTERFERENCE_NOISE = 300.0 * math.sqrt(2.0)
 # 30 dB above the noise on every antenna
@@ -903,8 +924,8 @@ INTERFERENCE_GAIN = 31.6
 INTERFERENCE_FOUND_LEAST = 10
 
 
-def case_interference():
-    case = Case("interference", 1313)
+def part_interference(case):
+    first_planted = len(case.planted)
     case.root_tones = [zadoff_chu_tones(u) for u in INTERFERENCE_ROOTS]
     case.root_values = root_values(case.root_tones)
     scene = Scene(case.rng, noise=INTERFERENCE_NOISE, wideband=INTERFERENCE_GAIN * INTERFERENCE_NOISE,
@@ -928,14 +949,13 @@ def case_interference():
         case.send_slot(scene, 2, occasions)
     case.sync(SETTLE_CYCLES)
     read_counters(case)
-    case.end()
 
     # Check that the whitening rejects the interferer
-    found = sum(1 for p in case.planted if p[4])
+    planted = case.planted[first_planted:]
+    found = sum(1 for p in planted if p[4])
     assert found >= INTERFERENCE_FOUND_LEAST, \
-        f"the model detects {found} of {len(case.planted)} preambles under the interferer, " \
+        f"part interference: the model detects {found} of {len(planted)} preambles under the interferer, " \
         f"fewer than {INTERFERENCE_FOUND_LEAST}"
-    return case
 
 
 # Offers of a slot after a core reset ends, in ns. Before the bundle has crossed into the core, which
@@ -943,8 +963,7 @@ def case_interference():
 CONFIG_RESET_OFFSETS_NS = (0, 30)
 
 
-def case_config_reset():
-    case = Case("config_reset", 1212)
+def part_config_reset(case):
     scene = small_scene(case)
     case.pll_start()
     case.tone_mode(0)
@@ -979,8 +998,6 @@ def case_config_reset():
     case.send_slot(scene, 2, occupied(), width=16)
     case.sync(SETTLE_CYCLES)
     read_counters(case)
-    case.end()
-    return case
 
 
 # report_ready is held from just after the first slot's last report for about 55 us. Start and
@@ -1009,8 +1026,7 @@ def report_hold_slots(case, scene, start, length):
     case.sync(0)
 
 
-def case_report_hold():
-    case = Case("report_hold", 1313)
+def part_report_hold(case):
     scene = small_scene(case)
     case.pll_start()
     case.tone_mode(0)
@@ -1031,8 +1047,6 @@ def case_report_hold():
         report_hold_slots(case, scene, start, length)
     case.sync(SETTLE_CYCLES)
     read_counters(case)
-    case.end()
-    return case
 
 
 CASES = {
@@ -1047,10 +1061,6 @@ CASES = {
     "config": case_config,
     "abort": case_abort,
     "refresh_reset": case_refresh_reset,
-    "close_reset": case_close_reset,
-    "interference": case_interference,
-    "config_reset": case_config_reset,
-    "report_hold": case_report_hold,
 }
 
 
