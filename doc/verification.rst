@@ -118,23 +118,33 @@ A timer started by FIGURE 0 stops at the end-of-slot report of the slot that the
 tone belongs to, and the testbench prints ``FIGURE slot_cycles N`` with N the elapsed time
 in core cycles (1.000 ns).
 
+A case can go on with further parts, each of which checks one rule on its own. A part
+begins with a comment ``// part NAME: ...``, asserts all three resets together at the
+APB minimum length, sets ``report_ready`` to always 1 and starts the PLL again, so it
+finds the block as at power-up. The generator gives each part a random stream of its
+own. The parts before it therefore keep their stimulus and expected reports, and the part
+is the same operation for operation as it would be as a case of its own.
+``tests/model/check_cases.py`` checks that every case holds the parts listed for it.
+
 Top-level runs
 --------------
 
 The testbench runs one case per run, named by ``+case=NAME``, with ``+seed=N`` for the
-random gaps. Runs stay short, because the gate-level and mutant checks repeat them.
-``tests/bench/run.sh`` builds the testbench from ``rtl/`` and runs the cases that you name
-(``NAME`` or ``NAME:SEED``). To run it on a patched copy of the RTL, set ``RTL_DIR`` to the
-copy's ``rtl`` folder and ``BENCH_WORK`` to a build folder of its own.
+random gaps. ``tests/bench/run.sh`` builds the testbench from ``rtl/`` and runs the cases
+that you name (``NAME`` or ``NAME:SEED``). To run it on a patched copy of the RTL, set
+``RTL_DIR`` to the copy's ``rtl`` folder and ``BENCH_WORK`` to a build folder of its own.
 
-The sign-off bench (``design.json``) runs every case with seed 1, and
-``resets`` a second time with seed 0. Seed 0 is the only run in which every reset starts
-without a random delay, right after the operation before it. The twelfth run used to be
-``crossing`` with seed 2. It differed from the seed 1 run only in its random streams (the
-tone gaps, the start of each reset and the clock phases), so it sampled the same resets at
-other points of their crossings. ``refresh_reset`` took its place, because it places a
-front-end reset at each ``clk_fe`` cycle around one crossing, which is a denser sample of
-that kind.
+The sign-off bench (``design.json``) takes at most twelve runs, and all of them together
+must take under 40 s of simulation on the RTL, because the gate-level simulations and the
+mutation check repeat them. ``tests/bench/run.sh`` prints each run's wall time. A new
+check therefore goes into an existing case of the same theme as a further part. The
+sign-off bench runs every case with seed 1, and ``resets`` a second time with seed 0. Seed
+0 is the only run in which every reset starts without a random delay, right after the
+operation before it. The twelfth run used to be ``crossing`` with seed 2. It differed from
+the seed 1 run only in its random streams (the tone gaps, the start of each reset and the
+clock phases), so it sampled the same resets at other points of their crossings.
+``refresh_reset`` took its place, because it places a front-end reset at each ``clk_fe``
+cycle around one crossing, which is a denser sample of that kind.
 
 .. table:: Runs
 
@@ -148,34 +158,58 @@ that kind.
    empty         core reset, then one occasion empty and the other occupied (R2), and
                  back-to-back empty occasions with N = 1 (R10), then a lightly loaded
                  refresh (LOAD_SHIFT 10) whose pivots need the largest reciprocal square
-                 root shift
+                 root shift; part ``interference``: preambles at the noise level under a
+                 rank-1 interferer 30 dB above the noise, learned at ``LOAD_SHIFT`` 10
    sequence      a missing tone, an out-of-order tone, a core reset in mid-slot, and a
                  resynchronization at tone 58 with N = 1 (R3), with random ``report_ready``
    backpressure  ``report_ready`` held low for long stretches while every window detects (R4),
                  then released for one cycle in 48 with an odd window count, so that the
-                 report FIFO waits full at each of its pointer values
+                 report FIFO waits full at each of its pointer values; part
+                 ``report_hold``: ``report_ready`` held for about 55 us while closed slots
+                 queue behind a slot whose reports are held, then once more with a random
+                 start and length
    fullscale     full-scale peaks on all four antennas (R5)
    resets        each reset alone in mid-traffic, an access in the first cycle after each
                  reset, resets at minimum length alone and together, an APB reset in
                  mid-traffic (R6)
    crossing      a reset in each cycle of a transfer between clocks
-   config        a configuration write during a slot, register error responses
+   config        a configuration write during a slot, register error responses; part
+                 ``config_reset``: a slot of N = 2 offered during a core reset, in the first
+                 cycle after it, 30 ns after it, and while the PLL relocks after a clear and
+                 set of ENABLE and after a new ``PLL_CONFIG``
    abort         a front-end reset while a slot's detections wait in the report FIFO
    refresh_reset a minimum-length front-end reset at each ``clk_fe`` cycle from a slot's last
                  tone to past its close, each followed by a clean slot and a range read of
                  ``REFRESH_MAX_CYCLES``, then two back-to-back slots whose second refresh
-                 waits behind the first, bounded from below by a poll of ``STATUS``
-   close_reset   a front-end reset while an empty slot's close passes to the covariance unit,
-                 then an occupied slot whose reports and ``REFRESHES`` must fit one of the two
-                 orders that the specification allows
-   interference  preambles at the noise level under a rank-1 interferer 30 dB above the
-                 noise, learned on empty slots at ``LOAD_SHIFT`` 10
-   config_reset  a slot of N = 2 offered during a core reset, in the first cycle after it,
-                 30 ns after it, and while the PLL relocks after a clear and set of ENABLE
-                 and after a new ``PLL_CONFIG``, each opening with the registers' bundle
-   report_hold   ``report_ready`` held for about 55 us while closed slots queue behind a
-                 slot whose reports are held, then once more with a random start and length
+                 waits behind the first, bounded from below by a poll of ``STATUS``; part
+                 ``close_reset``: a front-end reset while an empty slot's close passes to the
+                 covariance unit, then an occupied slot whose reports and ``REFRESHES`` must
+                 fit one of the two orders that the specification allows
    ============= =============================================================================
+
+.. table:: Rules and the parts that check them
+
+   =============================================== ============= ==============
+   Rule                                            Case          Part
+   =============================================== ============= ==============
+   Interface specification, "Configuration" and    config        config_reset
+   "Resets": every slot after a core reset or a
+   PLL relock opens with the registers' bundle,
+   and a tone offered in the first cycle after the
+   reset is taken
+   Specification, "Ordering rules inside the       refresh_reset close_reset
+   core" and "Budgets": a refresh sees every
+   update of the slot that triggered it, also when
+   a front-end reset follows the slot's close
+   Specification, "Ordering rules inside the       backpressure  report_hold
+   core" and "Budgets": a closed slot is whitened
+   with the factors of the last refresh triggered
+   at or before its close, also while reports are
+   held
+   Specification, "Inverter": W A W^H is close to  empty         interference
+   the identity for the loaded covariance, so a
+   30 dB interferer is rejected
+   =============================================== ============= ==============
 
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
 (R1) and that a refresh takes at most 120 cycles per sub-band (R10). The PLL model flags
@@ -350,27 +384,28 @@ rules inside the core" and "Budgets"). In the first order the slot does not refr
 written, then the refresh runs and is counted. Any other outcome, such as a refresh that
 misses the slot's last update, is an error.
 
-The case ``close_reset`` has four parts, each after a core reset and the identity refresh
-that follows it. The configuration is N = 1, one root, ``LOAD_SHIFT`` 4, gain 8, threshold
-0x400 and 16 windows of 16. A slot X with both occasions empty is sent at one tone per
-``clk_fe`` cycle, and ``rst_fe_n`` is asserted for 8 ``clk_fe`` cycles, 4, 5 or 6 cycles
-after X's last tone is taken, at a point inside the cycle that the seed picks. In the
-fourth part X follows another empty slot without a gap, so that X's occasion 1 updates wait
-for that slot's refresh, and the reset comes exactly 10 ns after X's last tone. Each part
-then waits 2 us, sends a slot Z with one preamble in each occasion, and reads
-``REFRESHES``.
+The part ``close_reset`` of the case ``refresh_reset`` has four rounds, each after a core
+reset and the identity refresh that follows it. The configuration is N = 1, one root,
+``LOAD_SHIFT`` 4, gain 8, threshold 0x400 and 16 windows of 16. A slot X with both
+occasions empty is sent at one tone per ``clk_fe`` cycle, and ``rst_fe_n`` is asserted for
+8 ``clk_fe`` cycles, 4, 5 or 6 cycles after X's last tone is taken, at a point inside the
+cycle that the seed picks. In the fourth round X follows another empty slot without a gap,
+so that X's occasion 1 updates wait for that slot's refresh, and the reset comes exactly
+10 ns after X's last tone. Each round then waits 2 us, sends a slot Z with one preamble in
+each occasion, and reads ``REFRESHES``.
 
 Z has no empty occasion, so it is whitened with the factors of X's refresh in the second
 order and with the factors before it in the first (the identity, or the refresh of the
 slot before X). The generator follows both orders in the model from the reset on (ORDERS),
-and Z's reports and ``REFRESHES`` differ between them in every part. In the first order the
+and Z's reports and ``REFRESHES`` differ between them in every round. In the first order the
 covariance holds an unknown part of X's updates, so the generator stops if a refresh
 would read it before the next core reset.
 
 Interference rejection
 ----------------------
 
-The case ``interference`` checks that the whitening rejects a strong interferer. Its root
+The part ``interference`` of the case ``empty`` checks that the whitening rejects a strong
+interferer. Its root
 tables hold the Zadoff-Chu roots u = 1, 2, 3, 5, 7, 11, 13 and 17 (TS 38.211, section
 6.3.3.1) at amplitude 16,000, and the configuration is N = 2, eight roots, ``LOAD_SHIFT``
 10, gain 8, threshold 0x1000 and 8 windows of 32. Every tone carries Gaussian noise of 300
@@ -380,16 +415,17 @@ the covariance, and six slots follow with one preamble in each occasion, of a ra
 and cyclic shift, at the noise level.
 
 The expected reports are the model's. The generator also requires the model to detect at
-least 10 of the 12 preambles at their root and window, and writes no case file otherwise,
-so ``model/generate_cases.py --check`` fails while the model's factor cannot whiten the
-interferer.
+least 10 of the 12 preambles at their root and window, and otherwise writes no
+``empty.hex``, so ``model/generate_cases.py --check`` fails while the model's factor
+cannot whiten the interferer. A committed ``empty.hex`` without the part fails
+``tests/model/check_cases.py``.
 
 Configuration after a core reset
 --------------------------------
 
-The case ``config_reset`` sets ``SLOT_CONFIG`` to 0x8472 (N = 2, eight roots),
-``DETECT_THRESHOLD`` to 0x180 and ``DETECT_WINDOW`` to 16 windows of 16, and loads all
-eight roots. It then sends five slots of N = 2 with both occasions occupied, one tone per
+The part ``config_reset`` of the case ``config`` sets ``SLOT_CONFIG`` to 0x8472 (N = 2,
+eight roots), ``DETECT_THRESHOLD`` to 0x180 and ``DETECT_WINDOW`` to 16 windows of 16, and
+loads all eight roots. It then sends five slots of N = 2 with both occasions occupied, one tone per
 ``clk_fe`` cycle, each after a core reset of 8 ``clk_fe`` cycles or a PLL relock:
 
 - offered from the reset's start, so the first tone waits at the port (RESET_OFFER with
@@ -401,15 +437,15 @@ eight roots. It then sends five slots of N = 2 with both occasions occupied, one
   ``CORE_READY`` at 0 until the PLL has locked again.
 
 Every slot must give the model's reports for the registers' bundle. The PLL model locks
-2 us after its enable, so the relock parts take the same path as a real relock. The bundle
+2 us after its enable, so the relock slots take the same path as a real relock. The bundle
 crosses into the core 36 to 46 ns after the core leaves reset, so a slot that opens
 before it shows at its first end-of-slot report, which then gives N = 1.
 
 Held reports and the factor bank
 --------------------------------
 
-The case ``report_hold`` follows a core reset with N = 1, eight roots, threshold 0x400
-and 16 windows of 16. Slot A has both occasions occupied, B has occasion 0 empty and
+The part ``report_hold`` of the case ``backpressure`` follows a core reset with N = 1, eight
+roots, threshold 0x400 and 16 windows of 16. Slot A has both occasions occupied, B has occasion 0 empty and
 twelve preambles of root 6 on occasion 1, C has both occasions empty, S both occupied
 and R both empty, all sent one tone per ``clk_fe`` cycle. ``report_ready`` is held at 0
 for 27,000 ``clk_fe`` cycles (54.9 us) from 23,500 cycles after A's last tone, which is
