@@ -49,6 +49,7 @@ TONE_MODE = 0x0A
 APB_READ_RANGE = 0x0B
 RESET_AFTER_TONE = 0x0C
 ORDERS = 0x0D
+RESET_OFFER = 0x0E
 
 # Orders that the block may follow after a front-end reset, as a mask (0 names every order)
 EVERY_ORDER = 0
@@ -170,6 +171,7 @@ class Case:
         self.orders = None
         self.refreshes_at_fork = None
         self.before_last_tone = None
+        self.waiting = []
 
     # Operation encoding
 
@@ -185,9 +187,16 @@ class Case:
         return self.orders
 
     def pll_start(self):
-        self.emit(PLL_START, PLL_TIMEOUT_US)
+        # Tones queued while the core was off wait at the port and reach the model only now.
+        self.emit(PLL_START, (int(bool(self.waiting)) << 32) | PLL_TIMEOUT_US)
         for _, model in self.models():
             model.pll_start()
+        waiting, self.waiting = self.waiting, []
+        for tone in waiting:
+            self.model_tone(*tone)
+
+    def poll_core_ready(self, ready):
+        self.emit(APB_READ, POLL | (0x4 << 64) | (blk.PLL_CONTROL << 32) | (int(ready) << 2))
 
     def write(self, address, data):
         errors = {model.apb_write(address, data) for _, model in self.models()}
@@ -251,6 +260,13 @@ class Case:
         self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB),
                          settled=settled)
 
+    def reset_offer(self, mask, offset_ps, length=None):
+        if length is None:
+            length = APB_MINIMUM if mask & APB else FE_MINIMUM
+        self.join_orders(mask)
+        self.emit(RESET_OFFER, ((offset_ps & 0xFFFFFFFF) << 48) | (length << 16) | mask)
+        self.model.reset(core=bool(mask & CORE), fe=bool(mask & FRONT_END), apb=bool(mask & APB))
+
     def reset_after_tone(self, mask, cycles, length=None):
         # Reports of the last slot may still be in flight, so the reset is never settled.
         if length is None:
@@ -279,8 +295,8 @@ class Case:
         self.refreshes_at_fork = refreshes
         self.emit(ORDERS, ORDER_NOT_REACHED | ORDER_REACHED)
 
-    def ready_mode(self, mode, cycles=0):
-        self.emit(READY_MODE, (cycles << 16) | mode)
+    def ready_mode(self, mode, cycles=0, delay=0):
+        self.emit(READY_MODE, (delay << 48) | (cycles << 16) | mode)
 
     def tone_mode(self, mode):
         self.emit(TONE_MODE, mode)
@@ -298,6 +314,12 @@ class Case:
         operand = (int(empty) << 141) | (occasion << 140) | (symbol << 136) | (index << 128)
         self.emit(TONE, operand | pack_tone_data(samples))
         self.tone_count += 1
+        if not self.model.core_ready:
+            self.waiting.append((empty, occasion, symbol, index, samples))
+            return
+        self.model_tone(empty, occasion, symbol, index, samples)
+
+    def model_tone(self, empty, occasion, symbol, index, samples):
         before = len(self.model.records)
         self.before_last_tone = (self.model.factors, self.model.refreshes)
         reports = [(order, model.tone(empty, occasion, symbol, index, samples)) for order, model in self.models()]
@@ -480,6 +502,10 @@ def case_empty():
     case.sync(SETTLE_CYCLES)
     case.figure(2)
     read_counters(case)
+
+    # Until the model's whitening rejects the interferer, the part's own check fails and the case is not written.
+    start_part(case, "interference", 1313, "preambles at the noise level under a rank-1 interferer 30 dB above it")
+    part_interference(case)
     case.end()
     return case
 
@@ -540,6 +566,9 @@ def case_backpressure():
     case.send_slot(scene, 1, (case.preambles(scene, [(1, 20)], 4), None), width=4)
     case.sync(SETTLE_CYCLES)
     read_counters(case)
+
+    start_part(case, "report_hold", 1313, "report_ready held while closed slots wait for the correlator")
+    part_report_hold(case)
     case.end()
     return case
 
@@ -591,6 +620,17 @@ def case_fullscale():
     read_counters(case)
     case.end()
     return case
+
+
+def start_part(case, name, seed, text):
+    """Begin a further part of a case from the block's power-up state, with a random stream of its own.
+
+    The parts before it keep their stimulus and reports, and the part runs as it would alone.
+    """
+    case.comment(f"part {name}: {text}")
+    case.reset(CORE | FRONT_END | APB)
+    case.ready_mode(0)
+    case.rng = random.Random(seed)
 
 
 def small_scene(case):
@@ -765,6 +805,9 @@ def case_config():
     case.sync(SETTLE_CYCLES)
     read_counters(case)
     case.read(blk.REFRESH_MAX_CYCLES)
+
+    start_part(case, "config_reset", 1212, "slots offered across a core reset and across PLL relocks")
+    part_config_reset(case)
     case.end()
     return case
 
@@ -834,6 +877,9 @@ def case_refresh_reset():
     case.poll_refresh()
     case.sync(SETTLE_CYCLES)
     case.read(blk.REFRESH_MAX_CYCLES)
+
+    start_part(case, "close_reset", 1212, "a front-end reset while an empty slot's close reaches the covariance unit")
+    part_close_reset(case)
     case.end()
     return case
 
@@ -846,8 +892,7 @@ CLOSE_RESET_DELAY_PS = 10000
 CLOSE_RESET_GAP_CYCLES = 983
 
 
-def case_close_reset():
-    case = Case("close_reset", 1212)
+def part_close_reset(case):
     scene = small_scene(case)
     case.pll_start()
     case.tone_mode(0)
@@ -869,11 +914,9 @@ def case_close_reset():
         case.send_slot(scene, 1, occupied(case.rng.randrange(2, 14), case.rng.randrange(2, 14)), width=16)
         case.sync(0)
         case.read(blk.REFRESHES)
-    case.end()
-    return case
 
 
-# Zadoff-Chu roots of the interference case (TS 38.211, section 6.3.3.1)
+# Zadoff-Chu roots of the interference part (TS 38.211, section 6.3.3.1)
 INTERFERENCE_ROOTS = [1, 2, 3, 5, 7, 11, 13, 17]
 INTERFERENCE_NOISE = 300.0 * math.sqrt(2.0)
 # 30 dB above the noise on every antenna
@@ -881,8 +924,8 @@ INTERFERENCE_GAIN = 31.6
 INTERFERENCE_FOUND_LEAST = 10
 
 
-def case_interference():
-    case = Case("interference", 1313)
+def part_interference(case):
+    first_planted = len(case.planted)
     case.root_tones = [zadoff_chu_tones(u) for u in INTERFERENCE_ROOTS]
     case.root_values = root_values(case.root_tones)
     scene = Scene(case.rng, noise=INTERFERENCE_NOISE, wideband=INTERFERENCE_GAIN * INTERFERENCE_NOISE,
@@ -906,14 +949,104 @@ def case_interference():
         case.send_slot(scene, 2, occasions)
     case.sync(SETTLE_CYCLES)
     read_counters(case)
-    case.end()
 
     # Check that the whitening rejects the interferer
-    found = sum(1 for p in case.planted if p[4])
+    planted = case.planted[first_planted:]
+    found = sum(1 for p in planted if p[4])
     assert found >= INTERFERENCE_FOUND_LEAST, \
-        f"the model detects {found} of {len(case.planted)} preambles under the interferer, " \
+        f"part interference: the model detects {found} of {len(planted)} preambles under the interferer, " \
         f"fewer than {INTERFERENCE_FOUND_LEAST}"
-    return case
+
+
+# Offers of a slot after a core reset ends, in ns. Before the bundle has crossed into the core, which
+# takes up to about 46 ns, a slot could open with the reset value of the configuration.
+CONFIG_RESET_OFFSETS_NS = (0, 30)
+
+
+def part_config_reset(case):
+    scene = small_scene(case)
+    case.pll_start()
+    case.tone_mode(0)
+    case.comment("N = 2, eight roots, threshold 0x180, 16 windows of 16")
+    case.load_roots(8)
+    case.configure(repetitions=2, roots=8, load_shift=4, gain=8, scale=0x180, width=16, count=16)
+    case.sync(BUNDLE_CYCLES)
+    occupied = lambda: (case.preambles(scene, [(case.rng.randrange(8), case.rng.randrange(16))], 16),
+                        case.preambles(scene, [(case.rng.randrange(8), case.rng.randrange(16))], 16))
+
+    case.comment("core reset with the slot offered from its first tone on")
+    case.reset_offer(CORE, -FE_MINIMUM)
+    case.send_slot(scene, 2, occupied(), width=16)
+    case.sync(0)
+
+    for offset in CONFIG_RESET_OFFSETS_NS:
+        case.comment(f"core reset, then the slot offered {offset} ns after its end")
+        case.reset_offer(CORE, offset * 1000)
+        case.send_slot(scene, 2, occupied(), width=16)
+        case.sync(0)
+
+    case.comment("ENABLE cleared and set again with the slot waiting at the port")
+    case.write(blk.PLL_CONTROL, 0)
+    case.poll_core_ready(False)
+    case.send_slot(scene, 2, occupied(), width=16)
+    case.pll_start()
+    case.sync(0)
+
+    case.comment("new PLL configuration with the slot waiting at the port")
+    case.write(blk.PLL_CONFIG, 0x208E)
+    case.poll_core_ready(False)
+    case.send_slot(scene, 2, occupied(), width=16)
+    case.sync(SETTLE_CYCLES)
+    read_counters(case)
+
+
+# report_ready is held from just after the first slot's last report for about 55 us. Start and
+# length are in clk_fe cycles, the start counted from that slot's last tone. Holds that start
+# from 20,000 to 33,000 cycles and last 12,000 cycles or more stop release 1.1, and one more hold
+# is drawn from that range.
+REPORT_HOLD_START_CYCLES = 23500
+REPORT_HOLD_CYCLES = 27000
+REPORT_HOLD_RANDOM = 1
+REPORT_HOLD_START_RANGE = (20000, 33001)
+REPORT_HOLD_LENGTH_RANGE = (12000, 30001)
+
+
+def report_hold_slots(case, scene, start, length):
+    width = 16
+    occupied = lambda: case.preambles(scene, [(case.rng.randrange(8), case.rng.randrange(16))], width)
+    case.send_slot(scene, 1, (occupied(), occupied()), width=width)
+    case.ready_mode(2, length, start)
+
+    # Fill the report FIFO at the next slot's seventh job, so that its search stalls after the
+    # slot's last load, with the search of the sixth job done.
+    case.send_slot(scene, 1, (None, case.preambles(scene, [(6, window) for window in range(12)], width)), width=width)
+    case.send_slot(scene, 1, (None, None), width=width)
+    case.send_slot(scene, 1, (occupied(), occupied()), width=width)
+    case.send_slot(scene, 1, (None, None), width=width)
+    case.sync(0)
+
+
+def part_report_hold(case):
+    scene = small_scene(case)
+    case.pll_start()
+    case.tone_mode(0)
+    case.comment("N = 1, eight roots, 16 windows of 16")
+    case.load_roots(8)
+    case.configure(repetitions=1, roots=8, scale=0x400, width=16, count=16)
+    case.sync(BUNDLE_CYCLES)
+    case.reset(CORE)
+    case.sync(BUNDLE_CYCLES)
+
+    case.comment("slots A, B (occasion 0 empty), C (both empty), S (both occupied) and R (both empty), "
+                 f"report_ready held for {REPORT_HOLD_CYCLES} cycles from A's last reports")
+    report_hold_slots(case, scene, REPORT_HOLD_START_CYCLES, REPORT_HOLD_CYCLES)
+    for _ in range(REPORT_HOLD_RANDOM):
+        start = case.rng.randrange(*REPORT_HOLD_START_RANGE)
+        length = case.rng.randrange(*REPORT_HOLD_LENGTH_RANGE)
+        case.comment(f"the same slots, report_ready held for {length} cycles from {start} cycles after A's last tone")
+        report_hold_slots(case, scene, start, length)
+    case.sync(SETTLE_CYCLES)
+    read_counters(case)
 
 
 CASES = {
@@ -928,8 +1061,6 @@ CASES = {
     "config": case_config,
     "abort": case_abort,
     "refresh_reset": case_refresh_reset,
-    "close_reset": case_close_reset,
-    "interference": case_interference,
 }
 
 
