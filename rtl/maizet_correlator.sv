@@ -24,6 +24,7 @@ module maizet_correlator
   input  logic [255:0]        fac_rd_data,
   input  logic [4:0]          fac_rd_exp,
   input  logic [1:0]          flip_count,
+  input  logic                queue_hold,
   output logic                flip_allow,
   input  logic                root_req,
   input  logic                root_write,
@@ -146,15 +147,14 @@ module maizet_correlator
     end
   end
 
-  // Hold the factor bank while a good slot that needs the current bank is
-  // offered, waiting or being whitened. An offered slot counts too, so that a
-  // later refresh cannot swap the bank before the slot is taken.
-  logic hold_offered;
+  // Hold the factor bank while a good slot that needs the current bank waits
+  // here or in the extractor's queue, or is being whitened. A queued slot can wait
+  // behind a slot that held reports stall, while a later slot fills a released
+  // tone bank, closes and triggers a refresh.
   logic hold_waiting;
 
-  assign hold_offered = (state == SLOT_IDLE) & slot_valid & offered_good & (offered_need == flip_count);
   assign hold_waiting = (state == SLOT_REFRESH) & (need_q == flip_count);
-  assign flip_allow = !(hold_offered | hold_waiting | (state == SLOT_WHITEN));
+  assign flip_allow = !(queue_hold | hold_waiting | (state == SLOT_WHITEN));
 
   // items to the detector
   job_t item_q;

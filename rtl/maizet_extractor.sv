@@ -24,6 +24,8 @@ module maizet_extractor
   output logic         slot_valid,
   input  logic         slot_ready,
   output slot_desc_t   slot_desc,
+  input  logic [1:0]   flip_count,
+  output logic         queue_hold,
   output logic         slot_open,
   output logic         measure_start
 );
@@ -322,6 +324,26 @@ module maizet_extractor
       if (done_event || pop || push) begin
         queue_desc <= queue_desc_next;
       end
+    end
+  end
+
+  // Hold the factor bank for a good closed slot that needs the current bank
+  //
+  // The hold is registered. A swap that it must stop belongs to a refresh triggered after
+  // the slot's close_done, which takes hundreds of cycles, so the lag of one cycle is safe.
+  logic [1:0] queue_needs_bank;
+
+  for (genvar e = 0; e < 2; e++) begin : g_hold
+    assign queue_needs_bank[e] = queue_valid[e] && queue_done[e] && !queue_desc[e].error
+                                 && (queue_desc[e].empty != 2'b11)
+                                 && (queue_desc[e].refresh_need == flip_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!abort_n) begin
+      queue_hold <= 1'b0;
+    end else begin
+      queue_hold <= |queue_needs_bank;
     end
   end
 

@@ -262,6 +262,8 @@ module maizet_prach
   logic             slot_valid;
   logic             slot_ready;
   slot_desc_t       slot_desc;
+  logic [1:0]       flip_count;
+  logic             queue_hold;
   logic             measure_start;
 
   maizet_extractor u_extractor (
@@ -287,6 +289,8 @@ module maizet_prach
     .slot_valid        (slot_valid),
     .slot_ready        (slot_ready),
     .slot_desc         (slot_desc),
+    .flip_count        (flip_count),
+    .queue_hold        (queue_hold),
     .slot_open         (slot_open),
     .measure_start     (measure_start)
   );
@@ -348,7 +352,6 @@ module maizet_prach
   logic         fac_rd_valid;
   logic [255:0] fac_rd_data;
   logic [4:0]   fac_rd_exp;
-  logic [1:0]   flip_count;
   logic         flip_allow;
 
   maizet_inverter u_inverter (
@@ -416,6 +419,7 @@ module maizet_prach
     .fac_rd_data    (fac_rd_data),
     .fac_rd_exp     (fac_rd_exp),
     .flip_count     (flip_count),
+    .queue_hold     (queue_hold),
     .flip_allow     (flip_allow),
     .root_req       (root_req),
     .root_write     (root_write),

@@ -30,6 +30,7 @@ module correlator_tb;
   logic [255:0]        fac_rd_data;
   logic [4:0]          fac_rd_exp;
   logic [1:0]          flip_count;
+  logic                queue_hold;
   logic                flip_allow;
   logic                root_req;
   logic                root_write;
@@ -74,6 +75,7 @@ module correlator_tb;
     .fac_rd_data    (fac_rd_data),
     .fac_rd_exp     (fac_rd_exp),
     .flip_count     (flip_count),
+    .queue_hold     (queue_hold),
     .flip_allow     (flip_allow),
     .root_req       (root_req),
     .root_write     (root_write),
@@ -463,6 +465,7 @@ module correlator_tb;
     root_index = '0;
     root_wdata = '0;
     flip_count = 2'd0;
+    queue_hold = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
@@ -498,6 +501,14 @@ module correlator_tb;
         if (!flip_allow) begin
           fail("flip_allow low while the slot needs the next bank");
         end
+        @(negedge clk);
+        queue_hold = 1'b1;
+        @(posedge clk);
+        if (flip_allow) begin
+          fail("flip_allow high while a queued slot needs the current bank");
+        end
+        @(negedge clk);
+        queue_hold = 1'b0;
         // Drive the count between edges like the other inputs. Verilator can show
         // a change made just after an edge to that edge's flops, while the gated
         // whitener clock has already decided whether to pulse.

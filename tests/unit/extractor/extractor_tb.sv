@@ -51,6 +51,8 @@ module extractor_tb;
   logic         slot_valid;
   logic         slot_ready;
   slot_desc_t   slot_desc;
+  logic [1:0]   flip_count;
+  logic         queue_hold;
   logic         slot_open;
   logic         measure_start;
 
@@ -77,6 +79,8 @@ module extractor_tb;
     .slot_valid        (slot_valid),
     .slot_ready        (slot_ready),
     .slot_desc         (slot_desc),
+    .flip_count        (flip_count),
+    .queue_hold        (queue_hold),
     .slot_open         (slot_open),
     .measure_start     (measure_start)
   );
@@ -212,6 +216,8 @@ module extractor_tb;
   // Covariance unit stand-in
   int   item_index = 0;
   logic done_updated [8];
+  int   done_segment [8];
+  int   close_segment = 0;
   int   done_head = 0;
   int   done_tail = 0;
   int   done_wait = 0;
@@ -230,6 +236,7 @@ module extractor_tb;
                          cov_item.load_shift, items[item_index][146], items[item_index][145:142]));
         end
         done_updated[done_tail % 8] = items[item_index][148];
+        done_segment[done_tail % 8] = segment;
         done_tail = done_tail + 1;
       end else if (cov_item != items[item_index][147:0]) begin
         fail($sformatf("tone item %0d: got %h, expected %h", item_index, cov_item, items[item_index][147:0]));
@@ -244,6 +251,7 @@ module extractor_tb;
       end else if (done_wait == 1) begin
         cov_close_done <= 1'b1;
         cov_close_updated <= done_updated[done_head % 8];
+        close_segment <= done_segment[done_head % 8];
         done_head = done_head + 1;
         done_wait <= 0;
       end else begin
@@ -327,7 +335,14 @@ module extractor_tb;
           if (read_index == LAST_TONE + 1) begin
             corr_ce <= 4'h0;
             good_checked <= good_checked + 1;
-            hold_left <= fast ? 2 : $urandom_range(400);
+            // Hold a bank long now and then, so that closed slots queue behind it
+            if (fast) begin
+              hold_left <= 2;
+            end else if (measure_left == 0 && $urandom_range(7) == 0) begin
+              hold_left <= $urandom_range(3000);
+            end else begin
+              hold_left <= $urandom_range(400);
+            end
             correlator_state <= HOLD;
           end
         end
@@ -341,6 +356,56 @@ module extractor_tb;
         default: begin
         end
       endcase
+    end
+  end
+
+  // Factor bank count stand-in
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      flip_count <= 2'd0;
+    end else if ($urandom_range(299) == 0) begin
+      flip_count <= flip_count + 2'd1;
+    end
+  end
+
+  // Check the hold of the factor bank against the slots that are done and not yet handed over.
+  // The hold is registered, so it follows the expected value by one cycle.
+  int   done_in_segment = 0;
+  int   handed_in_segment = 0;
+  int   hold_settle = 0;
+  int   hold_cycles = 0;
+  logic hold_expected = 1'b0;
+
+  always @(posedge clk) begin
+    logic expected;
+    if (rst_n && abort_n && hold_settle == 0 && queue_hold !== hold_expected) begin
+      fail($sformatf("queue_hold %b, expected %b with flip_count %0d", queue_hold, hold_expected, flip_count));
+    end
+    if (queue_hold === 1'b1) begin
+      hold_cycles <= hold_cycles + 1;
+    end
+    expected = 1'b0;
+    for (int k = 0; k < done_in_segment - handed_in_segment; k++) begin
+      if (desc_index + k < desc_count && !descs[desc_index + k][57] && descs[desc_index + k][56:55] != 2'b11
+          && descs[desc_index + k][48:47] == flip_count) begin
+        expected = 1'b1;
+      end
+    end
+    hold_expected <= expected;
+    if (!rst_n || !abort_n) begin
+      done_in_segment <= 0;
+      handed_in_segment <= 0;
+      hold_settle <= 2;
+    end else begin
+      if (cov_close_done && close_segment == segment) begin
+        done_in_segment <= done_in_segment + 1;
+      end
+      if (slot_valid && slot_ready) begin
+        handed_in_segment <= handed_in_segment + 1;
+      end
+      if (hold_settle > 0) begin
+        hold_settle <= hold_settle - 1;
+      end
     end
   end
 
@@ -390,7 +455,9 @@ module extractor_tb;
     if (desc_index != desc_count) fail($sformatf("%0d slots seen, %0d expected", desc_index, desc_count));
     if (measure_seen != measure_expected) fail($sformatf("%0d measure pulses, %0d expected", measure_seen, measure_expected));
     if (slot_open) fail("slot_open high while idle");
-    $display("checked %0d items, %0d slots, %0d slot contents, %0d measure pulses", item_index, desc_index, good_checked, measure_seen);
+    if (hold_cycles == 0) fail("queue_hold never asserted");
+    $display("checked %0d items, %0d slots, %0d slot contents, %0d measure pulses, %0d cycles of queue_hold", item_index,
+             desc_index, good_checked, measure_seen, hold_cycles);
     if (errors == 0) begin
       $display("EXTRACTOR PASS");
     end else begin
