@@ -329,21 +329,16 @@ module maizet_extractor
 
   // Hold the factor bank for a good closed slot that needs the current bank
   //
-  // The hold is registered. A swap that it must stop belongs to a refresh triggered after
-  // the slot's close_done, which takes hundreds of cycles, so the lag of one cycle is safe.
-  logic [1:0] queue_needs_bank;
-
-  for (genvar e = 0; e < 2; e++) begin : g_hold
-    assign queue_needs_bank[e] = queue_valid[e] && queue_done[e] && !queue_desc[e].error
-                                 && (queue_desc[e].empty != 2'b11)
-                                 && (queue_desc[e].refresh_need == flip_count);
-  end
-
+  // Only the head can need the hold. While two slots wait here they hold both tone banks,
+  // so no later slot can open, close and trigger a refresh. The hold is registered, which
+  // is safe because a swap that it must stop belongs to a refresh triggered after the
+  // slot's close_done, and a refresh takes hundreds of cycles.
   always_ff @(posedge clk) begin
     if (!abort_n) begin
       queue_hold <= 1'b0;
     end else begin
-      queue_hold <= |queue_needs_bank;
+      queue_hold <= queue_valid[0] && queue_done[0] && !queue_desc[0].error && (queue_desc[0].empty != 2'b11)
+                    && (queue_desc[0].refresh_need == flip_count);
     end
   end
 

@@ -368,8 +368,8 @@ module extractor_tb;
     end
   end
 
-  // Check the hold of the factor bank against the slots that are done and not yet handed over.
-  // The hold is registered, so it follows the expected value by one cycle.
+  // Check the hold of the factor bank against the oldest slot that is done and not yet
+  // handed over. The hold is registered, so it follows the expected value by one cycle.
   int   done_in_segment = 0;
   int   handed_in_segment = 0;
   int   hold_settle = 0;
@@ -384,13 +384,8 @@ module extractor_tb;
     if (queue_hold === 1'b1) begin
       hold_cycles <= hold_cycles + 1;
     end
-    expected = 1'b0;
-    for (int k = 0; k < done_in_segment - handed_in_segment; k++) begin
-      if (desc_index + k < desc_count && !descs[desc_index + k][57] && descs[desc_index + k][56:55] != 2'b11
-          && descs[desc_index + k][48:47] == flip_count) begin
-        expected = 1'b1;
-      end
-    end
+    expected = done_in_segment > handed_in_segment && desc_index < desc_count && !descs[desc_index][57]
+               && descs[desc_index][56:55] != 2'b11 && descs[desc_index][48:47] == flip_count;
     hold_expected <= expected;
     if (!rst_n || !abort_n) begin
       done_in_segment <= 0;
