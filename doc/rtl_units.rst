@@ -131,9 +131,9 @@ current at the request. The inverter writes the other bank and lets its own writ
 for reads. ``flip_count`` counts bank swaps modulo 4. It resets to 0 and becomes 1 when
 the identity refresh after a core reset is swapped in. The inverter swaps banks only in
 a cycle where ``flip_allow`` is 1. The correlator holds ``flip_allow`` at 0 during a
-whitening pass and while it holds a slot, not yet whitened, whose ``refresh_need``
-equals ``flip_count``. It starts whitening a slot only when ``flip_count`` equals the
-slot's ``refresh_need``.
+whitening pass, while it holds a slot, not yet whitened, whose ``refresh_need`` equals
+``flip_count``, and while the extractor's ``queue_hold`` is 1. It starts whitening a
+slot only when ``flip_count`` equals the slot's ``refresh_need``.
 
 Extractor and correlator
 ------------------------
@@ -146,7 +146,10 @@ as a ``slot_desc``. ``bank_busy[b]`` is 1 from the handshake of a slot in bank b
 the correlator no longer needs that bank: after the last load of its last job, or at
 once for a slot with an error or with both occasions empty. The extractor opens a slot
 only in a bank that is neither busy nor holding a closed slot that has not been handed
-over.
+over. ``queue_hold`` is 1 while the oldest slot in the queue has closed with no error and
+an occupied occasion and its ``refresh_need`` equals ``flip_count``, one cycle after the
+fact. The later queue entry needs no hold, because two queued slots occupy both tone
+banks, so no further slot can close and trigger a refresh.
 
 Correlator and detector
 -----------------------

@@ -308,7 +308,9 @@ Ordering rules inside the core
   sets one pending flag and never restarts the refresh. Because the next slot's updates
   wait, one pending flag is enough.
 - Factor bank against whitening: the inverter writes the idle bank and swaps banks only
-  between whitening passes. A closed slot is whitened with the factors of the last
+  between whitening passes. A swap also waits while a closed slot that is still to be
+  whitened needs the current bank, whether that slot waits in the extractor's queue or
+  in the correlator. A closed slot is therefore whitened with the factors of the last
   refresh triggered at or before its close, and no later one, so the result does not
   depend on timing.
 - Root tables against lanes: an APB root write or read waits for a cycle in which no
@@ -338,20 +340,33 @@ Budgets
 A refresh must take no more than 120 cycles per sub-band from covariance read to factor
 write, and all 24 must be written within 3,000 cycles of the last tone of the slot that
 triggered them. A trigger can wait for one refresh in progress, so the refresh itself is
-sized at about 800 cycles and the worst case is about 1,600. A slot can only trigger
-once the slot two before it has released its bank, long after that slot's whitening, so
-a bank swap that waits for a whitening pass never delays a later trigger. The figure is
-measured in the register ``REFRESH_MAX_CYCLES``.
+sized at about 800 cycles and the worst case is about 1,600.
 
-A measurement starts at the last tone of a slot with an empty occasion and ends at the
-last factor write of the refresh that the slot's close triggers. A slot that a front-end
-reset aborts never triggers its refresh, so in every core cycle in which the reset is
-asserted in the core, the measurements whose refresh has not been triggered by the end
-of that cycle are dropped. Without this, the next slot's trigger would take the aborted
-slot's measurement and report a time from the wrong slot (release 1.0 reported 11,566
-cycles for a refresh of 813). Note that a slot whose close had already reached the
-covariance unit when the reset arrived still refreshes and counts in ``REFRESHES``, but
-its refresh is not measured when its trigger comes after the reset reached the core.
+A refresh never waits for a held bank swap. A swap is held only while an older closed
+slot still needs the current factors, and until that slot is whitened it and the slot
+that triggered the held refresh occupy both tone banks. The older slot keeps its bank
+until the last load of its last job, and the later slot keeps its own at least until
+the correlator takes it, which is after the older slot. No further slot can open and
+trigger before the swap goes through. Note that the slot just before a trigger can
+still be waiting for its whitening, because held reports stall the correlator on an
+earlier slot after that slot has released its bank.
+
+A held swap waits for the older slot's whitening, which follows the rest of the slot
+ahead of it in the correlator. The wait is therefore bounded by the time for which
+``report_ready`` is held at 0, plus that remainder and one whitening pass. It delays no
+slot, since the slot whose factors the swap brings in is taken by the correlator only
+after the older slot, so the slot budget of 80,000 / L cycles is unchanged.
+
+The figure is measured in the register ``REFRESH_MAX_CYCLES``. A measurement starts at
+the last tone of a slot with an empty occasion and ends at the last factor write of the
+refresh that the slot's close triggers. A slot that a front-end reset aborts never
+triggers its refresh, so in every core cycle in which the reset is asserted in the core,
+the measurements whose refresh has not been triggered by the end of that cycle are
+dropped. Without this, the next slot's trigger would take the aborted slot's measurement
+and report a time from the wrong slot (release 1.0 reported 11,566 cycles for a refresh
+of 813). Note that a slot whose close had already reached the covariance unit when the
+reset arrived still refreshes and counts in ``REFRESHES``, but its refresh is not
+measured when its trigger comes after the reset reached the core.
 
 Every SRAM output is registered before any logic (the fakeram clock-to-output is 218 ps,
 plus the 10% derate of a view that exists only at the typical corner), and every

@@ -92,7 +92,8 @@ came in between. The bound rests on these facts:
 - The allowance of 32 cycles covers two delays that no document gives in cycles. The
   measurement starts when the tone reaches the core through the tone FIFO (5 to 7 ns on
   the RTL). Bit 1 falls with the bank swap, which follows the last factor write at once
-  when no whitening pass is running (2 cycles on the RTL).
+  when no whitening pass is running and no closed slot still needs the current factors
+  (2 cycles on the RTL).
 
 A timer started by FIGURE 0 stops at the end-of-slot report of the slot that the next
 tone belongs to, and the testbench prints ``FIGURE slot_cycles N`` with N the elapsed time
