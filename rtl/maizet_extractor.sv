@@ -25,6 +25,8 @@ module maizet_extractor
   output logic         slot_valid,
   input  logic         slot_ready,
   output slot_desc_t   slot_desc,
+  input  logic [1:0]   flip_count,
+  output logic         queue_hold,
   output logic         slot_open,
   output logic         measure_start
 );
@@ -325,6 +327,21 @@ module maizet_extractor
       if (done_event || pop || push) begin
         queue_desc <= queue_desc_next;
       end
+    end
+  end
+
+  // Hold the factor bank for a good closed slot that needs the current bank
+  //
+  // Only the head can need the hold. While two slots wait here they hold both tone banks,
+  // so no later slot can open, close and trigger a refresh. The hold is registered, which
+  // is safe because a swap that it must stop belongs to a refresh triggered after the
+  // slot's close_done, and a refresh takes hundreds of cycles.
+  always_ff @(posedge clk) begin
+    if (!abort_n) begin
+      queue_hold <= 1'b0;
+    end else begin
+      queue_hold <= queue_valid[0] && queue_done[0] && !queue_desc[0].error && (queue_desc[0].empty != 2'b11)
+                    && (queue_desc[0].refresh_need == flip_count);
     end
   end
 
