@@ -300,30 +300,33 @@ at SS, TT and FF, the south pin order and the bad cases of the checks passed aft
 (run ``own_release_refresh``); it ended with exit status 0. Its layout is the one that
 ``make signoff`` at commit 68e6222 built (run ``refresh_clean``); the release run took it
 by its content stamp. Release 1.0 (commit 8a60e77) was signed off under the release
-bars too (run ``release_clean``), and stays buildable with ``make signoff
-SIGNOFF_VARIANT=eco``, whose command now ends OPEN on its listed defect.
+bars too (run ``release_clean``). Both releases are built and judged by ``make
+signoff`` at their own commits.
 
-Release 1.0 has one known defect that touches software: its refresh measurements are
-cleared by the core reset only, so a front-end reset (``rst_fe_n``) between a slot's
-last tone and its close can make ``REFRESH_MAX_CYCLES`` report a time from the wrong
-slot (5,208 cycles read where the refresh took about 810, in the bench run
-``refresh_reset``). With release 1.0, read that register only after slots without a
-front-end reset.
+Release 1.1 has four known defects that touch software:
 
-Release 1.1 mends it as an ECO on release 1.0's layout. What changes for you:
+- After a core reset, a loss of lock or a relock, a slot offered within about 35 ns of
+  the core leaving reset opens with the reset-default configuration in place of the
+  registers' bundle.
+- A front-end reset 4 to 6 ``clk_fe`` cycles after the last tone of a slot with an
+  empty occasion can refresh the factors without that slot's last covariance update.
+- Under an interferer 20 to 30 dB above the noise the whitening factor saturates, so
+  the interferer is not rejected and preambles under it are missed.
+- A long hold of ``report_ready`` at 0 can stop the block (no further report, and
+  ``tone_ready`` at 0) until a reset.
 
-- No port, pin or timing view interface changes. Every view is written again from
-  release 1.1's layout; the LEF abstract reads back with release 1.0's outline, pins and
-  obstructions, and the Liberty models with the same figures.
-- No register is added or renamed. A front-end reset now drops every refresh
-  measurement whose refresh has not been triggered and keeps the value of
-  ``REFRESH_MAX_CYCLES`` (interface specification, register table). A slot whose close
-  had reached the covariance unit before the reset still refreshes and counts in
-  ``REFRESHES``, but that refresh is not measured when its trigger comes after the
-  reset.
-- Three gates (``eco_refresh_gate_0`` to ``eco_refresh_gate_2``) are added in the
-  inverter's region, and six cells are swapped to a slower threshold voltage of the
-  same footprint; no cell moves, and the scan chains are unchanged.
+The RTL after release 1.1 mends all four, and its layout is a new run of the whole flow,
+which has not yet been signed off (see the README). What changes for you with it:
 
-The views are built from the layouts that passed, and no chip-level run has used them.
-``make signoff`` runs the read-back and the pin order check after the command.
+- No port, pin or register changes. The outline and the pin placement are the frozen
+  ones, but the layout and every view are new.
+- After each core reset no slot opens until the configuration bundle has reached the
+  core, 37 to 47 ns after the reset ends on the testbench; tones that arrive earlier
+  wait at the port. ``PLL_CONTROL.CORE_READY`` can read 1 up to about 40 ns before that.
+- A slot whose close had reached the covariance unit before a front-end reset writes
+  every covariance update of the slot, then refreshes and counts in ``REFRESHES``.
+- The factor's exponent is taken from its largest entry (specification, "Inverter").
+  Detection reports change only where the factor of release 1.1 saturated, that is,
+  under strong interference or light loading.
+- A bank swap waits while an older closed slot still needs the current factors, so a
+  held ``report_ready`` delays the swap and no longer stops the block.

@@ -168,32 +168,24 @@ the whole sign-off run of the first layout, each in its own commit:
 | 24c46e2 | front-end port opened from the synchronizer flop | `crossings`: `rst_fe_n` reached the tone FIFO's Gray pointers |
 | 6f4fb03 | timed reset registers and APB port gates taken from the synchronizer flop | `crossings`: the timed core reset drove clock gate enables |
 
-Bench, coverage, mutants and crossings pass after them in runs `signoff_l2` and `signoff_eco`.
+Releases 1.0 and 1.1 were ECOs on the layout of that RTL, with their RTL changes as
+patches that make applied to a copy: `eco/rtl.patch` (release 1.0, two changes that
+write in the RTL the structure that synthesis built) and `eco/refresh_reset.patch`
+(release 1.1, a front-end reset drops the refresh measurements that have not been
+triggered). Their make targets, ECO scripts (`flow/scripts/refresh_*`), bad cases and
+release 1.1's configuration `signoff/maizet_prach_refresh.toml` stay in the tree and run
+at commits 8a60e77 (release 1.0) and ec4c1a2 (release 1.1).
 
-The ECO layout has two RTL changes of its own. As the requirements ask of an ECO, they
-are a patch, `eco/rtl.patch`, which `make eco-rtl` applies to a copy of `rtl/` in
-`build/eco/rtl`; `rtl/` stays frozen, so that make rebuilds the base layout from it, and
-`signoff/maizet_prach_eco.toml` judges the ECO layout against the copy
-(`build/eco/design.json`, written by `scripts/eco_design.py`). Neither change alters the
-routed netlist: each writes in the RTL the structure that synthesis built.
+Four defects of release 1.1 need changes that no ECO carries, among them a new format
+of the whitening factor, so `rtl/` now holds both patches and the four mends, and the
+layout is built again from it by the whole flow:
 
-| Change | Reason |
-|---|---|
-| seed tables of the inverter read from the normalised value, their 35 outputs registered in place of a registered 6-bit index | `rtl`: Yosys (`memory_dff`) moved the index register behind the table, and the registers it fed could not be paired |
-| a lane that carries an antenna in every round is driven as a constant 1 | `rtl`: the lane-valid register loaded only 1 and had no reset, so synthesis replaced it by the constant, against the register's free start state |
-
-Release 1.1 adds `eco/refresh_reset.patch`, applied after `eco/rtl.patch` by `make
-refresh-rtl` into `build/refresh`. It gives the inverter the core's copy of the
-front-end reset (`core_abort_n`) as a new input, and clears a refresh measurement while
-that reset is asserted unless its refresh has been triggered (specification, section
-"Budgets"; release 1.1 ECO). No port of the block changes; the register
-`REFRESH_MAX_CYCLES` keeps its value on a front-end reset and no longer takes a time
-from an aborted slot.
-
-With the patch of release 1.0, every item of `rtl` passes on layout `eco_l2` (run `rtl_eco_patch`:
-19,009 of 20,527 registers' next states proved and the rest, multiplier products, with no
-difference in 64 random runs of 20,000 cycles), and lock, design, bench, coverage and
-mutants pass on the patched RTL (run `source_eco_patch`).
+| Change | Rule | Bench part that fails on release 1.1 |
+|---|---|---|
+| after a core reset the extractor opens no slot until the configuration bundle has reached the core | interface specification, "Configuration" and "Resets" | `config_reset` of case `config` |
+| a close that the covariance unit has accepted keeps its slot's updates through a front-end reset | specification, "Ordering rules inside the core" and "Budgets" | `close_reset` of case `refresh_reset` |
+| the whitening factor takes its exponent from its largest entry (20-bit inverse, shift of 0 to 4, 6-bit exponent) | specification, "Inverter" | `interference` of case `empty` |
+| a bank swap waits while the closed slot at the head of the extractor's queue still needs the current factors | specification, "Ordering rules inside the core" and "Budgets" | `report_hold` of case `backpressure` |
 
 ## Sign-off and the project's own checks
 
@@ -212,15 +204,15 @@ which the command does not make:
 | Reset-crossing bounds | `scripts/check_exceptions.tcl` | each reset-crossing bound of the functional SDC constrains real paths with positive slack |
 | View read-back | `scripts/views/` (make views-check) | LEF and Liberty load with the block as a black box, and tone and report paths agree with flat timing within 10 ps |
 | South pin order | `scripts/pin_order/check_south.tcl` (make pin-order) | order, pitch, layer and centering of the south pins against the front end's list |
-| ECO route check | `flow/scripts/refresh_check.tcl`, `refresh_compare.py` (make refresh-route-check) | release 1.1's ten nets join every pin and leave no new marker of the router's checker; every other net and cell is as in release 1.0 |
 
 Each was seen to fail on a bad input: `make views-check-bad` and `make pin-order-bad`
-in every `make signoff`, `make refresh-route-check-bad` (five broken copies of release
-1.1's routed database, all five rejected in run `own_release_refresh`) in every
-`make signoff` of release 1.1, `make flow-check-bad` (a cell in the PLL keep-out) in CI, the
+in every `make signoff`, `make flow-check-bad` (a cell in the PLL keep-out) in CI, the
 four-state and scan-shift checks on the cases in `doc/scan.rst`, the reset-crossing
 check in record 15, and the clock tree and clock slew checks on the first layout
 (record 14).
+
+Release 1.1's ECO had one more own check, of its new wires (`flow/scripts/refresh_check.tcl`
+and `refresh_compare.py`, with five bad cases), which runs at commit ec4c1a2.
 
 On layout `eco_l5`, the four-state runs (the patched RTL and the netlist), the scan
 shift of all eight chains, the floorplan check, the reset-crossing check, the clock tree
@@ -248,15 +240,12 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized placement, the floorplan check and its bad case, and `signoff run --early` |
-| `make signoff` | the layout to GDS, release 1.0's ECO and release 1.1's ECO, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_refresh.toml`, the own checks, the view read-back, the south pin order and the route checks' bad cases (`SIGNOFF_VARIANT=eco` judges release 1.0 with `signoff/maizet_prach_eco.toml`, `SIGNOFF_VARIANT=base` the base layout) |
-| `make flow-refresh` | release 1.1's ECO on release 1.0's database: synthesis of its RTL, three gates placed in free sites, their ten nets routed in a scratch copy with every other wire held and spliced in, route checks, extraction, the survey, repair, final report and GDS of variant `refresh` |
-| `make refresh-rtl` | applies `eco/rtl.patch` and `eco/refresh_reset.patch` to a copy of `rtl/` in `build/refresh` |
+| `make signoff` | the layout of `rtl/` to GDS and its timing ECO (variant `eco`), the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_eco.toml`, the own checks, the view read-back, the south pin order and the bad cases of both (`SIGNOFF_VARIANT=base` judges the base layout with `signoff/maizet_prach.toml`) |
 | `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`), then a content stamp of its sources beside the results |
 | `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells (with their pin vias moved onto the new pins where needed), final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V); skipped when the variant's stamp matches |
 | `make stamp-check` | the content stamps' test, on a matching and a differing digest (part of `make test`) |
-| `make eco-rtl` | applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco`, which release 1.0's sign-off configuration reads |
-| `make views VIEWS_VARIANT=refresh` | the hand-off views of release 1.1 into `build/views`, as `make signoff` builds them (without the variable, release 1.0's layout `eco`; `VIEWS_VARIANT=base` for the base layout) |
-| `make own-checks FLOW_VARIANT=refresh` | the own checks on release 1.1's layout (`FLOW_VARIANT=eco` for release 1.0's) |
+| `make views` | the hand-off views of the ECO layout `eco` into `build/views`, as `make signoff` builds them (`VIEWS_VARIANT=base` for the base layout) |
+| `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
 | `make bench` | the top-level testbench on the RTL, every case |
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -269,23 +258,17 @@ its results. `scripts/flow_stamp.py` writes a SHA-256 digest of what the base fl
 (the committed RTL, constraints, flow settings and scripts, the PLL views, the settings
 that the make files pass and the tools' versions) beside its results, and `make
 flow-cts` gives stamped results of an equal digest today's date before the flow runs;
-the ECO variants of both releases are stamped the same way, each digest holding the
-one of the layout it starts from. A digest that differs runs the stage again. The
-digest leaves out the bench runs of `design.json`, which the flow does not read.
-The base results of run `final_l2` in this machine's cache were stamped after checking
-that the files the base flow reads have changed since commit d1da58e, from which it was
-built, only in comments and in where the route's thread count (6) is set (record 25).
+the ECO variant is stamped the same way, its digest holding the base layout's. A
+digest that differs runs the stage again. The digest leaves out the bench runs of
+`design.json`, which the flow does not read.
 
 Detailed routing of this block peaks at 44.3 GB (run `final_l2`, six threads pinned in
 `flow/backend_targets.mk`; eight threads peaked at 43.9 GB), so it needs a machine of
 48 GB to itself. Routing the routed database again for an ECO went over 47 GB and was
 killed (record 20), so release 1.0's ECO changes only threshold voltages and puts hold
-buffers in the place of buffers, which need no new wires. Release 1.1's ECO needs new
-wires for ten nets. It routes them in a scratch copy of the database cropped to windows
-around those nets, in which every other net is special wiring that the router must
-keep, and splices the new wires into the database (`flow/scripts/refresh_route.tcl`,
-`refresh_splice.tcl`); its checks join every pin of the ten nets, find no new marker of
-the router's checker near them, and find every other wire and cell unchanged.
+buffers in the place of buffers, which need no new wires. Release 1.1's ECO routed its
+ten new nets in a scratch copy of the database cropped to windows around them (record
+30).
 
 ## Release
 
@@ -304,14 +287,13 @@ signoff` ended with exit status 0 after 4 h 45 min. This is the one `signoff run
 only earlier one, on layout `eco_l3` (run `release_eco_l3`, record 23), failed on
 `routing` and on a stale pending row.
 
-The commits after 8a60e77 change no source that release 1.0's layout reads: its stamp
-matched in the release run of release 1.1 at commit ec4c1a2 (record 33). They add
-release 1.1 (its patch, ECO scripts, configuration and bench case), make `make -n`
-refuse the targets whose recipe lines would run the tools under a dry run (commit
-cdc78d8), and list release 1.0's miss of the bench run `refresh_reset` in
-`signoff/pending`, so that `make signoff SIGNOFF_VARIANT=eco` now ends OPEN. Release
-1.0's hand-off views are those that `make views VIEWS_VARIANT=eco` builds from layout
-`eco_l5` and `make views-check` reads back, as `doc/integration.rst` describes.
+Up to commit ec4c1a2 the commits after 8a60e77 change no source that release 1.0's
+layout reads: its stamp matched in the release run of release 1.1 (record 33). Release
+1.0 misses the bench run `refresh_reset`, which was added after it, so `make signoff
+SIGNOFF_VARIANT=eco` at commit ec4c1a2 ends OPEN on that pending row. Release 1.0's
+hand-off views are those that `make views VIEWS_VARIANT=eco` builds from layout
+`eco_l5` at commit 8a60e77 and `make views-check` reads back, as `doc/integration.rst`
+describes.
 
 ### Release 1.1
 
@@ -354,8 +336,10 @@ What changed from release 1.0:
 - Cells: three `OA21x2_ASAP7_75t_L` gates added (`eco_refresh_gate_0..2`), six cells
   swapped to a slower threshold voltage of the same footprint for hold; no cell moved.
 
-The commits after ec4c1a2 change no source that the layout, the views or the command
-read: they are this README, the integration guide and the run records.
+Release 1.1 is built and judged by `make signoff` at commit ec4c1a2. The commits after
+it put release 1.1's RTL and the four mends into `rtl/` and retire the ECO targets from
+the make files, so `make signoff` on later commits builds the next layout (see the
+status above).
 
 ## Layout of the repository
 
