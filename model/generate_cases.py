@@ -172,6 +172,7 @@ class Case:
         self.refreshes_at_fork = None
         self.before_last_tone = None
         self.waiting = []
+        self.notes = []
 
     # Operation encoding
 
@@ -506,6 +507,8 @@ def case_empty():
     # Until the model's whitening rejects the interferer, the part's own check fails and the case is not written.
     start_part(case, "interference", 1313, "preambles at the noise level under a rank-1 interferer 30 dB above it")
     part_interference(case)
+    start_part(case, "factor_shift", 1414, "a factor whose W30 alone needs the shift g = 1, within 8 of 2^16")
+    part_factor_shift(case)
     case.end()
     return case
 
@@ -958,6 +961,112 @@ def part_interference(case):
         f"fewer than {INTERFERENCE_FOUND_LEAST}"
 
 
+# Sub-band of occasion 0 in which antenna 3 receives antenna 0's signal through a coupling gain, over
+# noise of its own at a fifth of the level. The coupling makes W30 the largest entry of the factor.
+FACTOR_SHIFT_SUBBAND = 5
+FACTOR_SHIFT_COUPLING = complex(-2.2, 0.3)
+FACTOR_SHIFT_NOISE = 0.2
+FACTOR_SHIFT_LOAD_SHIFT = 8
+# One octave of level sweeps W30 over a factor of two, so a step of 2e-5 moves it by about 1.3 near 2^16.
+FACTOR_SHIFT_LEVEL = 1000.0
+FACTOR_SHIFT_STEP = 1.00002
+# Least 20-bit W30 that needs g = 1 and lies within 8 of 2^16, where the test for g = 2 must stay false
+FACTOR_SHIFT_W30_LEAST = 65528
+
+
+def coupled_tones(base, level):
+    tones = []
+    for g in base:
+        values = [level * g[0], level * g[1], level * g[2],
+                  FACTOR_SHIFT_COUPLING * level * g[0] + FACTOR_SHIFT_NOISE * level * g[3]]
+        tones.append([quantize(v) for v in values])
+    return tones
+
+
+def subband_covariance(tones):
+    return [arith.floor_shift(v, 12) for v in arith.subband_sum(tones)]
+
+
+def w30_in_window(R, factor, load_shift):
+    """True when the factor has g = 1 and a component of W30 within [65528, 65535] before its shift.
+
+    g is the factor's exponent less f, which the loaded diagonal of R gives (specification, "Inverter").
+    With g = 1 a stored value v stands for 2v or 2v + 1, so v of 32764 or more is in the window.
+    """
+    W, exponent = factor
+    a = [max(v, 0) for v in R[:4]]
+    delta = arith.floor_shift(sum(a), load_shift) + 1
+    p = max(v + delta for v in a).bit_length() - 1
+    g = exponent - (29 - p) // 2
+    return g == 1 and max(W[10], W[11]) << g >= FACTOR_SHIFT_W30_LEAST
+
+
+def part_factor_shift(case):
+    scene = Scene(case.rng, noise=300.0, preamble=300.0)
+    band = FACTOR_SHIFT_SUBBAND
+    tones_of_band = range(12 * band, 12 * band + 12)
+    case.pll_start()
+    case.tone_mode(0)
+    case.comment(f"N = 1, one root, LOAD_SHIFT {FACTOR_SHIFT_LOAD_SHIFT}, threshold 0, so that every one of "
+                 "64 windows of 4 reports its peak")
+    case.configure(repetitions=1, roots=1, load_shift=FACTOR_SHIFT_LOAD_SHIFT, gain=8, scale=0, width=4, count=64)
+    case.load_roots(1)
+    case.sync(BUNDLE_CYCLES)
+
+    # Raise the coupled tones' level until the refresh of their covariance hits the window
+    base = [[scene.gaussian(1.0) for _ in range(4)] for _ in tones_of_band]
+    level = FACTOR_SHIFT_LEVEL
+    while True:
+        covariance = subband_covariance(coupled_tones(base, level))
+        factor = arith.refresh_subband(covariance, True, FACTOR_SHIFT_LOAD_SHIFT)
+        if w30_in_window(covariance, factor, FACTOR_SHIFT_LOAD_SHIFT):
+            break
+        level *= FACTOR_SHIFT_STEP
+        assert level < 2 * FACTOR_SHIFT_LEVEL, "part factor_shift: no level of the coupled tones puts W30 " \
+            "in the window"
+
+    case.comment(f"empty slot, sub-band {band} of occasion 0 coupled from antenna 0 to antenna 3 at level "
+                 f"{level:.1f}")
+    tones = list(case.slot_tones(scene, 1, (None, None)))
+    coupled = coupled_tones(base, level)
+    for n, (empty, occasion, symbol, index, samples) in enumerate(tones):
+        if occasion == 0 and index in tones_of_band:
+            tones[n] = (empty, occasion, symbol, index, coupled[index - 12 * band])
+    for tone in tones:
+        case.tone(*tone)
+    assert w30_in_window(case.model.covariance[band], case.model.factors[band], FACTOR_SHIFT_LOAD_SHIFT), \
+        "part factor_shift: the model's factor misses the window"
+
+    # Add coupled tones of the same level to the occupied occasion, so that the whitened sub-band is large.
+    case.comment(f"both occasions occupied, sub-band {band} of occasion 0 with the same coupling")
+    occasions = (case.preambles(scene, [(0, case.rng.randrange(64))], 4),
+                 case.preambles(scene, [(0, case.rng.randrange(64))], 4))
+    tones = list(case.slot_tones(scene, 1, occasions))
+    coupled = coupled_tones([[scene.gaussian(1.0) for _ in range(4)] for _ in tones_of_band], level)
+    for n, (empty, occasion, symbol, index, samples) in enumerate(tones):
+        if occasion == 0 and index in tones_of_band:
+            extra = coupled[index - 12 * band]
+            tones[n] = (empty, occasion, symbol, index,
+                        [quantize(complex(a[0] + b[0], a[1] + b[1])) for a, b in zip(samples, extra)])
+
+    # Check that a factor shifted once more, as g = 2 would store it, changes the reports
+    shifted = copy.deepcopy(case.model)
+    W, exponent = shifted.factors[band]
+    shifted.factors[band] = ([arith.floor_shift(v, 1) for v in W], exponent + 1)
+    start = len(case.model.reports)
+    shifted_reports = []
+    for tone in tones:
+        case.tone(*tone)
+        shifted_reports += shifted.tone(*tone)
+    reports = case.model.reports[start:]
+    changed = sum(1 for a, b in zip(reports, shifted_reports) if a != b)
+    assert changed, "part factor_shift: the reports do not depend on the factor's shift"
+    case.notes.append(f"part factor_shift: level {level:.1f}, sub-band {band} W30 {W[10]}{W[11]:+d}j with exponent "
+                      f"{exponent}, {changed} of {len(reports)} reports change with one more shift")
+    case.sync(SETTLE_CYCLES)
+    read_counters(case)
+
+
 # Offers of a slot after a core reset ends, in ns. Before the bundle has crossed into the core, which
 # takes up to about 46 ns, a slot could open with the reset value of the configuration.
 CONFIG_RESET_OFFSETS_NS = (0, 30)
@@ -1072,6 +1181,8 @@ def summarize(case, seconds):
     print(f"{case.name}: {len(case.lines) - 1} operations, {case.tone_count} tones, {case.transforms} transforms, "
           f"{len(case.slot_records)} slots closed ({len(good)} good), {reports} expected reports, "
           f"{detections} detections, planted preambles found {found}/{len(case.planted)}, {seconds:.1f} s")
+    for note in case.notes:
+        print(f"  {note}")
     if case.small_pivots:
         listed = ", ".join(f"{d:#x}" for d in sorted(set(case.small_pivots))[:6])
         print(f"  {len(case.small_pivots)} Cholesky pivots in [2^20, 2^22), the least {listed}")

@@ -12,7 +12,7 @@ EXPECTED_CASES = ["workload", "basic", "empty", "sequence", "backpressure", "ful
                   "config", "abort", "refresh_reset"]
 # Further parts of a case, each opened by a comment "// part NAME: ..."
 EXPECTED_PARTS = {"refresh_reset": ["close_reset"], "config": ["config_reset"], "backpressure": ["report_hold"],
-                  "empty": ["interference"]}
+                  "empty": ["interference", "factor_shift"]}
 
 MINIMUM_LENGTH = {1: 16276, 2: 16276, 4: 80000}
 OPERAND_BITS = {0x00: 0, 0x01: 49, 0x02: 114, 0x03: 142, 0x04: 66, 0x05: 32, 0x06: 48, 0x07: 33, 0x08: 80,
