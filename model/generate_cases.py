@@ -961,24 +961,24 @@ def part_interference(case):
         f"fewer than {INTERFERENCE_FOUND_LEAST}"
 
 
-# Sub-band of occasion 0 in which antenna 3 receives antenna 0's signal through a coupling gain, over
-# noise of its own at a fifth of the level. The coupling makes W30 the largest entry of the factor.
-FACTOR_SHIFT_SUBBAND = 5
-FACTOR_SHIFT_COUPLING = complex(-2.2, 0.3)
+# Sub-bands of occasion 0 in which antenna 3 receives antenna 0's signal through a coupling gain, over
+# noise of its own at a fifth of the level. The coupling makes W30 the largest entry of the factor,
+# with its real part near 2^16 in sub-band 5 and its imaginary part in sub-band 8.
+FACTOR_SHIFT_COUPLINGS = {5: (complex(-2.2, 0.3), 10), 8: (complex(0.3, -2.2), 11)}
 FACTOR_SHIFT_NOISE = 0.2
 FACTOR_SHIFT_LOAD_SHIFT = 8
 # One octave of level sweeps W30 over a factor of two, so a step of 2e-5 moves it by about 1.3 near 2^16.
 FACTOR_SHIFT_LEVEL = 1000.0
 FACTOR_SHIFT_STEP = 1.00002
-# Least 20-bit W30 that needs g = 1 and lies within 8 of 2^16, where the test for g = 2 must stay false
+# Least 20-bit W30 part that needs g = 1 and lies within 8 of 2^16, where the test for g = 2 must stay false
 FACTOR_SHIFT_W30_LEAST = 65528
 
 
-def coupled_tones(base, level):
+def coupled_tones(base, level, coupling):
     tones = []
     for g in base:
         values = [level * g[0], level * g[1], level * g[2],
-                  FACTOR_SHIFT_COUPLING * level * g[0] + FACTOR_SHIFT_NOISE * level * g[3]]
+                  coupling * level * g[0] + FACTOR_SHIFT_NOISE * level * g[3]]
         tones.append([quantize(v) for v in values])
     return tones
 
@@ -987,8 +987,9 @@ def subband_covariance(tones):
     return [arith.floor_shift(v, 12) for v in arith.subband_sum(tones)]
 
 
-def w30_in_window(R, factor, load_shift):
-    """True when the factor has g = 1 and a component of W30 within [65528, 65535] before its shift.
+def w30_in_window(R, factor, load_shift, position):
+    """True when the factor has g = 1 and its entry at position (W30.re or W30.im) lies within
+    [65528, 65535] before the shift.
 
     g is the factor's exponent less f, which the loaded diagonal of R gives (specification, "Inverter").
     With g = 1 a stored value v stands for 2v or 2v + 1, so v of 32764 or more is in the window.
@@ -998,13 +999,34 @@ def w30_in_window(R, factor, load_shift):
     delta = arith.floor_shift(sum(a), load_shift) + 1
     p = max(v + delta for v in a).bit_length() - 1
     g = exponent - (29 - p) // 2
-    return g == 1 and max(W[10], W[11]) << g >= FACTOR_SHIFT_W30_LEAST
+    return g == 1 and W[position] << g >= FACTOR_SHIFT_W30_LEAST
+
+
+def window_level(base, coupling, position):
+    """Raise the coupled tones' level until the refresh of their covariance hits the window."""
+    level = FACTOR_SHIFT_LEVEL
+    while True:
+        covariance = subband_covariance(coupled_tones(base, level, coupling))
+        factor = arith.refresh_subband(covariance, True, FACTOR_SHIFT_LOAD_SHIFT)
+        if w30_in_window(covariance, factor, FACTOR_SHIFT_LOAD_SHIFT, position):
+            return level
+        level *= FACTOR_SHIFT_STEP
+        assert level < 2 * FACTOR_SHIFT_LEVEL, "part factor_shift: no level of the coupled tones puts W30 " \
+            "in the window"
+
+
+def replace_coupled(tones, coupled, add):
+    for n, (empty, occasion, symbol, index, samples) in enumerate(tones):
+        band = arith.subband_of(index)
+        if occasion == 0 and band in coupled:
+            extra = coupled[band][index - 12 * band]
+            if add:
+                extra = [quantize(complex(a[0] + b[0], a[1] + b[1])) for a, b in zip(samples, extra)]
+            tones[n] = (empty, occasion, symbol, index, extra)
 
 
 def part_factor_shift(case):
     scene = Scene(case.rng, noise=300.0, preamble=300.0)
-    band = FACTOR_SHIFT_SUBBAND
-    tones_of_band = range(12 * band, 12 * band + 12)
     case.pll_start()
     case.tone_mode(0)
     case.comment(f"N = 1, one root, LOAD_SHIFT {FACTOR_SHIFT_LOAD_SHIFT}, threshold 0, so that every one of "
@@ -1013,56 +1035,54 @@ def part_factor_shift(case):
     case.load_roots(1)
     case.sync(BUNDLE_CYCLES)
 
-    # Raise the coupled tones' level until the refresh of their covariance hits the window
-    base = [[scene.gaussian(1.0) for _ in range(4)] for _ in tones_of_band]
-    level = FACTOR_SHIFT_LEVEL
-    while True:
-        covariance = subband_covariance(coupled_tones(base, level))
-        factor = arith.refresh_subband(covariance, True, FACTOR_SHIFT_LOAD_SHIFT)
-        if w30_in_window(covariance, factor, FACTOR_SHIFT_LOAD_SHIFT):
-            break
-        level *= FACTOR_SHIFT_STEP
-        assert level < 2 * FACTOR_SHIFT_LEVEL, "part factor_shift: no level of the coupled tones puts W30 " \
-            "in the window"
+    # Find each coupled sub-band's level
+    levels = {}
+    coupled = {}
+    for band, (coupling, position) in FACTOR_SHIFT_COUPLINGS.items():
+        base = [[scene.gaussian(1.0) for _ in range(4)] for _ in range(12)]
+        levels[band] = window_level(base, coupling, position)
+        coupled[band] = coupled_tones(base, levels[band], coupling)
 
-    case.comment(f"empty slot, sub-band {band} of occasion 0 coupled from antenna 0 to antenna 3 at level "
-                 f"{level:.1f}")
+    listed = ", ".join(f"{band} at {level:.1f}" for band, level in levels.items())
+    case.comment(f"empty slot, sub-bands of occasion 0 coupled from antenna 0 to antenna 3: {listed}")
     tones = list(case.slot_tones(scene, 1, (None, None)))
-    coupled = coupled_tones(base, level)
-    for n, (empty, occasion, symbol, index, samples) in enumerate(tones):
-        if occasion == 0 and index in tones_of_band:
-            tones[n] = (empty, occasion, symbol, index, coupled[index - 12 * band])
+    replace_coupled(tones, coupled, add=False)
     for tone in tones:
         case.tone(*tone)
-    assert w30_in_window(case.model.covariance[band], case.model.factors[band], FACTOR_SHIFT_LOAD_SHIFT), \
-        "part factor_shift: the model's factor misses the window"
+    for band, (_, position) in FACTOR_SHIFT_COUPLINGS.items():
+        assert w30_in_window(case.model.covariance[band], case.model.factors[band], FACTOR_SHIFT_LOAD_SHIFT,
+                             position), f"part factor_shift: the model's factor of sub-band {band} misses the window"
 
-    # Add coupled tones of the same level to the occupied occasion, so that the whitened sub-band is large.
-    case.comment(f"both occasions occupied, sub-band {band} of occasion 0 with the same coupling")
+    # Add coupled tones of the same level to the occupied occasion, so that the whitened sub-bands are large.
+    case.comment("both occasions occupied, the same sub-bands of occasion 0 coupled")
     occasions = (case.preambles(scene, [(0, case.rng.randrange(64))], 4),
                  case.preambles(scene, [(0, case.rng.randrange(64))], 4))
     tones = list(case.slot_tones(scene, 1, occasions))
-    coupled = coupled_tones([[scene.gaussian(1.0) for _ in range(4)] for _ in tones_of_band], level)
-    for n, (empty, occasion, symbol, index, samples) in enumerate(tones):
-        if occasion == 0 and index in tones_of_band:
-            extra = coupled[index - 12 * band]
-            tones[n] = (empty, occasion, symbol, index,
-                        [quantize(complex(a[0] + b[0], a[1] + b[1])) for a, b in zip(samples, extra)])
+    for band, (coupling, _) in FACTOR_SHIFT_COUPLINGS.items():
+        base = [[scene.gaussian(1.0) for _ in range(4)] for _ in range(12)]
+        coupled[band] = coupled_tones(base, levels[band], coupling)
+    replace_coupled(tones, coupled, add=True)
 
-    # Check that a factor shifted once more, as g = 2 would store it, changes the reports
-    shifted = copy.deepcopy(case.model)
-    W, exponent = shifted.factors[band]
-    shifted.factors[band] = ([arith.floor_shift(v, 1) for v in W], exponent + 1)
+    # Check that each factor, shifted once more as g = 2 would store it, changes the reports
+    shifted = {}
+    for band in FACTOR_SHIFT_COUPLINGS:
+        shifted[band] = copy.deepcopy(case.model)
+        W, exponent = shifted[band].factors[band]
+        shifted[band].factors[band] = ([arith.floor_shift(v, 1) for v in W], exponent + 1)
     start = len(case.model.reports)
-    shifted_reports = []
+    shifted_reports = {band: [] for band in shifted}
     for tone in tones:
         case.tone(*tone)
-        shifted_reports += shifted.tone(*tone)
+        for band, model in shifted.items():
+            shifted_reports[band] += model.tone(*tone)
     reports = case.model.reports[start:]
-    changed = sum(1 for a, b in zip(reports, shifted_reports) if a != b)
-    assert changed, "part factor_shift: the reports do not depend on the factor's shift"
-    case.notes.append(f"part factor_shift: level {level:.1f}, sub-band {band} W30 {W[10]}{W[11]:+d}j with exponent "
-                      f"{exponent}, {changed} of {len(reports)} reports change with one more shift")
+    for band, (_, position) in FACTOR_SHIFT_COUPLINGS.items():
+        changed = sum(1 for a, b in zip(reports, shifted_reports[band]) if a != b)
+        assert changed, f"part factor_shift: the reports do not depend on the shift of sub-band {band}'s factor"
+        W, exponent = case.model.factors[band]
+        case.notes.append(f"part factor_shift: sub-band {band} at level {levels[band]:.1f}, W30 "
+                          f"{W[10]}{W[11]:+d}j, exponent {exponent}, {changed} of {len(reports)} reports change "
+                          f"with one more shift")
     case.sync(SETTLE_CYCLES)
     read_counters(case)
 
