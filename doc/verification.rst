@@ -160,7 +160,9 @@ cycle around one crossing, which is a denser sample of that kind.
                  back-to-back empty occasions with N = 1 (R10), then a lightly loaded
                  refresh (LOAD_SHIFT 10) whose pivots need the largest reciprocal square
                  root shift; part ``interference``: preambles at the noise level under a
-                 rank-1 interferer 30 dB above the noise, learned at ``LOAD_SHIFT`` 10
+                 rank-1 interferer 30 dB above the noise, learned at ``LOAD_SHIFT`` 10; part
+                 ``factor_shift``: two factors whose W30, real part in one and imaginary
+                 part in the other, lies just below 2^16 before the shift, so that g = 1
    sequence      a missing tone, an out-of-order tone, a core reset in mid-slot, and a
                  resynchronization at tone 58 with N = 1 (R3), with random ``report_ready``
    backpressure  ``report_ready`` held low for long stretches while every window detects (R4),
@@ -210,6 +212,10 @@ cycle around one crossing, which is a denser sample of that kind.
    Specification, "Inverter": W A W^H is close to  empty         interference
    the identity for the loaded covariance, so a
    30 dB interferer is rejected
+   Specification, "Inverter": g is the smallest    empty         factor_shift
+   shift that brings every entry of W into 16
+   bits, also where one part of W30 alone lies
+   within 8 below 2^16
    =============================================== ============= ==============
 
 Assertions in the RTL check that no profile SRAM is asked for two accesses in one cycle
@@ -243,24 +249,30 @@ including the time of every operation and the ``refresh_cycles`` figure.
   mutant changes reads that come after the first failing one. It therefore shows at the
   ports only where the design is already wrong, and release 1.1 removes that state.
 
-.. table:: Survivors of the mutation check on release 1.1
+The mutation check of the sign-off command (groups lock, design, bench, coverage and
+mutants) leaves the survivors below. It catches 93.3% of the drawn mutants and 95% of the
+control mutants, and counts five more as equivalent.
 
-   ======== ==================================================== ============================
-   Survivor Change                                               Outcome
-   ======== ==================================================== ============================
-   4        ``maizet_inverter.sv`` line 427: measurement 1 is    caught by the last read of
-            cleared in every cycle in which no trigger binds it  ``refresh_reset`` (run
-                                                                 ``refresh_source``)
-   27       the inverter front's clock gate takes the inverted   no change at the ports
-            clock
-   29       profile SRAM 0 chip enable stuck at 1                no change at the ports
-   95       factor SRAM chip enable stuck at 1                   no change at the ports
-   ======== ==================================================== ============================
+.. table:: Survivors of the mutation check
 
-Run ``refresh_source`` (the sign-off groups lock, design, bench, coverage and mutants of
-the release 1.1 configuration, with the extended case) caught mutant 4 and left 27, 29
-and 95. A hand-made mutant with which a trigger can bind a measurement that is already
-triggered is not caught: the last read gives 1,606 cycles, which lies inside the bound
+   ======== ================================================== ==============================
+   Survivor Change, as the check gives it                      Why no run catches it
+   ======== ================================================== ==============================
+   27       ``maizet_clock_gate.sv`` line 9: the clock         the front's data registers
+            inverted at pin CLK of the inverter front's clock  load half a cycle early and
+            gate (``u_inverter.u_front.u_gate.u_gate``)        have settled before the
+                                                               control takes them
+   29       ``maizet_sram_256x32.sv`` line 11: chip enable of  the SRAM also reads in idle
+            profile SRAM 0 (``u_detector.u_profile0``) stuck   cycles, and no unit registers
+            at 1                                               those words
+   95       ``maizet_inverter.sv`` line 354:                   as for 29, with the factor
+            ``u_inverter.sram_ce``, the factor SRAM's chip     SRAM
+            enable, stuck at 1 (control)
+   ======== ================================================== ==============================
+
+The survivor numbers are the check's own and change when the RTL changes. A hand-made
+mutant with which a trigger can bind a measurement that is already triggered is not
+caught: the last read of ``refresh_reset`` gives 1,606 cycles, which lies inside the bound
 and under 3,000.
 
 Refresh measurements and the front-end reset
@@ -420,6 +432,63 @@ least 10 of the 12 preambles at their root and window, and otherwise writes no
 ``empty.hex``, so ``model/generate_cases.py --check`` fails while the model's factor
 cannot whiten the interferer. A committed ``empty.hex`` without the part fails
 ``tests/model/check_cases.py``.
+
+Factor shift just below 2^16
+----------------------------
+
+The part ``factor_shift`` of the case ``empty`` checks the choice of g in the factor format
+(specification, section "Inverter") where it is closest to going wrong: a part of W30 whose
+20-bit value lies in [65528, 65535]. Such a value needs g = 1. A range test that also took
+it for a value that needs g = 2 would store the factor shifted once more, with an exponent
+one higher, and the whitened tones of that sub-band would lose their least significant
+bits. The configuration is N = 1, one root, ``LOAD_SHIFT`` 8, gain 8, threshold 0 and 64
+windows of 4, so that an occupied occasion reports the peak of every window.
+
+An empty slot carries noise of 300 per I and Q, except in sub-bands 5 and 8 of occasion 0.
+There antennas 0 to 2 carry independent Gaussian tones of one level, and antenna 3 receives
+antenna 0's tone through a coupling gain, plus noise of its own at a fifth of that level.
+The coupling makes W30 the largest entry of the factor. For each of the two sub-bands the
+generator raises the level from 1,000 in steps of 2 x 10^-5 until the model's refresh gives
+g = 1 with the chosen part of W30 in the window. A slot with one preamble in each occasion
+follows, with coupled tones of the same levels added to the two sub-bands, which keeps their
+whitened samples large.
+
+.. table:: The two factors of ``factor_shift``
+
+   ======== ============= ======= ==================== ======== ==============================
+   Sub-band Coupling      Level   W30 in the factor    Exponent Reports that change with one
+                                  word, g = 1                   more shift of the factor
+   ======== ============= ======= ==================== ======== ==============================
+   5        -2.2 + 0.3j   1,407.9 32765 - 3640j (real  8        11 of 129
+                                  part 65530 or 65531)
+   8        0.3 - 2.2j    1,795.9 -4161 + 32767j       7        16 of 129
+                                  (imaginary part
+                                  65534 or 65535)
+   ======== ============= ======= ==================== ======== ==============================
+
+The generator writes no ``empty.hex`` unless the model's factor of each sub-band hits the
+window and the occupied slot's reports change when either factor is shifted once more.
+``tests/model/check_cases.py`` fails a committed ``empty.hex`` without the part.
+
+The bench was run with ``-40'sd65528`` for ``-40'sd65536`` in the test of flag 2 of
+``negated_over`` (``maizet_inverter_engine.sv``), on three scratch copies of ``rtl/``. The
+mutation check draws this change in the call for the imaginary part of W30 (``prod[1]``)
+and catches it in the run of ``empty``.
+
+.. table:: ``tests/bench/run.sh empty`` with flag 2 of W30 mutated
+
+   ============================= ====== ===============================================
+   Mutated call                  Result First failing report
+   ============================= ====== ===============================================
+   both calls (the line changed) fail   report 34, window 10, peak 112,500 for 112,505
+   imaginary part only           fail   report 34, window 10, peak 112,500 for 112,505
+   real part only                fail   report 56, window 25, peak 134,689 for 134,758
+   none (``rtl/``)               pass
+   ============================= ====== ===============================================
+
+Each failing run stops at eight errors. With one call mutated, every report received there
+equals the model's with the factor of sub-band 8 (imaginary part) or sub-band 5 (real part)
+shifted once more.
 
 Configuration after a core reset
 --------------------------------
