@@ -3,9 +3,9 @@ Release 1.1 ECO: refresh measurements and the front-end reset
 
 Release 1.1 changes what a front-end reset does to the inverter's refresh measurements
 (specification, section "Budgets"). The change is made as an ECO on the routed database
-of release 1.0. The frozen RTL and the flow scripts stay as they are, so make still
-rebuilds the base layout and release 1.0, and the RTL change is ``eco/refresh_reset.patch``,
-applied after ``eco/rtl.patch`` to a copy of the RTL.
+of release 1.0. The RTL change is ``eco/refresh_reset.patch``, applied after
+``eco/rtl.patch`` to a copy of the frozen RTL. The make targets named below are those of
+commit ec4c1a2, at which release 1.1 is built; ``rtl/`` holds both patches since.
 
 Logic change
 ------------

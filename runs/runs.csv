@@ -69,3 +69,7 @@ route_check_bad_b,682f564,own_checks,,,,,,,,"make refresh-route-check-bad REFRES
 release_refresh,ec4c1a2,signoff,0.003,,0.004,0,pass,127920,22177,"signoff run signoff/maizet_prach_refresh.toml --release in make signoff from a clean clone of ec4c1a2 (release 1.1): SIGNOFF PASS under the release bars, 30 groups passed, antenna, rebuilt, levels, faults N/A; record 19 of 19 against the maizet_prach_refresh rows of runs/signoff.csv; every figure equal to signoff_refresh; 2 h 15 min; record 33"
 own_release_refresh,ec4c1a2,own_checks,,,,,,,,"make own-checks, views-check, views-check-bad, pin-order and pin-order-bad on release 1.1 (variant refresh) in make signoff from a clean clone of ec4c1a2: PASS own checks, views read back within 1.9 ps at SS, TT and FF, south pin order, both bad cases rejected; then make refresh-route-check-bad with all five broken copies in one run: each rejected for its own reason; figures equal to own_refresh; record 33"
 make_release_refresh,ec4c1a2,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=--release (release 1.1) in a clean clone of ec4c1a2: base, release 1.0 and release 1.1 stamps matched, views, command SIGNOFF PASS under the release bars (release_refresh), own checks with read-back, pin order and route check bad cases (own_release_refresh); exit status 0 after 4 h 21 min, 20.9 GB peak in one process; release 1.1; record 33"
+ci_r2,e5faea8,source,,,,,,,,"make signoff-ci on the mended RTL (release 1.1's patches and the four mends in rtl/): lock, design, bench (twelve runs), coverage and mutants pass; survivors 10 (new, the W30 shift edge), 27, 29, 95; slot 46,597 cycles, refresh 808; record 34"
+mutants_r2,dedb3a8,source,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants with part factor_shift of case empty: survivor 10 caught by case empty; survivors 27, 29, 95; 93.3% and 95% of mutants caught; twelve runs 10.2 s together; record 34"
+place_r2,e5faea8,place,,,,,,131396,19640,"make flow-final from an empty build in a clean clone: synthesis 131,396 cells; floorplan check and signoff run --early pass; placement_timing on 3_place.odb worst -63.7 ps, 34 endpoints below -30 ps, all in the inverse's 40-bit sums and lane multipliers; record 34"
+grt_r2,e5faea8,grt,0.000,,0.020,0,,165073,23070,"same run: repair on the tree -2.82 / -34.38 ps, after repair on the global route setup +0.008 ps and hold +20.001 ps (20 ps margin); no overflow; 1,224.2 mm of global route against 1,183.5 mm in final_l2; results stamped with the flow digest; record 34"

@@ -10,25 +10,28 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
 
-**Status: release 1.1 is released, commit ec4c1a2.** `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit ended with exit status 0
-(run `make_release_refresh`, record `runs/33_release_refresh.rst`): release 1.0's and
-release 1.1's layouts stood by their stamps, the views were built, the command gave
-SIGNOFF PASS under the release bars with release 1.1's configuration,
-`signoff/maizet_prach_refresh.toml` (30 groups, `record` 19 of 19 against
-`runs/signoff.csv`), and every own check, the view read-back, the pin order check and
-the bad cases of all three passed after it.
+**Status: the RTL on this branch is not signed off. Release 1.1, commit ec4c1a2, is the
+signed-off release.** The RTL here mends four functional defects of release 1.1 (see
+"RTL freeze and the changes after it"), and CI's groups of the command pass on it:
+lock, design, the bench's twelve runs (each mend with a part that fails on release
+1.1), coverage and mutants (runs `ci_r2` and `mutants_r2`, record
+`runs/34_mends_layout.rst`). Its layout is a new run of the whole flow at the frozen
+outline, which had reached detailed routing with no overflow and with setup +0.008 ps
+and hold +20.0 ps (20 ps margin) after repair on the global route (run `grt_r2`). The
+timing ECO, the hand-off views, the whole command and the own checks have not run on
+it. `make signoff` builds and judges that layout.
 
-Release 1.1 is a functional ECO on release 1.0's routed database: a front-end reset now
-drops the refresh measurements that have not been triggered (see Release). Three gates
-sit in filler sites, ten nets are routed in a scratch window with every other wire held,
-and no placed cell, port, pin or clock-tree cell of release 1.0 moves (`frozen` passes;
-the gates are in `runs/layout_refresh.png`).
+Release 1.1 (commit ec4c1a2) gave SIGNOFF PASS under the release bars in `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which ended with exit
+status 0 (run `make_release_refresh`, record `runs/33_release_refresh.rst`). It is a
+functional ECO on release 1.0's routed database: a front-end reset drops the refresh
+measurements that have not been triggered (see Release). Three gates sit in filler
+sites, ten nets are routed in a scratch window with every other wire held, and no
+placed cell, port, pin or clock-tree cell of release 1.0 moves (`frozen` passes; the
+gates are in `runs/layout_refresh.png`).
 
-Release 1.0, commit 8a60e77, stays buildable with `make signoff SIGNOFF_VARIANT=eco`,
-whose command now ends OPEN, since `signoff/pending` lists release 1.0's miss of the
-bench run `refresh_reset`. Its layout `eco_l5` is the ECO of run `final_l2`, which `make
-flow-final` builds from an empty build folder and routes clean at the frozen outline.
+Release 1.0, commit 8a60e77, has layout `eco_l5`, the ECO of run `final_l2`, which `make
+flow-final` built from an empty build folder and routed clean at the frozen outline.
 That ECO swaps 515 cells to another threshold voltage of the same footprint and 54
 buffers to hold buffers that keep their pins and wires, and moves no placed cell; its
 only wire edits are at 22 of those hold buffers, where a pin via moves 4 nm along its M2
@@ -37,9 +40,13 @@ wire onto the new pin and an M1 fill closes the notch that this leaves (records
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 8a60e77 gave SIGNOFF PASS under
 the release bars (run `release_clean`, record `runs/27_release_clean.rst`).
 
-The picture shows `final_l2`, whose placement both ECO layouts keep.
+The picture shows `final_l2`, whose placement both released layouts keep. The new
+layout's placement is in `runs/placement_r2.png`.
 
 ## Targets and results
+
+The first table gives the signed-off release 1.1, and the second what has been measured
+on the mended RTL and its unfinished layout.
 
 Figures come from release 1.1's layout, variant `refresh` (run `refresh_clean`, `make
 flow-refresh` on release 1.0's layout `eco_l5`, in `make signoff` from a clean checkout
@@ -74,6 +81,16 @@ cell count, which is of release 1.1's RTL (record 32).
 | Power at the workload | | 115.4 mW, estimate | release_refresh |
 | Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | release_refresh |
 
+| Target | Limit | Mended RTL | Run |
+|---|---|---|---|
+| Bench, coverage, mutants | twelve runs pass; 90% lines and branches; 85% and 70% of mutants | pass: 93.3% and 95% of mutants; survivors 27, 29 and 95, as on release 1.1 | ci_r2, mutants_r2 |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | ci_r2 bench |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | ci_r2 bench |
+| Cells at synthesis | 1.5 times the planned cells (size check) | 131,396 (size check not run) | place_r2 |
+| Timing after repair on the global route, flow SDC | 1.0 GHz at SS, hold at FF | setup +0.008 ps, hold +20.001 ps (20 ps margin); detailed route, extraction and sign-off timing not run | grt_r2 |
+| Global route | no overflow | 0 overflow, 1,224.2 mm | grt_r2 |
+| Floorplan at placement | own check | pass, 53.4% with the growth of 1.15 | place_r2 |
+
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
 fakeram views, which exist at one corner only, so every timing figure that involves an
@@ -107,32 +124,48 @@ pending row that applies to its configuration. Among them:
   view read-back with its bad cases, the south pin order with its bad case, and the
   ECO's route check with its five bad cases (run `own_release_refresh`).
 
-Open for release 1.1: nothing that its configuration judges. Its layout was last built
-in full by run `refresh_clean` (commit 68e6222, record 32); the release run at commit
-ec4c1a2 took it by its stamp. No `make signoff` of release 1.1 from an empty build
-folder has been run.
+Open for release 1.1: nothing that its configuration judges, but it has the four
+functional defects that the mended RTL removes (integration guide, "Open items"). Its
+layout was last built in full by run `refresh_clean` (commit 68e6222, record 32); the
+release run at commit ec4c1a2 took it by its stamp. No `make signoff` of release 1.1
+from an empty build folder has been run.
 
-Open for release 1.0 and the base layout: the bench run `refresh_reset`, which release
-1.0's RTL fails, and the coverage and mutants that it stops, are listed in
-`signoff/pending` for their configurations (name `maizet_prach`). Release 1.0 was signed
-off before that run existed (run `release_clean`, SIGNOFF PASS under the release bars
-with an empty `signoff/pending`, see Release).
+Release 1.0 misses the bench run `refresh_reset`, which was added after its sign-off;
+at commit ec4c1a2 that miss and the coverage and mutants that it stops stand in
+`signoff/pending` for its configuration.
+
+Open for the mended RTL: its layout (detailed route, the timing ECO if the routed
+timing needs one, the views), the whole command on it (gate simulation, equivalence,
+`rtl`, crossings, timing, DRC, LVS, power and IR drop among the groups) and the own
+checks on it. `signoff/pending` is empty, since nothing of this has been judged yet.
 
 Weaknesses found and not yet mended:
 
 - Release 1.0's RTL fails the bench run `refresh_reset` (15 of 16 seeds; the
   committed seed reads `REFRESH_MAX_CYCLES` = 5,208 against the bound of 3,000, run
-  `ci_base`), since its refresh measurements are cleared by the core reset only. It
-  stands in `signoff/pending` for the base layout and release 1.0, whose coverage and
-  mutants are therefore not measured. Release 1.1 mends it (record 28; run
-  `signoff_refresh` passes the run).
-- Three mutants survive on release 1.1's RTL while the mutant check passes (survivors
-  27, 29 and 95, run `refresh_source`). A search for better tests found none that the
-  specification supports: they change no port in any reachable state. Survivor 4 (the
-  new clause stuck so that a second measurement is dropped) was caught by extending
-  `refresh_reset`. A hand-made mutant with which a trigger can bind a measurement that
-  is already triggered is not caught: it reads 1,606 cycles, inside the bound
+  `ci_base`), since its refresh measurements are cleared by the core reset only.
+  Release 1.1 mends it (record 28).
+- Three mutants survive on the mended RTL while the mutant check passes (survivors 27,
+  29 and 95, run `mutants_r2`), as on release 1.1. A search for better tests found none
+  that the specification supports: they change no port in any reachable state. A
+  hand-made mutant with which a trigger can bind a measurement that is already
+  triggered is not caught: it reads 1,606 cycles, inside the bound
   (`doc/verification.rst`).
+- `PLL_CONTROL.CORE_READY` reads 1 up to about 40 ns before the configuration bundle
+  reaches the core after a core reset, so it does not mean that a slot can open; tones
+  offered in that time wait at the port.
+- Part `interference` finds 11 of its 12 preambles under the 30 dB interferer, one
+  above the generator's floor of 10. At 30 dB and a `LOAD_SHIFT` of 12 to 15 about 2% of
+  the model check's covariances have a pivot under the clamp of 2^20, which then acts
+  as extra loading, and W A W^H departs from the identity by up to 0.78 there (the
+  check leaves them out and counts them).
+- Part `factor_shift` depends on exact factor values: a change of the model's
+  arithmetic by one unit can move W30 out of its window, and the generator then stops.
+- Part `report_hold` starts its holds at fixed times after a slot's last tone; a change
+  of the lanes' timing by more than about 10 us would move the hold off the window that
+  stopped release 1.1.
+- The parts `config_reset` and `report_hold` hold 320 transforms each, against 24 for
+  the other cases, so gate simulation and the mutant check take longer.
 - Detailed routing takes 2 h 34 min to 2 h 40 min at six threads and peaks at 44 to
   45 GB whatever its thread count. The router holds the data of a whole batch of
   workers at once (32 GB in use at 20% of its first iteration), and glibc keeps the
@@ -141,19 +174,16 @@ Weaknesses found and not yet mended:
   1.1, cropped to windows around its nets (6.3 GB for ten nets, record 30).
 - The floorplan leaves a thin band of logic east of centre (record 18).
 - A stage's content stamp holds every file of its scripts, including those that do not
-  change the layout: the picture script of release 1.1, committed after run `refresh`
-  was stamped, made `make signoff` in the clean checkout build release 1.1's ECO again
-  (93 min, the same figures, record 32).
+  change the layout (record 32).
 - `make -n` runs every recipe line that calls `$(MAKE)`; a dry run of `make signoff`
   ran the command and wrote an ECO stamp over a stale variant before it was stopped
-  (record 27). Commit cdc78d8 refuses `make -n` of the four targets where this can
-  happen, which is after release 1.0.
+  (record 27). The make files refuse `make -n` of the targets where this can happen.
 - Two whole sign-off runs of this block do not fit side by side on this machine: the
   command's own process holds about 15 GB, and run `signoff_eco_l4` was killed for
   memory when a second run was started beside it (record 25).
-- The ECO's via moves and notch fills are judged by the router's checker in sign-off
-  only; the ECO itself checks the moved pads' spacing to other nets' M1 and M2 shapes
-  and to the cell's own shapes, and not the other rules of the kit's LEF.
+- The timing ECO's via moves and notch fills are judged by the router's checker in
+  sign-off only; the ECO itself checks the moved pads' spacing to other nets' M1 and M2
+  shapes and to the cell's own shapes, and not the other rules of the kit's LEF.
 
 ## RTL freeze and the changes after it
 
