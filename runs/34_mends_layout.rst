@@ -4,8 +4,7 @@ Mended RTL and its new layout
 Release 1.1 had four functional defects that its ECO flow could not carry (a new
 format of the whitening factor among them), so ``rtl/`` now holds release 1.1's two
 patches and the four mends, and the layout is built again by the whole flow. The
-runs below are of that RTL. Every stage up to global routing was run; detailed
-routing was started at 01:27 and is reported under "Detailed route".
+runs below are of that RTL.
 
 Function
 --------
@@ -109,10 +108,26 @@ The clock tree took 6 minutes and the global-route stage 38 minutes at eight thr
 folder was stamped with the flow digest after the global route, so that a later
 ``make flow-final`` takes these stages as they are and goes on with detailed routing.
 
-Detailed route
---------------
+Detailed route and finish
+-------------------------
 
-Detailed routing started at 01:27 at six threads.
+Run ``final_r2`` is the rest of the same ``make flow-final``. Detailed routing at six
+threads converged in five iterations, and the whole flow ended with exit status 0
+after 2 h 50 min (00:23 to 03:13), with the flow digest stamped beside its results::
+
+   [INFO DRT-0199]   Number of violations = 31868.   iteration 0
+   [INFO DRT-0199]   Number of violations = 3276.    iteration 1
+   [INFO DRT-0199]   Number of violations = 1798.    iteration 2
+   [INFO DRT-0199]   Number of violations = 44.      iteration 3
+   [INFO DRT-0199]   Number of violations = 0.       iteration 4
+   Elapsed time: 1:23:59[h:]min:sec. CPU time: user 26645.14 sys 1245.48 (553%). Peak memory: 45621468KB.
+   Total wire length = 965271 um.
+
+The route stage took 1 h 24 min against 2 h 50 min for ``final_l2``, and its peak
+resident memory was 45.6 GB against 44.3 GB, so it still needs the machine to itself. Routed wire is 965.3 mm against 930.6 mm (M2 to M7: 197.1, 298.7, 205.4,
+100.2, 154.5 and 9.4 mm), and the router's report ``5_route_drc.rpt`` is empty. The
+picture ``runs/layout_r2.png`` is drawn by ``flow/scripts/layout_image.py`` from this
+run's GDS.
 
 Not run
 -------

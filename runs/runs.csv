@@ -73,3 +73,4 @@ ci_r2,e5faea8,source,,,,,,,,"make signoff-ci on the mended RTL (release 1.1's pa
 mutants_r2,dedb3a8,source,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants with part factor_shift of case empty: survivor 10 caught by case empty; survivors 27, 29, 95; 93.3% and 95% of mutants caught; twelve runs 10.2 s together; record 34"
 place_r2,e5faea8,place,,,,,,131396,19640,"make flow-final from an empty build in a clean clone: synthesis 131,396 cells; floorplan check and signoff run --early pass; placement_timing on 3_place.odb worst -63.7 ps, 34 endpoints below -30 ps, all in the inverse's 40-bit sums and lane multipliers; record 34"
 grt_r2,e5faea8,grt,0.000,,0.020,0,,165073,23070,"same run: repair on the tree -2.82 / -34.38 ps, after repair on the global route setup +0.008 ps and hold +20.001 ps (20 ps margin); no overflow; 1,224.2 mm of global route against 1,183.5 mm in final_l2; results stamped with the flow digest; record 34"
+final_r2,e5faea8,final,,,,0,0,,,"the rest of make flow-final (place_r2, grt_r2): detailed route clean after 5 iterations in 1 h 24 min at six threads, 45.6 GB peak; 965.3 mm of wire; whole flow 2 h 50 min, exit 0, digest stamped; layout picture runs/layout_r2.png; record 34"

@@ -16,10 +16,11 @@ signed-off release.** The RTL here mends four functional defects of release 1.1 
 lock, design, the bench's twelve runs (each mend with a part that fails on release
 1.1), coverage and mutants (runs `ci_r2` and `mutants_r2`, record
 `runs/34_mends_layout.rst`). Its layout is a new run of the whole flow at the frozen
-outline, which had reached detailed routing with no overflow and with setup +0.008 ps
-and hold +20.0 ps (20 ps margin) after repair on the global route (run `grt_r2`). The
-timing ECO, the hand-off views, the whole command and the own checks have not run on
-it. `make signoff` builds and judges that layout.
+outline: `make flow-final` from an empty build folder routed it with no violation of
+the router and no overflow, after setup +0.008 ps and hold +20.0 ps (20 ps margin) on
+the global route (runs `grt_r2` and `final_r2`, picture `runs/layout_r2.png`). The
+hand-off views, the whole command and the own checks have not run on it. `make signoff`
+builds and judges that layout.
 
 Release 1.1 (commit ec4c1a2) gave SIGNOFF PASS under the release bars in `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which ended with exit
@@ -89,6 +90,7 @@ cell count, which is of release 1.1's RTL (record 32).
 | Cells at synthesis | 1.5 times the planned cells (size check) | 131,396 (size check not run) | place_r2 |
 | Timing after repair on the global route, flow SDC | 1.0 GHz at SS, hold at FF | setup +0.008 ps, hold +20.001 ps (20 ps margin); detailed route, extraction and sign-off timing not run | grt_r2 |
 | Global route | no overflow | 0 overflow, 1,224.2 mm | grt_r2 |
+| Detailed route | no violation | 0 violations after 5 iterations, 965.3 mm of wire (DRC and LVS with the kit's deck not run) | final_r2 |
 | Floorplan at placement | own check | pass, 53.4% with the growth of 1.15 | place_r2 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
@@ -166,8 +168,8 @@ Weaknesses found and not yet mended:
   stopped release 1.1.
 - The parts `config_reset` and `report_hold` hold 320 transforms each, against 24 for
   the other cases, so gate simulation and the mutant check take longer.
-- Detailed routing takes 2 h 34 min to 2 h 40 min at six threads and peaks at 44 to
-  45 GB whatever its thread count. The router holds the data of a whole batch of
+- Detailed routing takes 1 h 24 min (run `final_r2`) to 2 h 50 min (run `final_l2`)
+  at six threads and peaks at 44 to 46 GB whatever its thread count. The router holds the data of a whole batch of
   workers at once (32 GB in use at 20% of its first iteration), and glibc keeps the
   freed memory for the next batch (record 29). A full route therefore needs a 48 GB
   machine to itself. An ECO with new wires fits only as the scratch route of release
