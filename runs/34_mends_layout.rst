@@ -129,9 +129,47 @@ resident memory was 45.6 GB against 44.3 GB, so it still needs the machine to it
 picture ``runs/layout_r2.png`` is drawn by ``flow/scripts/layout_image.py`` from this
 run's GDS.
 
+Timing ECO
+----------
+
+Run ``eco_r2`` is ``make flow-eco`` on that layout in the same clean clone (39 minutes,
+exit status 0, stamped). Its survey times every sign-off mode and corner on the
+extracted base layout::
+
+   ECO survey func slow: 0 hold endpoints below 8.0 ps, 35 setup endpoints below 0, 5 slew pins over
+   worst slack max -58.12
+   ECO survey func typical: 50 clock pins over 56.0 ps
+   ECO survey shift fast: 69 hold endpoints below 8.0 ps
+   worst slack min -38.32
+   ECO survey shift slow: 52 hold endpoints below 8.0 ps, 5 slew pins over
+   ECO survey shift typical: 59 hold endpoints below 8.0 ps, 50 clock pins over 56.0 ps
+
+Every setup miss lies in the inverter engine: the 40-bit sums of the inverse
+(``ring_s2`` bits of ``vc_re`` and ``vd_re``, ``settle_b``), one multiplier input and the
+enables of the engine's clock gate clones, down to -58.1 ps against -19.0 ps on
+``final_l2``. Three rounds of threshold voltage swaps took every setup endpoint above
+the ECO's 3 ps target in its own session (254 and 7 cells swapped). Of the 69 hold
+points, all of shift mode, the swaps and 58 hold buffers in the place of ``BUFx2`` cells
+(with 28 pin vias moved) left 23 short of the 8 ps target, all but one of them
+``report_data``, ``report_valid`` and ``tone_ready`` outputs::
+
+   ECO: hold point left: report_data[39] needs 53.9 ps, gained 31.1 ps
+   ECO: hold point left: tone_ready needs 44.4 ps, gained 40.1 ps
+   ECO: hold point left: core_tone[51]$_DFF_P_/D needs 9.8 ps, gained 6.9 ps
+   ECO: 69 hold points, 23 left short
+   worst slack max 3.86
+
+Reading "needs" as the gap to the 8 ps target before the swaps, 13 of the 23 points end
+below 0, the worst at ``report_data[39]`` with about -14.8 ps at FF in shift mode, so the
+output hold of shift mode, which release 1.0's ECO met, is expected to miss in
+sign-off. Release 1.1's layout needed up to 41 ps at those outputs; this
+placement needs up to 54 ps, more than a hold buffer in a ``BUFx2`` site gives. The mend
+belongs in the base flow (hold repair of the shift-mode output paths ahead of routing)
+or in the ECO (more than one hold cell on these nets), and it needs another layout run.
+
 Not run
 -------
 
-The timing ECO, the hand-off views, the sign-off command beyond the groups above and
-the own checks on the layout have not run on this RTL, so the new layout is not signed
-off.
+The hand-off views, the sign-off command beyond the groups above and the own checks
+have not run on this layout, so it is not signed off. The shift-mode figures above are
+the ECO's own estimates, not the command's.

@@ -74,3 +74,4 @@ mutants_r2,dedb3a8,source,,,,,,,,"signoff run --only lock,design,bench,coverage,
 place_r2,e5faea8,place,,,,,,131396,19640,"make flow-final from an empty build in a clean clone: synthesis 131,396 cells; floorplan check and signoff run --early pass; placement_timing on 3_place.odb worst -63.7 ps, 34 endpoints below -30 ps, all in the inverse's 40-bit sums and lane multipliers; record 34"
 grt_r2,e5faea8,grt,0.000,,0.020,0,,165073,23070,"same run: repair on the tree -2.82 / -34.38 ps, after repair on the global route setup +0.008 ps and hold +20.001 ps (20 ps margin); no overflow; 1,224.2 mm of global route against 1,183.5 mm in final_l2; results stamped with the flow digest; record 34"
 final_r2,e5faea8,final,,,,0,0,,,"the rest of make flow-final (place_r2, grt_r2): detailed route clean after 5 iterations in 1 h 24 min at six threads, 45.6 GB peak; 965.3 mm of wire; whole flow 2 h 50 min, exit 0, digest stamped; layout picture runs/layout_r2.png; record 34"
+eco_r2,e5faea8,eco,0.004,,,,,,,"make flow-eco on final_r2 in the clean clone, 39 min, exit 0, stamped: survey worst setup -58.12 ps at SS (35 endpoints, all in the inverter engine's 40-bit sums and clock gate enables), 69 shift-mode hold points; 408 threshold swaps and 58 hold buffers (28 pin vias moved); setup +3.86 ps in the ECO's session; 23 shift-mode hold points left short of 8 ps, 13 of them by its estimate below 0 (worst about -14.8 ps at report_data[39], FF), report outputs needing up to 54.8 ps; views and sign-off not run; record 34"

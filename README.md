@@ -18,9 +18,13 @@ lock, design, the bench's twelve runs (each mend with a part that fails on relea
 `runs/34_mends_layout.rst`). Its layout is a new run of the whole flow at the frozen
 outline: `make flow-final` from an empty build folder routed it with no violation of
 the router and no overflow, after setup +0.008 ps and hold +20.0 ps (20 ps margin) on
-the global route (runs `grt_r2` and `final_r2`, picture `runs/layout_r2.png`). The
-hand-off views, the whole command and the own checks have not run on it. `make signoff`
-builds and judges that layout.
+the global route (runs `grt_r2` and `final_r2`, picture `runs/layout_r2.png`), and
+`make flow-eco` built its timing ECO (run `eco_r2`). That ECO met setup in its own
+session but left 23 shift-mode hold points short of its 8 ps target, 13 of them below
+0 by its estimate (about -14.8 ps at `report_data[39]` at FF), so the shift-mode output
+hold is expected to miss in sign-off and needs another layout run. The hand-off views,
+the whole command and the own checks have not run on it. `make signoff` builds and
+judges that layout.
 
 Release 1.1 (commit ec4c1a2) gave SIGNOFF PASS under the release bars in `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which ended with exit
@@ -91,6 +95,8 @@ cell count, which is of release 1.1's RTL (record 32).
 | Timing after repair on the global route, flow SDC | 1.0 GHz at SS, hold at FF | setup +0.008 ps, hold +20.001 ps (20 ps margin); detailed route, extraction and sign-off timing not run | grt_r2 |
 | Global route | no overflow | 0 overflow, 1,224.2 mm | grt_r2 |
 | Detailed route | no violation | 0 violations after 5 iterations, 965.3 mm of wire (DRC and LVS with the kit's deck not run) | final_r2 |
+| Setup on the routed base, SS, sign-off SDC | 1.0 GHz, 30 ps setup uncertainty | -58.1 ps before the ECO (35 endpoints, all in the inverter engine); +3.86 ps in the ECO's session after 408 threshold swaps; the command not run | eco_r2 |
+| Hold, shift mode, at the outputs | 0 | expected to miss: 13 points below 0 by the ECO's estimate, worst about -14.8 ps at `report_data[39]` at FF; the command not run | eco_r2 |
 | Floorplan at placement | own check | pass, 53.4% with the growth of 1.15 | place_r2 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
@@ -136,10 +142,13 @@ Release 1.0 misses the bench run `refresh_reset`, which was added after its sign
 at commit ec4c1a2 that miss and the coverage and mutants that it stops stand in
 `signoff/pending` for its configuration.
 
-Open for the mended RTL: its layout (detailed route, the timing ECO if the routed
-timing needs one, the views), the whole command on it (gate simulation, equivalence,
-`rtl`, crossings, timing, DRC, LVS, power and IR drop among the groups) and the own
-checks on it. `signoff/pending` is empty, since nothing of this has been judged yet.
+Open for the mended RTL: the shift-mode hold at the report outputs and `tone_ready`,
+which the timing ECO could not mend on this placement (up to 54.8 ps needed, a hold
+buffer in a `BUFx2` site gives 31 to 42 ps; record 34), so another layout run is needed,
+with hold repair of those paths in the base flow or more than one hold cell on them in
+the ECO; then the views, the whole command (gate simulation, equivalence, `rtl`,
+crossings, timing, DRC, LVS, power and IR drop among the groups) and the own checks.
+`signoff/pending` is empty, since the command has not judged this layout.
 
 Weaknesses found and not yet mended:
 
