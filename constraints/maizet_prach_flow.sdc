@@ -94,6 +94,20 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
 
+# Functional ports in shift
+# The shift mode's constraints time every functional data port against the scan
+# clock with the scan ports' budget. The same budgets stand here beside the
+# functional ones, so that the flow repairs the hold of those paths: without them
+# the flow timed the report and tone outputs only against fe_clk, and the shift
+# mode's output hold, against the scan clock's mean arrival over all three trees,
+# was left about 47 ps short at the report outputs.
+set shift_functional_inputs [get_ports {tone_valid tone_data[*] tone_index[*] tone_symbol[*] tone_occasion tone_empty report_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set shift_functional_outputs [get_ports {tone_ready report_valid report_data[*] apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}[at_mean_arrival scan_clk] -add_delay -max 2000 $shift_functional_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -add_delay -min 0 $shift_functional_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -add_delay -max 2000 $shift_functional_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -add_delay -min 0 $shift_functional_outputs
+
 # scan_mode is static in every mode and only selects clocks and gates the PLL enable.
 set_false_path -from [get_ports scan_mode]
 
