@@ -24,6 +24,19 @@ ECO_SETUP_TARGET_PS ?= 3
 ECO_SWAP_HOLD_PS ?= 30
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
+# Clock buffers of the ECO
+# A clock pin over ECO_CLOCK_SLEW_TARGET_PS at the typical corner whose net has it
+# as its only load gets a buffer of ECO_CLOCK_BUFFER in front of it, on free sites
+# within ECO_CLOCK_SEARCH_UM of the pin (eco_clock_insert.tcl). The touched nets are
+# routed on a scratch copy cropped to windows of ECO_CLOCK_WINDOW_UM around them,
+# with every other wire held, and spliced in; the router's threads are pinned.
+ECO_CLOCK_BUFFER ?= BUFx4f_ASAP7_75t_R
+ECO_CLOCK_SEARCH_UM ?= 8
+ECO_CLOCK_WINDOW_UM ?= 20
+ECO_CLOCK_ROUTE_THREADS ?= 4
+ECO_CLOCK_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/clock
+ECO_CLOCK_FILES = ECO_NETS=$(ECO_RESULTS)/clock_nets.txt ECO_WIRES=$(ECO_RESULTS)/clock.wires
+
 # Detailed route threads
 # The router's memory peaked at 43.9 GB at 8 threads (run final_l1_d) and at
 # 43.5 GB at 6 threads (layout l2) on a 47 GB machine, so fewer threads do not
@@ -78,11 +91,13 @@ FLOW_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest base $(FLOW_STA
 ECO_STAMP_SETTINGS = "BASE=$(FLOW_DIGEST)" "FLOW_VARIANT=$(FLOW_VARIANT)" "ECO_SETUP_RESERVE=$(ECO_SETUP_RESERVE)" \
   "ECO_SURVEYS=$(ECO_SURVEYS)" "ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS)" \
   "ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS)" "ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS)" \
-  "ECO_SWAP_HOLD_PS=$(ECO_SWAP_HOLD_PS)"
+  "ECO_SWAP_HOLD_PS=$(ECO_SWAP_HOLD_PS)" "ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)" \
+  "ECO_CLOCK_SEARCH_UM=$(ECO_CLOCK_SEARCH_UM)" "ECO_CLOCK_WINDOW_UM=$(ECO_CLOCK_WINDOW_UM)" \
+  "ECO_CLOCK_ROUTE_THREADS=$(ECO_CLOCK_ROUTE_THREADS)"
 ECO_DIGEST = $(shell cd $(BACKEND_ROOT) && $(STAMP_TOOL) digest eco $(ECO_STAMP_SETTINGS))
 FLOW_STAMP_FOLDERS = $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT))
 
-.PHONY: flow-cts flow-route flow-final flow-eco flow-eco-run eco-extract eco-repair views views-abstract views-check route-memory \
+.PHONY: flow-cts flow-route flow-final flow-eco flow-eco-run eco-extract eco-repair eco-clock eco-clock-route eco-clock-check eco-clock-check-bad views views-abstract views-check route-memory \
   views-check-bad pin-order pin-order-bad pin-table clock-slew flow-stamp-record
 
 # Without a digest (no git, say) make decides by dates alone.
@@ -122,8 +137,101 @@ flow-eco-run:
 	cp $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)/scan_chains.txt \
 	  $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/scan_chains.txt
 	$(MAKE) eco-extract
+	$(MAKE) eco-clock
+	$(MAKE) eco-extract
 	$(MAKE) -j $(ECO_SURVEY_JOBS) $(ECO_SURVEYS)
 	$(MAKE) eco-repair
+
+# Clock buffers in front of slow clock pins, on the extracted base
+# 6_clock_start.odb keeps the base; with buffers added, the spliced database
+# becomes 6_eco_base.odb, the route checks judge it against the base, and the
+# extraction runs again on it.
+eco-clock:
+	cp $(ECO_RESULTS)/6_eco_base.odb $(ECO_RESULTS)/6_clock_start.odb
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/eco_clock_insert.tcl RUN_LOG_NAME_STEM=6_eco_clock_insert \
+	  CORNERS=typical ECO_CLOCK_SDC=$(BACKEND_ROOT)/constraints/$(DESIGN_NAME)_func.sdc \
+	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS) \
+	  ECO_CLOCK_SEARCH_UM=$(ECO_CLOCK_SEARCH_UM)
+	@if grep -qv '^#' $(ECO_RESULTS)/clock_nets.txt; then \
+	  $(MAKE) eco-clock-route; \
+	else \
+	  echo "eco-clock: no clock pin over $(ECO_CLOCK_SLEW_TARGET_PS) ps with a net of its own, the base stands"; \
+	fi
+
+eco-clock-route:
+	mkdir -p $(ECO_CLOCK_REPORTS)
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_route.tcl RUN_LOG_NAME_STEM=6_eco_clock_route \
+	  ECO_DB=$(ECO_RESULTS)/6_clock_edit.odb $(ECO_CLOCK_FILES) ECO_REPORT_DIR=$(ECO_CLOCK_REPORTS) \
+	  ECO_MARGIN=$(ECO_CLOCK_WINDOW_UM) ECO_THREADS=$(ECO_CLOCK_ROUTE_THREADS)
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_splice.tcl RUN_LOG_NAME_STEM=6_eco_clock_splice \
+	  ECO_PATCHED_DB=$(ECO_RESULTS)/6_clock_edit.odb $(ECO_CLOCK_FILES) ECO_OUT_DB=$(ECO_RESULTS)/6_eco_base.odb
+	$(MAKE) eco-clock-check
+
+# The new wires join every pin of their nets and leave no marker of the router's
+# checker near them that the database before them lacked, and every other net and
+# cell is as in the base.
+ECO_CLOCK_CHECK_DB ?= $(ECO_RESULTS)/6_eco_base.odb
+ECO_CLOCK_CHECK_DIR ?= $(ECO_CLOCK_REPORTS)
+eco-clock-check:
+	mkdir -p $(ECO_CLOCK_CHECK_DIR)/before
+	printf '# no nets\n' > $(ECO_CLOCK_CHECK_DIR)/no_nets.txt
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl RUN_LOG_NAME_STEM=6_eco_clock_check_before \
+	  LOG_DIR=$(ECO_CLOCK_CHECK_DIR) ECO_CHECK_DB=$(ECO_RESULTS)/6_clock_edit.odb ECO_NETS=$(ECO_CLOCK_CHECK_DIR)/no_nets.txt \
+	  ECO_WIRES=$(ECO_RESULTS)/clock.wires ECO_DRC_SCOPE=wires ECO_REPORT_DIR=$(ECO_CLOCK_CHECK_DIR)/before
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_check.tcl RUN_LOG_NAME_STEM=6_eco_clock_check \
+	  LOG_DIR=$(ECO_CLOCK_CHECK_DIR) ECO_CHECK_DB=$(ECO_CLOCK_CHECK_DB) ECO_NETS=$(ECO_RESULTS)/clock_nets.txt \
+	  ECO_WIRES=$(ECO_RESULTS)/clock.wires ECO_DRC_SCOPE=wires ECO_REPORT_DIR=$(ECO_CLOCK_CHECK_DIR) \
+	  ECO_DRC_BASELINE=$(ECO_CLOCK_CHECK_DIR)/before/check_drc.rpt
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl RUN_LOG_NAME_STEM=6_eco_clock_dump_start \
+	  LOG_DIR=$(ECO_CLOCK_CHECK_DIR) ECO_DUMP_DB=$(ECO_RESULTS)/6_clock_start.odb ECO_DUMP_FILE=$(ECO_CLOCK_CHECK_DIR)/start.dump
+	$(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scripts/refresh_dump.tcl RUN_LOG_NAME_STEM=6_eco_clock_dump_routed \
+	  LOG_DIR=$(ECO_CLOCK_CHECK_DIR) ECO_DUMP_DB=$(ECO_CLOCK_CHECK_DB) ECO_DUMP_FILE=$(ECO_CLOCK_CHECK_DIR)/routed.dump
+	python3 $(BACKEND_ROOT)/flow/scripts/refresh_compare.py $(ECO_CLOCK_CHECK_DIR)/start.dump \
+	  $(ECO_CLOCK_CHECK_DIR)/routed.dump $(ECO_RESULTS)/clock_nets.txt $(ECO_RESULTS)/clock_cells.txt
+
+# The clock route checks must fail on broken copies of the spliced database, each
+# for its own reason: a new wire missing a segment (an open net), an M2 patch on a
+# new wire (a new marker of the router's checker), a held net missing a segment (a
+# changed held net), a moved clock buffer (its nets open) and a moved cell of the
+# base away from the touched nets (a moved cell). A copy that cannot be written, a
+# check that stops without its result line, or a failure without the expected line
+# fails this target. Everything goes into ECO_CLOCK_BAD_DIR.
+ECO_CLOCK_BAD_DIR = $(ECO_RESULTS)/clock_bad
+ECO_CLOCK_BAD_MODES = drop_route_segment widen_route_via drop_held_segment move_instance move_held_instance
+eco-clock-check-bad:
+	rm -rf $(ECO_CLOCK_BAD_DIR)
+	mkdir -p $(ECO_CLOCK_BAD_DIR)
+	@failed=0; \
+	for mode in $(ECO_CLOCK_BAD_MODES); do \
+	  case $$mode in \
+	    drop_route_segment) expect='^\[eco\].* OPEN ' ;; \
+	    widen_route_via)    expect='^ *NEW: violation' ;; \
+	    drop_held_segment)  expect='^ *CHANGED ' ;; \
+	    move_instance)      expect='^\[eco\].* OPEN ' ;; \
+	    move_held_instance) expect='^ *MOVED ' ;; \
+	  esac; \
+	  if ! $(ECO_MAKE) run RUN_SCRIPT=$(BACKEND_ROOT)/tests/cases/refresh_route/break_db.tcl \
+	       RUN_LOG_NAME_STEM=break_$$mode LOG_DIR=$(ECO_CLOCK_BAD_DIR) \
+	       ECO_BREAK_IN=$(ECO_RESULTS)/6_eco_base.odb ECO_NETS=$(ECO_RESULTS)/clock_nets.txt \
+	       ECO_BREAK_INST=eco_clock_buffer_0 ECO_BREAK_MODE=$$mode ECO_BREAK_OUT=$(ECO_CLOCK_BAD_DIR)/$$mode.odb \
+	       > $(ECO_CLOCK_BAD_DIR)/$$mode.break.log 2>&1; then \
+	    echo "FAIL eco-clock-check-bad: no broken copy $$mode, see $(ECO_CLOCK_BAD_DIR)/$$mode.break.log"; \
+	    failed=1; \
+	  elif $(MAKE) eco-clock-check ECO_CLOCK_CHECK_DB=$(ECO_CLOCK_BAD_DIR)/$$mode.odb \
+	       ECO_CLOCK_CHECK_DIR=$(ECO_CLOCK_BAD_DIR)/$$mode > $(ECO_CLOCK_BAD_DIR)/$$mode.log 2>&1; then \
+	    echo "FAIL eco-clock-check-bad: the checks passed $$mode"; failed=1; \
+	  elif ! grep -Eq "$$expect" $(ECO_CLOCK_BAD_DIR)/$$mode.log; then \
+	    echo "FAIL eco-clock-check-bad: $$mode failed without its expected line, see $(ECO_CLOCK_BAD_DIR)/$$mode.log"; \
+	    failed=1; \
+	  else \
+	    echo "PASS eco-clock-check-bad: $$mode rejected"; \
+	    grep -E "$$expect" $(ECO_CLOCK_BAD_DIR)/$$mode.log | head -3; \
+	    grep -E '^\[eco\].*result:|^\[compare\] (instances|held nets|result)' $(ECO_CLOCK_BAD_DIR)/$$mode.log; \
+	  fi; \
+	  rm -f $(ECO_CLOCK_BAD_DIR)/$$mode.odb $(ECO_CLOCK_BAD_DIR)/$$mode/*.dump; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS eco-clock-check-bad: every broken copy fails for its own reason"; \
+	else exit 1; fi
 
 # Memory of the detailed route
 # The flow's route step runs again on a copy of the base layout's global route,

@@ -33,8 +33,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # What each stage reads, as path prefixes in the repository. 'base' is the
 # implementation flow from synthesis to the routed and finished block; 'eco' is the
-# scripted ECO on it, whose digest also holds the base digest. The scripts of
-# release 1.1's ECO (refresh_) are read by no stage.
+# scripted ECO on it, whose digest also holds the base digest. Of the scripts of
+# release 1.1's ECO (refresh_), the ECO's clock buffers read the scratch route,
+# the splice and the route checks.
 SETS = {
     "base": {
         "include": ["rtl/", "constraints/", "design.json", "flow/config.mk", "flow/backend.mk",
@@ -43,7 +44,9 @@ SETS = {
                     "flow/scripts/placement_image.py"],
     },
     "eco": {
-        "include": ["flow/scripts/eco_"],
+        "include": ["flow/scripts/eco_", "flow/scripts/refresh_route.tcl", "flow/scripts/refresh_splice.tcl",
+                    "flow/scripts/refresh_wires.tcl", "flow/scripts/refresh_check.tcl",
+                    "flow/scripts/refresh_dump.tcl", "flow/scripts/refresh_compare.py"],
         "exclude": [],
     },
 }

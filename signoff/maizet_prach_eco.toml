@@ -5,9 +5,12 @@ include = "signoff/maizet_prach_common.toml"
 name = "maizet_prach"
 design = "design.json"
 
-# The ECO only swaps cells to another threshold voltage of the same footprint and
-# buffers to hold buffers, so the logic, the placement, the ports, their pins and
-# the outline stay as routed in the base layout.
+# The ECO swaps cells to another threshold voltage of the same footprint and
+# buffers to hold buffers, and puts a clock buffer in front of each macro clock pin
+# over the ECO's clock slew target on fill sites, with only the touched nets routed
+# again. Buffers are what 'logic' allows, and no cell of the base moves, so the
+# logic, the placement, the ports, their pins and the outline stay as in the base
+# layout.
 [frozen]
 start = "build/flow/results/asap7/maizet_prach/base/6_final.odb"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
