@@ -315,8 +315,10 @@ Release 1.1 has four known defects that touch software:
 - A long hold of ``report_ready`` at 0 can stop the block (no further report, and
   ``tone_ready`` at 0) until a reset.
 
-The RTL after release 1.1 mends all four, and its layout is a new run of the whole flow,
-which has not yet been signed off (see the README). What changes for you with it:
+The RTL after release 1.1 mends all four. Its layout ``eco_r4`` is a new run of the whole
+flow and its timing ECO, which the command signed off (SIGNOFF PASS in run
+``signoff_r4``, ``make signoff`` with ``--record``); no release run under the release bars
+has been made of it yet (see the README). What changes for you with it:
 
 - No port, pin or register changes. The outline and the pin placement are the frozen
   ones, but the layout and every view are new.

@@ -413,6 +413,10 @@ a free leaf buffer, so that gated and free registers see the same structure:
   their load. Once the tree is built, every leaf stage that arrives early against the
   95th percentile of all leaf stages is slowed by a weaker size or by one or two tree
   buffers in front of it, and late leaf buffers take a stronger size.
+- A weaker size can leave an SRAM's own buffer on a busy tree net with too much slew
+  at the SRAM's clock pin. The timing ECO puts a ``BUFx4f`` in front of each clock pin
+  that is its net's only load and has more than 56 ps of slew at the typical corner,
+  on fill sites beside the pin, and routes only its two nets again.
 
 The ``fe_clk`` and ``apb_clk`` trees stay local to their logic.
 

@@ -75,3 +75,14 @@ place_r2,e5faea8,place,,,,,,131396,19640,"make flow-final from an empty build in
 grt_r2,e5faea8,grt,0.000,,0.020,0,,165073,23070,"same run: repair on the tree -2.82 / -34.38 ps, after repair on the global route setup +0.008 ps and hold +20.001 ps (20 ps margin); no overflow; 1,224.2 mm of global route against 1,183.5 mm in final_l2; results stamped with the flow digest; record 34"
 final_r2,e5faea8,final,,,,0,0,,,"the rest of make flow-final (place_r2, grt_r2): detailed route clean after 5 iterations in 1 h 24 min at six threads, 45.6 GB peak; 965.3 mm of wire; whole flow 2 h 50 min, exit 0, digest stamped; layout picture runs/layout_r2.png; record 34"
 eco_r2,e5faea8,eco,0.004,,,,,,,"make flow-eco on final_r2 in the clean clone, 39 min, exit 0, stamped: survey worst setup -58.12 ps at SS (35 endpoints, all in the inverter engine's 40-bit sums and clock gate enables), 69 shift-mode hold points; 408 threshold swaps and 58 hold buffers (28 pin vias moved); setup +3.86 ps in the ECO's session; 23 shift-mode hold points left short of 8 ps, 13 of them by its estimate below 0 (worst about -14.8 ps at report_data[39], FF), report outputs needing up to 54.8 ps; views and sign-off not run; record 34"
+place_r3,72b1f22,place,,,,,,131377,,"make signoff in a clean clone of 72b1f22 with the flow SDC's shift-mode port budgets: the new digest ran every base stage again from 04:38; synthesis 131,377 cells, 38,977.7 um2 in Yosys; record 35"
+grt_r3,72b1f22,grt,0.000,,0.020,0,,,,"same run: repair on the tree -2.82 / -34.38 ps (7 hold buffers, RSZ-0064), after repair on the global route setup +0.008 ps and hold +20.001 ps (48 setup and 661 hold buffers, report_valid among them); no overflow; 1,224.3 mm; clock tree 7 min 13 s, global route stage 42 min 48 s; record 35"
+final_r3,72b1f22,final,,,,0,0,,,"same run: detailed route clean after 7 iterations (32,063 to 0) in 1 h 26 min at six threads, 45.5 GB peak; 965.5 mm of wire; base stamped at 07:23; record 35"
+eco_r3,72b1f22,eco,0.003,,0.006,,,,,"same run, 30 min: survey setup 36 (SS), hold 6 func and 14 shift (FF), 61 clock pins over 56 ps at TT; 15 slow drivers and 305 setup swaps; 14 hold points, 1 left short of 8 ps (core_tone[51], gained 6.9 of 8.9 ps); ECO session setup +3.43 ps, hold +5.96 ps; record 35"
+signoff_r3,72b1f22,signoff,0.003427,,0.005956,,0,,,"signoff run signoff/maizet_prach_eco.toml --record on eco_r3 in the same make signoff: SIGNOFF PASS, 29 passed, antenna, rebuilt, levels, faults and record not applicable; its runs/signoff.csv was lost with the clean clone when the run was stopped; record 35"
+own_r3,72b1f22,own_checks,,,,,,,,"own checks after signoff_r3: four-state (RTL, netlist), scan shift of 8 chains, floorplan and reset-crossing bounds pass; clock slew FAIL at TT in func mode, 6 SRAM clock pins at 69.1 to 70.0 ps against 60 ps; the session stopped during TT shift, the rest not run; record 35"
+clocktest_r3,4c49ddc,eco,,,,,0,,,"trial of the ECO's clock buffers on eco_r3's base (variant clocktest, with the scripts of 4c49ddc before they were committed): 6 BUFx4f on 24 fillers 1.3 to 1.7 um from the SRAM clock pins, 12 nets routed in 165 s at 5.8 GB, 0 open nets, 0 new markers, 0 held nets changed, 0 cells moved; record 35"
+eco_r4,4c49ddc,eco,0.003,,0.006,,0,,,"make signoff in this checkout at 4c49ddc, base final_r3 by its stamp: ECO clock buffers on the six SRAM clock pins at 90.7 to 91.5 ps (RVT BUFx2, TT), 24 fillers, 12 nets routed in 175 s at 5.7 GB, 0 open, 0 new markers, 0 held nets changed; survey 55 clock pins over 56 ps, 14 shift hold points; 305 setup swaps; ECO session setup +3.43 ps, hold +5.96 ps; record 35"
+signoff_r4,4c49ddc,signoff,0.003427,,0.005956,,0,,,"signoff run signoff/maizet_prach_eco.toml --record on eco_r4 in the same make signoff: SIGNOFF PASS, 29 passed, antenna, rebuilt, levels, faults and record not applicable; 6 cells added, 12 nets rerouted, 336 resized, 0 moved; 965.5 mm; 115.9 mW; IR 1.05% VDD, 1.32% VSS; runs/signoff.csv; record 35"
+own_r4,4c49ddc,own_checks,,,,,,,,"own checks, views-check, views-check-bad, pin-order and pin-order-bad after signoff_r4: PASS own checks (clock slew 55.5 ps at TT in both modes, skew 89.0 ps and insertion 499.2 ps at SS, SLVT 12.2%), views read back within 3.0 ps, both bad cases rejected; make signoff exit 0; record 35"
+clock_bad_r4,4c49ddc,own_checks,,,,,,,,"make eco-clock-check-bad on eco_r4: the route checks rejected all five broken copies, each for its own reason; record 35"

@@ -8,23 +8,29 @@ Cholesky-based factor per 12-tone sub-band, correlates against eight roots with 
 inverse DFTs and reports the peaks of each cyclic-shift window. It is one flat ASAP7 block
 with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clock.
 
-<img src="runs/layout.png" alt="Routed layout of maizet_prach, signal metals M2 to M7" width="480">
+<img src="runs/layout_r4.png" alt="Routed layout of maizet_prach after its timing ECO, signal metals M2 to M7" width="480">
 
-**Status: the RTL on this branch is not signed off. Release 1.1, commit ec4c1a2, is the
-signed-off release.** The RTL here mends four functional defects of release 1.1 (see
-"RTL freeze and the changes after it"), and CI's groups of the command pass on it:
-lock, design, the bench's twelve runs (each mend with a part that fails on release
-1.1), coverage and mutants (runs `ci_r2` and `mutants_r2`, record
-`runs/34_mends_layout.rst`). Its layout is a new run of the whole flow at the frozen
-outline: `make flow-final` from an empty build folder routed it with no violation of
-the router and no overflow, after setup +0.008 ps and hold +20.0 ps (20 ps margin) on
-the global route (runs `grt_r2` and `final_r2`, picture `runs/layout_r2.png`), and
-`make flow-eco` built its timing ECO (run `eco_r2`). That ECO met setup in its own
-session but left 23 shift-mode hold points short of its 8 ps target, 13 of them below
-0 by its estimate (about -14.8 ps at `report_data[39]` at FF), so the shift-mode output
-hold is expected to miss in sign-off and needs another layout run. The hand-off views,
-the whole command and the own checks have not run on it. `make signoff` builds and
-judges that layout.
+**Status: the RTL on this branch and its layout `eco_r4` are signed off by run
+`signoff_r4`: SIGNOFF PASS, 29 groups passing and antenna, rebuilt, levels, faults and
+record not applicable, with an empty `signoff/pending` (record
+`runs/35_shift_ports_clock_buffers.rst`). That run was `make signoff` with `--record`,
+not a release run under `--release`; release 1.1, commit ec4c1a2, is the last release
+judged under the release bars.**
+
+The RTL here mends four functional defects of release 1.1 (see "RTL freeze and the
+changes after it"). Its layout is a new run of the whole flow at the frozen outline:
+run `final_r3` routed it with no violation of the router and no overflow, after setup
++0.008 ps and hold +20.0 ps (20 ps margin) on the global route under flow constraints
+that now also time the functional data ports against `clk_scan` as the shift mode does
+(runs `place_r3`, `grt_r3`). Its timing ECO `eco_r4` puts a `BUFx4f` in front of six
+SRAM clock pins whose own `BUFx2` left 69 to 70 ps of slew at TT (the own clock slew
+check failed run `eco_r3` there), routes only those twelve nets in a scratch window
+with every other wire held, and then swaps threshold voltages and buffers as before.
+The command passes on it with setup +3.4 ps at SS, hold +8.8 ps in functional mode and
++6.0 ps in shift mode at FF, DRC and LVS with the kit's deck, gate simulation,
+equivalence, `rtl`, crossings, power (115.9 mW) and IR drop (1.32%). The own checks of
+`make signoff` are given under "Sign-off and the project's own checks". The picture is
+`runs/layout_r4.png`, drawn from the views' GDS of `eco_r4`.
 
 Release 1.1 (commit ec4c1a2) gave SIGNOFF PASS under the release bars in `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which ended with exit
@@ -43,15 +49,13 @@ only wire edits are at 22 of those hold buffers, where a pin via moves 4 nm alon
 wire onto the new pin and an M1 fill closes the notch that this leaves (records
 `runs/24_eco_l4.rst` and `runs/25_signoff_eco_l4.rst`). `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 8a60e77 gave SIGNOFF PASS under
-the release bars (run `release_clean`, record `runs/27_release_clean.rst`).
-
-The picture shows `final_l2`, whose placement both released layouts keep. The new
-layout's placement is in `runs/placement_r2.png`.
+the release bars (run `release_clean`, record `runs/27_release_clean.rst`). The pictures of
+both released layouts are in `runs/layout.png` (run `final_l2`).
 
 ## Targets and results
 
-The first table gives the signed-off release 1.1, and the second what has been measured
-on the mended RTL and its unfinished layout.
+The first table gives the signed-off release 1.1, and the second the mended RTL and
+its layout `eco_r4`.
 
 Figures come from release 1.1's layout, variant `refresh` (run `refresh_clean`, `make
 flow-refresh` on release 1.0's layout `eco_l5`, in `make signoff` from a clean checkout
@@ -86,18 +90,26 @@ cell count, which is of release 1.1's RTL (record 32).
 | Power at the workload | | 115.4 mW, estimate | release_refresh |
 | Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | release_refresh |
 
-| Target | Limit | Mended RTL | Run |
+| Target | Limit | Mended RTL, layout `eco_r4` | Run |
 |---|---|---|---|
-| Bench, coverage, mutants | twelve runs pass; 90% lines and branches; 85% and 70% of mutants | pass: 93.3% and 95% of mutants; survivors 27, 29 and 95, as on release 1.1 | ci_r2, mutants_r2 |
-| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | ci_r2 bench |
-| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | ci_r2 bench |
-| Cells at synthesis | 1.5 times the planned cells (size check) | 131,396 (size check not run) | place_r2 |
-| Timing after repair on the global route, flow SDC | 1.0 GHz at SS, hold at FF | setup +0.008 ps, hold +20.001 ps (20 ps margin); detailed route, extraction and sign-off timing not run | grt_r2 |
-| Global route | no overflow | 0 overflow, 1,224.2 mm | grt_r2 |
-| Detailed route | no violation | 0 violations after 5 iterations, 965.3 mm of wire (DRC and LVS with the kit's deck not run) | final_r2 |
-| Setup on the routed base, SS, sign-off SDC | 1.0 GHz, 30 ps setup uncertainty | -58.1 ps before the ECO (35 endpoints, all in the inverter engine); +3.86 ps in the ECO's session after 408 threshold swaps; the command not run | eco_r2 |
-| Hold, shift mode, at the outputs | 0 | expected to miss: 13 points below 0 by the ECO's estimate, worst about -14.8 ps at `report_data[39]` at FF; the command not run | eco_r2 |
-| Floorplan at placement | own check | pass, 53.4% with the growth of 1.15 | place_r2 |
+| Bench, coverage, mutants | 18 runs pass; 90% lines and branches; 85% and 70% of mutants | pass: 99.2% lines, 98.5% branches, 93.3% and 95% of mutants; survivors 27, 29 and 95, as on release 1.1 | signoff_r4 |
+| Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_r4 |
+| Refresh of 24 sub-bands (goal) | 3,000 cycles | 808 cycles | signoff_r4 |
+| Cells | 1.5 times the planned cells (size check) | 131,377 at synthesis, 124,093 with buffers and ties aside; size passes | signoff_r4 |
+| Core clock after routing, slow corner | 1.0 GHz, 30 ps setup uncertainty | met: +3.4 ps at SS (-64.1 ps on the routed base before the ECO's swaps) | signoff_r4 |
+| Hold, functional mode | 0 | met: +8.8 ps at FF | signoff_r4 |
+| Hold, shift mode, output hold among it | 0 | met: +6.0 ps at FF, +15.5 ps at TT, +20.4 ps at SS (about -14.8 ps expected on `eco_r2` before the flow constraints' mend) | signoff_r4 |
+| Global route | no overflow | 0 overflow, 1,224.3 mm; setup +0.008 ps, hold +20.0 ps after repair (flow SDC) | grt_r3 |
+| Routing | no marker of the router's checker | met: 0 markers; 0 violations after 7 iterations, 965.5 mm of wire | final_r3, signoff_r4 |
+| Die area (goal) | at most 82,800 um2 | 82,693 um2 (362.448 x 228.150 um) | signoff_r4 |
+| ECO size | no goal for this layout | 6 cells added, 12 nets rerouted, 336 resized, 0 moved | signoff_r4 |
+| Utilization | 52% at 1.6:1 | 53.4% of the core (22,743 um2 cells, 19,744 um2 macros) | signoff_r4 |
+| SLVT share | at most 35% of cells | 12.2% of 153,686 standard cells | own_r4 |
+| Core clock tree | 100 ps skew, 500 ps insertion | 89.0 ps skew and 499.2 ps insertion at SS, 58.1 ps and 300.3 ps at FF | own_r4 |
+| Clock slew at register and macro pins | 60 ps at TT | 55.5 ps in both modes (70.0 ps at six SRAM pins on `eco_r3`) | own_r4 |
+| Electrical, DRC, LVS | Liberty's and the SDC's limits; the kit's deck | pass | signoff_r4 |
+| Power at the workload | | 115.9 mW, estimate | signoff_r4 |
+| Static IR drop | under 2% per rail | 1.05% VDD, 1.32% VSS, 0.26% VDDA, 0.68% VSSA | signoff_r4 |
 
 The run names are rows of `runs/runs.csv`, each with a record in `runs/`, and the
 figures of the sign-off runs are in `runs/signoff.csv`. SRAM timing comes from the
@@ -142,13 +154,19 @@ Release 1.0 misses the bench run `refresh_reset`, which was added after its sign
 at commit ec4c1a2 that miss and the coverage and mutants that it stops stand in
 `signoff/pending` for its configuration.
 
-Open for the mended RTL: the shift-mode hold at the report outputs and `tone_ready`,
-which the timing ECO could not mend on this placement (up to 54.8 ps needed, a hold
-buffer in a `BUFx2` site gives 31 to 42 ps; record 34), so another layout run is needed,
-with hold repair of those paths in the base flow or more than one hold cell on them in
-the ECO; then the views, the whole command (gate simulation, equivalence, `rtl`,
-crossings, timing, DRC, LVS, power and IR drop among the groups) and the own checks.
-`signoff/pending` is empty, since the command has not judged this layout.
+Closed on the mended RTL (layout `eco_r4`): run `signoff_r4`, `make signoff` with
+`--record` at commit 4c49ddc, gave SIGNOFF PASS with the same 29 groups passing as
+release 1.1's run apart from `record`, which `--record` writes and does not compare:
+lock, design, bench (18 runs), coverage, mutants, size, structure, equivalence with
+the synthesis of `rtl/`, `rtl`, gate simulation, crossings, the frozen table against
+the base layout (ports, logic, placement, pins, pin order, outline), placement,
+macros, grid, routing, DRC and LVS with the kit's deck, every item of `slack` in both
+modes at SS, TT and FF, parasitics, corners, clocks, electrical, sdc, constrained,
+exceptions, power, IR drop and the goals. `signoff/pending` is empty.
+
+Open for the mended RTL: no release run under `--release` has been made of it, so no
+release names it yet. Its `runs/signoff.csv` is that of `signoff_r4`, against which
+such a run would compare.
 
 Weaknesses found and not yet mended:
 
@@ -177,7 +195,7 @@ Weaknesses found and not yet mended:
   stopped release 1.1.
 - The parts `config_reset` and `report_hold` hold 320 transforms each, against 24 for
   the other cases, so gate simulation and the mutant check take longer.
-- Detailed routing takes 1 h 24 min (run `final_r2`) to 2 h 50 min (run `final_l2`)
+- Detailed routing takes 1 h 24 min to 1 h 26 min (runs `final_r2`, `final_r3`) to 2 h 50 min (run `final_l2`)
   at six threads and peaks at 44 to 46 GB whatever its thread count. The router holds the data of a whole batch of
   workers at once (32 GB in use at 20% of its first iteration), and glibc keeps the
   freed memory for the next batch (record 29). A full route therefore needs a 48 GB
@@ -195,6 +213,20 @@ Weaknesses found and not yet mended:
 - The timing ECO's via moves and notch fills are judged by the router's checker in
   sign-off only; the ECO itself checks the moved pads' spacing to other nets' M1 and M2
   shapes and to the cell's own shapes, and not the other rules of the kit's LEF.
+- The ECO's clock buffers go only in front of a clock pin that is its net's only load,
+  judged at TT in functional mode; a register pin on a shared leaf net is left to the
+  threshold swaps of its clock gate. The own check judges register and macro pins at
+  TT only, by the specification's limit: tree pins reach 116 ps at TT and sink pins
+  86 ps at SS on `eco_r4`, which the check reports and does not judge.
+- `flow/scripts/eco_clock_insert.tcl` repeats the free-site search of release 1.1's
+  `refresh_insert.tcl` (found by the duplicate search), which no stage of this branch
+  runs; one shared file would serve both.
+- The bad cases of the clock buffers' route checks (`make eco-clock-check-bad`) are
+  not part of `make signoff`; they ran once on `eco_r4` (record 35).
+- A variant's content stamp does not check that its files are all there. The build
+  cache of this machine came back without `6_final.odb`, `.v`, `.spef` and `.sdc` of
+  variant `eco` while its stamp matched, and the ECO's report step had to be run again
+  by hand to write them (record 35).
 
 ## RTL freeze and the changes after it
 
@@ -253,7 +285,10 @@ check in record 15, and the clock tree and clock slew checks on the first layout
 (record 14).
 
 Release 1.1's ECO had one more own check, of its new wires (`flow/scripts/refresh_check.tcl`
-and `refresh_compare.py`, with five bad cases), which runs at commit ec4c1a2.
+and `refresh_compare.py`, with five bad cases). The timing ECO now runs it on the
+wires of its clock buffers in every build (`make eco-clock-check`), and `make
+eco-clock-check-bad` rejected each of its five broken copies of `eco_r4` for its own
+reason (record 35).
 
 On layout `eco_l5`, the four-state runs (the patched RTL and the netlist), the scan
 shift of all eight chains, the floorplan check, the reset-crossing check, the clock tree
@@ -272,6 +307,17 @@ them and rejected each of its five broken copies for its own reason in one run. 
 earlier run at commit 68e6222 (record 32) that target had failed, because two of its
 broken copies could not be written; commits 6fcf495 and 682f564 mended it.
 
+On the mended RTL's layout `eco_r4`, in the same `make signoff` as run `signoff_r4`
+(run `own_r4`, record 35), "PASS own checks": four-state on `rtl/` and the final
+netlist, scan shift of all eight chains, the floorplan (53.4%, 212 south pins in
+order, 20,818 scan registers), the reset-crossing bounds (1,457 crossing paths, all
+bounded), the clock slew at every corner and mode (55.5 ps at TT), and the clock tree
+and SLVT share at SS and FF. The views read back within 3.0 ps at SS, 2.6 ps at TT and
+2.4 ps at FF, the south pin order passes, both bad cases are rejected, and `make
+signoff` ended with exit status 0. On `eco_r3`, the layout before the clock buffers,
+the clock slew check had failed at TT (six SRAM clock pins at 69.1 to 70.0 ps, run
+`own_r3`).
+
 ## Using the repository
 
 You need the machine's installed tools: the `signoff` command (the project's sign-off
@@ -283,7 +329,7 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | `make test` | the CI test: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized placement, the floorplan check and its bad case, and `signoff run --early` |
 | `make signoff` | the layout of `rtl/` to GDS and its timing ECO (variant `eco`), the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_eco.toml`, the own checks, the view read-back, the south pin order and the bad cases of both (`SIGNOFF_VARIANT=base` judges the base layout with `signoff/maizet_prach.toml`) |
 | `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`), then a content stamp of its sources beside the results |
-| `make flow-eco` | the ECO stage on the routed database: extraction, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells (with their pin vias moved onto the new pins where needed), final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V); skipped when the variant's stamp matches |
+| `make flow-eco` | the ECO stage on the routed database: extraction, clock buffers in front of macro clock pins over 56 ps at TT with their nets routed in a scratch window and checked (`make eco-clock-check-bad` breaks five copies of the result), extraction again, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells (with their pin vias moved onto the new pins where needed), final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V); skipped when the variant's stamp matches |
 | `make stamp-check` | the content stamps' test, on a matching and a differing digest (part of `make test`) |
 | `make views` | the hand-off views of the ECO layout `eco` into `build/views`, as `make signoff` builds them (`VIEWS_VARIANT=base` for the base layout) |
 | `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
@@ -309,7 +355,8 @@ Detailed routing of this block peaks at 44.3 GB (run `final_l2`, six threads pin
 killed (record 20), so release 1.0's ECO changes only threshold voltages and puts hold
 buffers in the place of buffers, which need no new wires. Release 1.1's ECO routed its
 ten new nets in a scratch copy of the database cropped to windows around them (record
-30).
+30), and the timing ECO routes the twelve nets of its clock buffers the same way (165 s
+and 5.8 GB in the trial of record 35).
 
 ## Release
 
