@@ -221,6 +221,9 @@ Weaknesses found and not yet mended:
 - `flow/scripts/eco_clock_insert.tcl` repeats the free-site search of release 1.1's
   `refresh_insert.tcl` (found by the duplicate search), which no stage of this branch
   runs; one shared file would serve both.
+- The core clock's insertion delay at SS is 499.2 ps on `eco_r4`, 0.8 ps inside its
+  500 ps target (own check, run `own_r4`), so a later change to the tree has almost no
+  room there.
 - The bad cases of the clock buffers' route checks (`make eco-clock-check-bad`) are
   not part of `make signoff`; they ran once on `eco_r4` (record 35).
 - A variant's content stamp does not check that its files are all there. The build
