@@ -30,7 +30,8 @@ Ports
 
 A transfer happens on a rising edge of ``clk_fe`` where valid and ready are both 1. Once
 ``report_valid`` is 1 it stays 1, with ``report_data`` unchanged, until the transfer,
-unless ``rst_fe_n`` or ``rst_core_n`` is asserted. ``tone_ready`` may change in any cycle.
+unless ``rst_fe_n`` or ``rst_core_n`` is asserted. ``tone_ready`` may change in any
+cycle, and ``tone_valid`` may fall before its transfer.
 
 .. table:: APB, resets and scan (west edge) and PLL reference (north edge)
 
@@ -168,26 +169,34 @@ Configuration
 ~~~~~~~~~~~~~
 
 ``SLOT_CONFIG``, ``DETECT_THRESHOLD`` and ``DETECT_WINDOW`` are copied to the core as one
-bundle after every write to any of them, and after the core leaves reset. A write that
-arrives while the previous bundle is still crossing waits, with ``apb_pready`` at 0,
-until the copy is done (a few core cycles and three APB cycles). The core captures the
-bundle for each slot when the slot opens, so a write takes effect from the next slot on
+bundle after every write to any of them, and after the core leaves reset. The bundle's
+request rises on the ``clk_apb`` edge that completes the write, and the core loads the
+bundle on the third ``core_clk`` edge after the request rises. A write that arrives while
+the previous bundle is still crossing waits, with ``apb_pready`` at 0, until the
+handshake is done, at most six ``core_clk`` cycles and six ``clk_apb`` cycles after the
+request rose, and completes two ``clk_apb`` edges after that. A slot opens, taking the
+bundle that the core holds then, on the ``core_clk`` edge on which its tone (0, 0, 0)
+leaves the tone FIFO with a tone bank free, which can be long after the port took that
+tone. So a write applies from the first slot that opens after the core has loaded it,
 and never changes a slot in flight. After a core reset no slot opens until the first
-copy is done (four APB cycles and a few core cycles after the core leaves reset), and
-tones that arrive before then wait.
+copy is done: its request rises within four ``clk_apb`` cycles after the core leaves
+reset and the core loads it three ``core_clk`` edges later, and tones that arrive before
+then wait. Each of these counts grows by one cycle where a synchronizer samples a level
+as it changes.
 
 PLL control
 ~~~~~~~~~~~
 
 ``PLL_CONTROL.ENABLE`` requests the PLL, and ``PLL_CONFIG`` holds the divider that it is
 to use. The block sequences the PLL pins so that its configuration pins never change
-while its enable pin is 1: a new configuration, or a clear of ENABLE, first drops the
-enable pin for at least one APB cycle, the configuration pins then load, and the enable
-pin rises again, if ENABLE is 1, at least one APB cycle later. An APB reset drops the
-enable pin on its first timed edge and loads the default configuration one cycle later.
-The enable pin is also 0 whenever ``scan_mode`` is 1. The PLL locks within 20 us of its
-enable, and the core leaves reset 20 to 40 core cycles after lock. The default
-configuration, 8 + 141/1024, is the nearest setting to 1.0 GHz from 122.88 MHz.
+while its enable pin is 1: a write that changes ``PLL_CONFIG``, or a clear of ENABLE,
+first drops the enable pin for at least one APB cycle, the configuration pins then load,
+and the enable pin rises again, if ENABLE is 1, at least one APB cycle later. An APB
+reset drops the enable pin on its first timed edge and loads the default configuration
+one cycle later. The enable pin is also 0 whenever ``scan_mode`` is 1. The PLL locks
+within 20 us of its enable, and the core leaves reset 20 to 40 core cycles after lock.
+The default configuration, 8 + 141/1024, is the nearest setting to 1.0 GHz from
+122.88 MHz.
 
 Root tables
 ~~~~~~~~~~~
