@@ -9,22 +9,15 @@ front end on its south edge and APB and scan on its west edge. The PLL makes the
 registers are specified in the interface specification, and the floorplan and clocking
 in the specification.
 
-Every figure in this guide comes from the routed layout ``eco_l5`` (release 1.0) and
-its sign-off run ``signoff_eco_l5``, unless a table names another run. ``eco_l5`` is the
-ECO of layout ``final_l2``: it swaps 515 cells to another threshold voltage of the same
-footprint and 54 buffers to hold buffers that keep their pins and wires, and it moves no
-placed cell. Its only wire edits are at 22 of those buffers, where one pin via moves
-4 nm along its M2 wire onto the new pin and an M1 fill joins its pad to the pin, so
-figures of the outline, the pins, the grid and the clock tree that were measured on
-``final_l2`` hold for it too.
-
-Release 1.1 (layout ``refresh``, release run ``release_refresh`` at commit ec4c1a2) is an ECO on
-``eco_l5`` that adds three gates in filler sites and reroutes ten nets. Its sign-off
-found ports, pins, pin order, outline, placement and clock tree unchanged against
-``eco_l5``, and the same slack, power and IR drop; its own checks found the same clock
-insertion delay and skew, and its views read back with the same figures (see "Reading
-the views back"). The figures of this guide therefore hold for release 1.1 as well.
-What release 1.1 changes is given under "Open items" at the end.
+Every figure in this guide comes from release 1.2, commit a83ce78: its routed layout
+``eco_r4``, its release run ``release_r4`` and the own checks and view read-back
+``own_release_r4`` that ran in the same ``make signoff``, unless a table names another
+run. ``eco_r4`` is the timing ECO of a new run of the whole flow at the frozen outline
+and pin placement (run ``final_r3``): it adds six clock buffers in filler sites in front
+of SRAM clock pins, routes their twelve nets, swaps 336 cells to another threshold
+voltage or size of the same footprint, and moves no placed cell. Releases 1.0 and 1.1
+have the same outline, pins and pin order, and their own figures are in this guide at
+their commits. What release 1.2 changes is given under "Open items" at the end.
 
 Outline and pins
 ----------------
@@ -37,7 +30,7 @@ The south edge carries the tone and report interfaces with ``clk_fe`` and
 ``rst_fe_n``, 212 pins on M5 at a 1.008 um pitch in the front end's frozen order.
 ``make pin-order`` reads these pins from the routed database and checks their order
 against ``flow/pins/south.txt`` and against the order that the interface specification
-gives, together with the pitch, the layer and the centering. It passes on ``eco_l5``. The
+gives, together with the pitch, the layer and the centering. It passes on ``eco_r4``. The
 west edge carries APB, scan, ``clk_apb``, ``clk_scan``, ``rst_core_n`` and
 ``rst_apb_n`` on M4 at a 0.384 um pitch, and ``clk_ref`` enters on M5 at the north edge
 just west of the PLL.
@@ -67,12 +60,12 @@ and package planes. The PLL draws 4 mW.
    ================================ ====================== ===============================
    Figure                           Value                  Source
    ================================ ====================== ===============================
-   Power at the workload            115.4 mW, estimate     run ``signoff_l2``
-   Core current at 0.7 V            165 mA, estimate       derived from the power
+   Power at the workload            115.9 mW, estimate     run ``release_r4``
+   Core current at 0.7 V            166 mA, estimate       derived from the power
    PLL power                        4 mW                   the PLL's specified figures
    Static IR drop limit per rail    2% (14 mV at 0.7 V)    specification, "Power grid and
                                                            bumps"
-   Block drop, fed at its sites     1.68% VDD, 1.34% VSS   run ``signoff_l2``
+   Block drop, fed at its sites     1.05% VDD, 1.32% VSS   run ``release_r4``
    ================================ ====================== ===============================
 
 The power is an estimate because most of it is the macros' share, which comes from
@@ -91,17 +84,17 @@ insertion delay is the nominal delay from the clock pin to the earliest and the 
 register clock pin, as the timing views give it (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
-.. table:: Clock inputs, insertion delay of layout ``eco_l5`` (ps, earliest to latest)
+.. table:: Clock inputs, insertion delay of layout ``eco_r4`` (ps, earliest to latest, rising edge)
 
-   ============ ============ ========== ======================================= ============== ============= =============
-   Port         SDC clock    Frequency  Clocks                                  SS             TT            FF
-   ============ ============ ========== ======================================= ============== ============= =============
-   ``clk_fe``   ``fe_clk``   491.52 MHz tone FIFO write side, report FIFO read  173.8 to 259.5 128.4 to 195.9 102.4 to 160.1
+   ============ ============ ========== ======================================= ============== ============== ==============
+   Port         SDC clock    Frequency  Clocks                                  SS             TT             FF
+   ============ ============ ========== ======================================= ============== ============== ==============
+   ``clk_fe``   ``fe_clk``   491.52 MHz tone FIFO write side, report FIFO read  171.6 to 269.6 126.8 to 205.7 101.0 to 169.6
                                         side, every south port
-   ``clk_apb``  ``apb_clk``  100 MHz    APB slave, configuration, PLL control   97.6 to 283.7  71.1 to 218.7 56.0 to 180.8
-   ``clk_ref``  ``ref_clk``  122.88 MHz PLL reference only                      1.4            1.4           1.4
-   ``clk_scan`` ``scan_clk`` 100 MHz    every scan register, in shift mode only none           none          none
-   ============ ============ ========== ======================================= ============== ============= =============
+   ``clk_apb``  ``apb_clk``  100 MHz    APB slave, configuration, PLL control   106.7 to 290.1 78.6 to 225.9  62.5 to 189.3
+   ``clk_ref``  ``ref_clk``  122.88 MHz PLL reference only                      1.5            1.5            1.5
+   ``clk_scan`` ``scan_clk`` 100 MHz    every scan register, in shift mode only none           none           none
+   ============ ============ ========== ======================================= ============== ============== ==============
 
 The shift clock has no arcs in the views, which are written in the functional mode.
 
@@ -149,18 +142,18 @@ Every register except the 13 of the reset synchronizers is in one of eight chain
 ``scan_in[i]`` to ``scan_out[i]``. The scan register has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains of layout ``eco_l5``
+.. table:: Scan chains of layout ``eco_r4``
 
    ===== ========== ========= =========
    Chain Domain     Registers Output
    ===== ========== ========= =========
    0     front end  1,226     true
    1     APB        331       inverted
-   2     core       3,109     inverted
-   3..7  core       3,108     true
+   2     core       3,211     inverted
+   3..7  core       3,210     true
    ===== ========== ========= =========
 
-At 100 MHz the longest chain loads in 31.09 us. The chain order is written to
+At 100 MHz the longest chain loads in 32.11 us. The chain order is written to
 ``scan_chains.txt`` in the flow's report folder of the layout. The chains are checked
 by shifting a pattern through each of them in simulation, and no capture patterns are
 part of the hand-off.
@@ -207,14 +200,18 @@ when you use them:
 - Load one corner per analysis, the slow one for setup and the fast one for hold.
 - The arcs are nominal, because ``write_timing_model`` sets the SDC's derates aside.
   Apply your derates to the instance on cell delays and on timing checks. At the tone
-  inputs the model is then 8 to 19 ps more optimistic than flat timing, because a check
-  arc folds the capture clock latency, which flat timing derates early, into one
-  number. Allow that margin or time the tone inputs flat.
-- A Liberty arc carries one clock-to-output, the latest. At the south outputs the
-  model's hold slack is therefore up to 51.1 ps (SS), 32.3 ps (TT) and 21.2 ps (FF)
-  above flat timing (``make views-check`` on ``eco_l5``). Time output hold with the
-  earliest nominal clock-to-output, 396.5 ps at SS, 279.5 ps at TT and 212.4 ps at FF
-  (``report_data[46]``), or flat with the netlist and its parasitics.
+  inputs the model is then more optimistic than flat timing, because a check arc folds
+  the capture clock latency, which flat timing derates early, into one number: by 8 to
+  19 ps on layout ``eco_l5`` with 5% derates (run ``own_eco_l5``). The read-back of
+  ``eco_r4`` compares nominal figures only. Allow that margin or time the tone inputs
+  flat.
+- A Liberty arc carries one clock-to-output, the latest, so at a south output the
+  model's hold slack is that of the pin's latest path and lies above flat timing by the
+  spread of the pin's paths. The earliest nominal clock-to-output of any south output
+  is 426.9 ps at SS (``report_data[31]``), 304.7 ps at TT and 235.3 ps at FF
+  (``report_data[28]``), and the latest is 590.3, 402.5 and 298.4 ps (``tone_ready``),
+  from ``make views-check`` on ``eco_r4``. Time output hold with the earliest, or flat
+  with the netlist and its parasitics.
 - The fakeram and PLL views exist at one corner only, and the flow and sign-off derate
   them by 10%. The models leave that derate out like the others, so every arc that
   passes an SRAM or the PLL is an estimate, such as the arcs from ``clk_ref`` to
@@ -239,37 +236,39 @@ the last step reads each written SDC with the flat netlist. ``make views-check-b
 shows that the check fails on a Liberty view whose tone arcs are 25 ps late and on an
 abstract with ``tone_valid`` and ``tone_ready`` swapped.
 
-.. table:: Read-back of the views of layouts ``eco_l5`` and ``refresh``, slack in ps (flat / view)
+.. table:: Read-back of the views of layout ``eco_r4``, slack in ps (flat / view, or flat)
 
    ======================================= ================ ================ ================
    Figure                                  SS               TT               FF
    ======================================= ================ ================ ================
-   ``tone_valid`` setup, nominal           839.4 / 839.4    934.7 / 934.7    987.3 / 987.3
-   ``tone_valid`` hold, nominal            -108.6 / -108.6  -88.0 / -88.0    -74.6 / -74.6
-   worst report output setup, nominal      568.8 / 569.6    731.1 / 732.0    821.2 / 822.1
-   largest difference, tone and report     1.9              1.9              1.9
-   ``tone_valid`` setup, 5% derates        813.5 / 826.1    916.5 / 926.2    973.4 / 981.5
-   ``tone_valid`` hold, 5% derates         -123.0 / -103.6  -98.3 / -84.0    -82.6 / -71.3
-   worst report output setup, 5% derates   543.0 / 543.9    713.5 / 714.4    808.1 / 809.0
-   worst setup, written func SDC, flat     3.3              258.0            384.0
-   worst hold, written func SDC, flat      20.1             14.2             8.2
-   worst hold, written shift SDC, flat     39.4             27.6             13.4
+   ``tone_valid`` setup, nominal           491.6 / 491.6    711.0 / 711.0    834.3 / 834.3
+   ``tone_valid`` hold, nominal            -101.7 / -101.7  -82.4 / -82.4    -71.0 / -71.0
+   ``report_valid`` setup, nominal         509.0 / 510.3    689.9 / 691.2    791.4 / 792.4
+   largest difference, tone and report     3.0              2.6              2.4
+   ``tone_valid`` setup, sign-off derates  447.2            680.4            811.6
+   ``tone_valid`` hold, sign-off derates   -116.1           -92.6            -78.9
+   ``report_valid`` setup, sign-off        480.2            670.2            776.7
+   derates
+   worst setup, written func SDC, flat     3.4              260.9            395.7
+   worst hold, written func SDC, flat      20.4             15.5             8.8
+   worst hold, written shift SDC, flat     41.7             28.0             11.7
    ======================================= ================ ================ ================
 
-``tone_valid`` is the tone input with the least setup slack, and the worst report
-output is ``report_data[3]`` at SS and ``report_data[26]`` at TT and FF (``make
-views-check`` on ``eco_l5``, run ``own_eco_l5``; the same figures, every one, on
-release 1.1's layout ``refresh``, runs ``own_refresh`` and ``own_release_refresh``). The hold slack at
-``tone_valid`` is negative because the port delay counts from the clock pin here: the
-front end must hold the tone inputs that long after the ``clk_fe`` edge at the pin,
-which is what the model's hold arcs state. The worst functional setup slack at SS and
-hold slack at FF equal sign-off's figures for the same paths. The shift-mode hold
-slack does not, because this check reads the kit's register libraries as they are. They
-put the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK to GCLK arcs, so with
-``scan_en`` held at 1 OpenSTA passes no edge through a gate, and the registers behind the
-gates are left out of the paths and of the mean clock arrival. Sign-off times them, and
-reads +41.7 ps at SS and +3.6 ps at FF of output hold at ``report_data[46]``. The ECO's
-survey reads libraries without that condition and agrees with sign-off.
+``tone_valid`` is the tone input with the least setup slack and ``report_valid`` the
+report output with the least setup slack at every corner, and the largest difference
+between flat timing and the view is at ``report_data[58]`` setup (``make views-check``
+on ``eco_r4`` in run ``own_release_r4``; the same figures in run ``own_r4``). The hold
+slack at ``tone_valid`` is negative because the port delay counts from the clock pin
+here: the front end must hold the tone inputs that long after the ``clk_fe`` edge at
+the pin, which is what the model's hold arcs state. The worst functional setup slack
+at SS and hold slack at FF equal sign-off's figures for the same paths. The shift-mode
+hold slack does not, because this check reads the kit's register libraries as they
+are. They put the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK to GCLK
+arcs, so with ``scan_en`` held at 1 OpenSTA passes no edge through a gate, and the
+registers behind the gates are left out of the paths and of the mean clock arrival.
+Sign-off times them, and reads +6.0 ps of shift-mode hold at FF, and +63.0 ps at SS
+(``report_data[31]``) and +19.6 ps at FF (``report_data[28]``) of shift-mode output hold
+(run ``release_r4``). The ECO's survey reads libraries without that condition.
 
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,17 +292,30 @@ Building and checking the views
 Open items
 ----------
 
-Release 1.1 is commit ec4c1a2. ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of that commit gave SIGNOFF PASS under the release bars with release 1.1's
-configuration (run ``release_refresh``), and the own checks, the read-back of its views
-at SS, TT and FF, the south pin order and the bad cases of the checks passed after it
-(run ``own_release_refresh``); it ended with exit status 0. Its layout is the one that
-``make signoff`` at commit 68e6222 built (run ``refresh_clean``); the release run took it
-by its content stamp. Release 1.0 (commit 8a60e77) was signed off under the release
-bars too (run ``release_clean``). Both releases are built and judged by ``make
-signoff`` at their own commits.
+Release 1.2 is commit a83ce78, layout ``eco_r4``. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of that commit gave SIGNOFF PASS under the release bars (run
+``release_r4``), and the own checks, the read-back of its views at SS, TT and FF, the
+south pin order and the bad cases of the checks passed after it (run
+``own_release_r4``); it ended with exit status 0. Its layout is the one that ``make
+signoff`` at commit 4c49ddc built (run ``eco_r4`` on the base of run ``final_r3``); the
+release run took it by its content stamps. Releases 1.0 (commit 8a60e77, run
+``release_clean``) and 1.1 (commit ec4c1a2, run ``release_refresh``) were signed off
+under the release bars too. Each release is built and judged by ``make signoff`` at
+its own commit.
 
-Release 1.1 has four known defects that touch software:
+Open for release 1.2, as they touch integration:
+
+- Every timing figure that involves an SRAM or the PLL, the macros' share of the power,
+  and so the IR drop, are estimates, since the fakeram and PLL views exist at one
+  corner only.
+- The optimism of the Liberty models at the tone inputs under your derates was last
+  measured on layout ``eco_l5`` (8 to 19 ps); the read-back of ``eco_r4`` compares
+  nominal figures.
+- The core clock's insertion delay at SS is 499.2 ps against the specification's
+  500 ps target (run ``own_release_r4``). It is inside the block and does not reach
+  the views' arcs, but a change to the block's clock tree has almost no room there.
+
+Release 1.1 has four known defects that touch software, which release 1.2 mends:
 
 - After a core reset, a loss of lock or a relock, a slot offered within about 35 ns of
   the core leaving reset opens with the reset-default configuration in place of the
@@ -315,10 +327,7 @@ Release 1.1 has four known defects that touch software:
 - A long hold of ``report_ready`` at 0 can stop the block (no further report, and
   ``tone_ready`` at 0) until a reset.
 
-The RTL after release 1.1 mends all four. Its layout ``eco_r4`` is a new run of the whole
-flow and its timing ECO, which the command signed off (SIGNOFF PASS in run
-``signoff_r4``, ``make signoff`` with ``--record``); no release run under the release bars
-has been made of it yet (see the README). What changes for you with it:
+What changes for you from release 1.1 to release 1.2:
 
 - No port, pin or register changes. The outline and the pin placement are the frozen
   ones, but the layout and every view are new.

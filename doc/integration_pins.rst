@@ -1,7 +1,7 @@
 .. Written by scripts/views/pin_table.tcl from the pin list of the hand-off views
-   of layout eco_l5 (make pin-table). Do not edit by hand.
+   of layout eco_r4 (make pin-table). Do not edit by hand.
 
-.. table:: Signal pins of layout eco_l5, centers of the pin shapes
+.. table:: Signal pins of layout eco_r4, centers of the pin shapes
 
    ========================================= ========= ===== ===== ============================== ==============================
    Pins                                      Direction Edge  Layer x (um)                         y (um)
@@ -37,7 +37,7 @@
    ``clk_ref``                               input     north M5    211.884                        228.006
    ========================================= ========= ===== ===== ============================== ==============================
 
-.. table:: Supply pins of layout eco_l5, centers of the bump sites
+.. table:: Supply pins of layout eco_r4, centers of the bump sites
 
    ==== ===== ===== ============== ==============================================================================================================================================================================================================================================================================================================================================
    Net  Layer Sites Site (um)      Centers (um)

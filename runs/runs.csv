@@ -86,3 +86,7 @@ eco_r4,4c49ddc,eco,0.003,,0.006,,0,,,"make signoff in this checkout at 4c49ddc, 
 signoff_r4,4c49ddc,signoff,0.003427,,0.005956,,0,,,"signoff run signoff/maizet_prach_eco.toml --record on eco_r4 in the same make signoff: SIGNOFF PASS, 29 passed, antenna, rebuilt, levels, faults and record not applicable; 6 cells added, 12 nets rerouted, 336 resized, 0 moved; 965.5 mm; 115.9 mW; IR 1.05% VDD, 1.32% VSS; runs/signoff.csv; record 35"
 own_r4,4c49ddc,own_checks,,,,,,,,"own checks, views-check, views-check-bad, pin-order and pin-order-bad after signoff_r4: PASS own checks (clock slew 55.5 ps at TT in both modes, skew 89.0 ps and insertion 499.2 ps at SS, SLVT 12.2%), views read back within 3.0 ps, both bad cases rejected; make signoff exit 0; record 35"
 clock_bad_r4,4c49ddc,own_checks,,,,,,,,"make eco-clock-check-bad on eco_r4: the route checks rejected all five broken copies, each for its own reason; record 35"
+release_r4,a83ce78,signoff,0.003427,,0.005956,0,pass,131377,22743,"signoff run signoff/maizet_prach_eco.toml -D variant=eco --release in make signoff from a clean clone of a83ce78 (release 1.2, layout eco_r4): SIGNOFF PASS under the release bars, 30 groups passed, antenna, rebuilt, levels, faults N/A; record 19 of 19 against runs/signoff.csv of signoff_r4; every figure equal to signoff_r4; 96 min; record 36"
+own_release_r4,a83ce78,own_checks,,,,,,,,"make own-checks, views-check, views-check-bad, pin-order and pin-order-bad on eco_r4 in the same make signoff: PASS own checks (clock slew 55.5 ps at TT, insertion 499.2 ps and skew 89.0 ps at SS, SLVT 12.2%), views read back within 3.0 ps at SS, TT and FF, south pin order, both bad cases rejected; record 36"
+clock_bad_release_r4,a83ce78,own_checks,,,,,,,,"make eco-clock-check-bad in the same clean clone of a83ce78, beside make_release_r4: all five broken copies rejected, each for its own reason; 38 min, 5.4 GB peak; record 36"
+make_release_r4,a83ce78,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=--release (release 1.2) in a clean clone of a83ce78: base and eco stamps matched, views, command SIGNOFF PASS under the release bars (release_r4), own checks with read-back and pin order and their bad cases (own_release_r4); exit status 0 after 2 h 45 min, 21.4 GB peak in one process; record 36"

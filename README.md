@@ -10,12 +10,14 @@ with 18 SRAMs and an integrated fractional-N PLL that makes its 1.0 GHz core clo
 
 <img src="runs/layout_r4.png" alt="Routed layout of maizet_prach after its timing ECO, signal metals M2 to M7" width="480">
 
-**Status: the RTL on this branch and its layout `eco_r4` are signed off by run
-`signoff_r4`: SIGNOFF PASS, 29 groups passing and antenna, rebuilt, levels, faults and
-record not applicable, with an empty `signoff/pending` (record
-`runs/35_shift_ports_clock_buffers.rst`). That run was `make signoff` with `--record`,
-not a release run under `--release`; release 1.1, commit ec4c1a2, is the last release
-judged under the release bars.**
+**Status: release 1.2, commit a83ce78, is the RTL on this branch with its layout
+`eco_r4`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+gave SIGNOFF PASS under the release bars (run `release_r4`: 30 groups passing,
+`record` 19 of 19 against `runs/signoff.csv`, antenna, rebuilt, levels and faults not
+applicable, empty `signoff/pending`), passed every own check, and ended with exit
+status 0 (run `make_release_r4`, record `runs/36_release_r4.rst`). The layout was
+built and first signed off with `--record` in run `signoff_r4` (record
+`runs/35_shift_ports_clock_buffers.rst`).**
 
 The RTL here mends four functional defects of release 1.1 (see "RTL freeze and the
 changes after it"). Its layout is a new run of the whole flow at the frozen outline:
@@ -54,8 +56,10 @@ both released layouts are in `runs/layout.png` (run `final_l2`).
 
 ## Targets and results
 
-The first table gives the signed-off release 1.1, and the second the mended RTL and
-its layout `eco_r4`.
+The first table gives release 1.1, and the second release 1.2, the mended RTL with
+its layout `eco_r4`. The second table names the runs of record 35; release 1.2's
+release run `release_r4` and its own checks `own_release_r4` (record 36) measured the
+same figures, each equal to those of runs `signoff_r4` and `own_r4`.
 
 Figures come from release 1.1's layout, variant `refresh` (run `refresh_clean`, `make
 flow-refresh` on release 1.0's layout `eco_l5`, in `make signoff` from a clean checkout
@@ -90,7 +94,7 @@ cell count, which is of release 1.1's RTL (record 32).
 | Power at the workload | | 115.4 mW, estimate | release_refresh |
 | Static IR drop | under 2% per rail | 1.68% VDD, 1.34% VSS, 0.26% VDDA, 0.68% VSSA (maps `runs/ir_vdd.png`, `runs/ir_vss.png` of `signoff_l2`, the same figures) | release_refresh |
 
-| Target | Limit | Mended RTL, layout `eco_r4` | Run |
+| Target | Limit | Release 1.2, layout `eco_r4` | Run |
 |---|---|---|---|
 | Bench, coverage, mutants | 18 runs pass; 90% lines and branches; 85% and 70% of mutants | pass: 99.2% lines, 98.5% branches, 93.3% and 95% of mutants; survivors 27, 29 and 95, as on release 1.1 | signoff_r4 |
 | Slot throughput, one lane (goal) | 80,000 cycles per slot | 46,597 cycles | signoff_r4 |
@@ -164,9 +168,16 @@ macros, grid, routing, DRC and LVS with the kit's deck, every item of `slack` in
 modes at SS, TT and FF, parasitics, corners, clocks, electrical, sdc, constrained,
 exceptions, power, IR drop and the goals. `signoff/pending` is empty.
 
-Open for the mended RTL: no release run under `--release` has been made of it, so no
-release names it yet. Its `runs/signoff.csv` is that of `signoff_r4`, against which
-such a run would compare.
+Closed on release 1.2 (commit a83ce78, layout `eco_r4`): run `release_r4`, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout, gave SIGNOFF PASS under the
+release bars with the 29 groups above and `record` (19 of 19 against `runs/signoff.csv`
+of `signoff_r4`), and the own checks, the view read-back and the pin order check with
+their bad cases passed in the same `make signoff` (run `own_release_r4`, record 36).
+
+Open for release 1.2: nothing that its configuration judges. Its layout was not built
+again in the release run: the stamps matched, the base having last been built in full
+by run `final_r3` (commit 72b1f22) and the ECO by run `eco_r4` (commit 4c49ddc). No
+single `make signoff` of it from an empty build folder has been run.
 
 Weaknesses found and not yet mended:
 
@@ -225,7 +236,8 @@ Weaknesses found and not yet mended:
   500 ps target (own check, run `own_r4`), so a later change to the tree has almost no
   room there.
 - The bad cases of the clock buffers' route checks (`make eco-clock-check-bad`) are
-  not part of `make signoff`; they ran once on `eco_r4` (record 35).
+  not part of `make signoff`; they ran as their own target on `eco_r4` at commits
+  4c49ddc and a83ce78 (runs `clock_bad_r4`, `clock_bad_release_r4`, records 35 and 36).
 - A variant's content stamp does not check that its files are all there. The build
   cache of this machine came back without `6_final.odb`, `.v`, `.spef` and `.sdc` of
   variant `eco` while its stamp matched, and the ECO's report step had to be run again
@@ -429,8 +441,31 @@ What changed from release 1.0:
 
 Release 1.1 is built and judged by `make signoff` at commit ec4c1a2. The commits after
 it put release 1.1's RTL and the four mends into `rtl/` and retire the ECO targets from
-the make files, so `make signoff` on later commits builds the next layout (see the
-status above).
+the make files, so `make signoff` on later commits builds the next layout.
+
+### Release 1.2
+
+**Release 1.2 is commit a83ce78.** It rests on run `make_release_r4` (record
+`runs/36_release_r4.rst`): `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+that commit, with `build` linked to this machine's build cache. The stamps of the base
+layout and of the ECO variant `eco` matched, so no flow ran again: the layout is
+`eco_r4`, which `make signoff` at commit 4c49ddc built on the base of run `final_r3`
+(record 35). The views were built, one session for each corner; the command, with
+`signoff/maizet_prach_eco.toml` and `--release`, gave SIGNOFF PASS under the release
+bars (run `release_r4`, 30 groups, 96 min), its `record` group finding every figure
+that run `signoff_r4` wrote in `runs/signoff.csv`; and the own checks, the view
+read-back, the pin order check and the bad cases of the last two passed (run
+`own_release_r4`). `make signoff` ended with exit status 0 after 2 h 45 min. `make
+eco-clock-check-bad` ran beside it in the same clone and rejected all five broken
+copies (run `clock_bad_release_r4`).
+
+What changed from release 1.1 (integration guide, "Open items"):
+
+- Ports, pins, pin order, outline and registers: none. The layout and every view are
+  new, from a new run of the whole flow at the frozen outline and its timing ECO.
+- Function: the four defects of release 1.1 are mended (see "RTL freeze and the changes
+  after it"); after each core reset no slot opens until the configuration bundle has
+  reached the core.
 
 ## Layout of the repository
 
