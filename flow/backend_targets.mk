@@ -120,13 +120,15 @@ flow-stamp-record:
 	@test -n "$(FLOW_DIGEST)" || { echo "flow-stamp-record: no content digest of the flow's sources"; exit 1; }
 	$(STAMP_TOOL) record $(FLOW_RESULTS) $(FLOW_DIGEST)
 
-# The ECO runs unless its variant holds a stamp of the same digest.
+# The ECO runs unless its variant holds a stamp of the same digest and every final
+# file that the views and sign-off read.
+ECO_FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
 flow-eco: flow-final
-	@if [ -n "$(ECO_DIGEST)" ] && $(STAMP_TOOL) match $(ECO_RESULTS) $(ECO_DIGEST); then \
+	@if [ -n "$(ECO_DIGEST)" ] && $(STAMP_TOOL) match $(ECO_RESULTS) $(ECO_DIGEST) $(ECO_FINAL_FILES); then \
 	  echo "flow-eco: the stamp of $(ECO_RESULTS) matches, the ECO layout stands"; \
 	else \
 	  rm -f $(ECO_RESULTS)/.flow_stamp; \
-	  $(MAKE) flow-eco-run && { [ -z "$(ECO_DIGEST)" ] || $(STAMP_TOOL) record $(ECO_RESULTS) $(ECO_DIGEST); }; \
+	  $(MAKE) flow-eco-run && { [ -z "$(ECO_DIGEST)" ] || $(STAMP_TOOL) record $(ECO_RESULTS) $(ECO_DIGEST) $(ECO_FINAL_FILES); }; \
 	fi
 
 flow-eco-run:

@@ -9,13 +9,15 @@ make files pass to it, and of the tools' versions. It is written beside the
 stage's results when the stage has run, and compared before it runs again:
 
   flow_stamp.py digest STAGE [SETTING ...]      print the digest
-  flow_stamp.py record DIR DIGEST               write DIR/.flow_stamp
+  flow_stamp.py record DIR DIGEST [FILE ...]    write DIR/.flow_stamp, if every FILE
+                                                is in DIR and not empty
   flow_stamp.py restore DIR DIGEST [DIR ...]    if DIR/.flow_stamp equals DIGEST,
                                                 give the files in DIR and the other
                                                 folders today's date, oldest first,
                                                 so that make takes them as current;
                                                 else remove the stale stamp
-  flow_stamp.py match DIR DIGEST                exit 0 if the stamp equals DIGEST
+  flow_stamp.py match DIR DIGEST [FILE ...]     exit 0 if the stamp equals DIGEST and
+                                                every FILE is in DIR and not empty
 
 A stage is redone when any content in its set changes, whatever the dates say.
 Files are listed with 'git ls-files', so a checkout without git has no digest and
@@ -106,6 +108,13 @@ def read_stamp(folder):
         return handle.read().strip()
 
 
+def missing_files(folder, names):
+    """The named result files that are absent or empty in folder."""
+    return [name for name in names
+            if not os.path.isfile(os.path.join(folder, name))
+            or os.path.getsize(os.path.join(folder, name)) == 0]
+
+
 def restore(folder, value, others):
     stamp = read_stamp(folder)
     if stamp != value:
@@ -140,16 +149,28 @@ def main(argv):
     command = argv[1]
     if command == "digest" and len(argv) >= 3:
         print(digest(argv[2], argv[3:]))
-    elif command == "record" and len(argv) == 4:
+    elif command == "record" and len(argv) >= 4:
         if not os.path.isdir(argv[2]):
             raise SystemExit("flow_stamp: no folder %s" % argv[2])
+        missing = missing_files(argv[2], argv[4:])
+        if missing:
+            raise SystemExit("flow_stamp: %s: no stamp written, missing or empty: %s"
+                             % (argv[2], " ".join(missing)))
         with open(os.path.join(argv[2], STAMP), "w") as handle:
             handle.write(argv[3] + "\n")
         print("flow_stamp: %s: stamp written" % argv[2])
     elif command == "restore" and len(argv) >= 4:
         restore(argv[2], argv[3], argv[4:])
-    elif command == "match" and len(argv) == 4:
-        return 0 if read_stamp(argv[2]) == argv[3] else 1
+    elif command == "match" and len(argv) >= 4:
+        if read_stamp(argv[2]) != argv[3]:
+            return 1
+        # A stamp vouches for the results only while they are all there.
+        missing = missing_files(argv[2], argv[4:])
+        if missing:
+            print("flow_stamp: %s: stamp matches, but missing or empty: %s"
+                  % (argv[2], " ".join(missing)))
+            return 1
+        return 0
     else:
         raise SystemExit(__doc__)
     return 0

@@ -238,10 +238,12 @@ Weaknesses found and not yet mended:
 - The bad cases of the clock buffers' route checks (`make eco-clock-check-bad`) are
   not part of `make signoff`; they ran as their own target on `eco_r4` at commits
   4c49ddc and a83ce78 (runs `clock_bad_r4`, `clock_bad_release_r4`, records 35 and 36).
-- A variant's content stamp does not check that its files are all there. The build
-  cache of this machine came back without `6_final.odb`, `.v`, `.spef` and `.sdc` of
-  variant `eco` while its stamp matched, and the ECO's report step had to be run again
-  by hand to write them (record 35).
+- The build cache of this machine once came back without `6_final.odb`, `.v`, `.spef`
+  and `.sdc` of variant `eco` while its stamp matched, and the ECO's report step was
+  run again by hand (record 35). The ECO's stamp now matches only while its six final
+  files are there and not empty, and is written only then; the base stage's stamp
+  still checks only `6_final.odb` when it is written, and leaves a missing file of the
+  base to the flow's make, which runs that step and those after it again.
 
 ## RTL freeze and the changes after it
 
@@ -345,7 +347,7 @@ tool), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, 
 | `make signoff` | the layout of `rtl/` to GDS and its timing ECO (variant `eco`), the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole `signoff run` with `signoff/maizet_prach_eco.toml`, the own checks, the view read-back, the south pin order and the bad cases of both (`SIGNOFF_VARIANT=base` judges the base layout with `signoff/maizet_prach.toml`) |
 | `make flow-final` | synthesis to GDS in `build/flow` (5 h 25 min for run `final_l2`), then a content stamp of its sources beside the results |
 | `make flow-eco` | the ECO stage on the routed database: extraction, clock buffers in front of macro clock pins over 56 ps at TT with their nets routed in a scratch window and checked (`make eco-clock-check-bad` breaks five copies of the result), extraction again, a survey of every mode and corner, threshold voltage swaps, hold buffers in the place of `BUFx2` cells (with their pin vias moved onto the new pins where needed), final report and GDS of the variant `eco` (`make eco-repair ECO_VARIANT=V` runs the last step into variant V); skipped when the variant's stamp matches |
-| `make stamp-check` | the content stamps' test, on a matching and a differing digest (part of `make test`) |
+| `make stamp-check` | the content stamps' test, on a matching and a differing digest and on a missing and an empty result file (part of `make test`) |
 | `make views` | the hand-off views of the ECO layout `eco` into `build/views`, as `make signoff` builds them (`VIEWS_VARIANT=base` for the base layout) |
 | `make own-checks FLOW_VARIANT=eco` | the own checks on the ECO layout |
 | `make bench` | the top-level testbench on the RTL, every case |
@@ -360,8 +362,10 @@ its results. `scripts/flow_stamp.py` writes a SHA-256 digest of what the base fl
 (the committed RTL, constraints, flow settings and scripts, the PLL views, the settings
 that the make files pass and the tools' versions) beside its results, and `make
 flow-cts` gives stamped results of an equal digest today's date before the flow runs;
-the ECO variant is stamped the same way, its digest holding the base layout's. A
-digest that differs runs the stage again. The digest leaves out the bench runs of
+the ECO variant is stamped the same way, its digest holding the base layout's, and its
+stamp counts only while `6_final.odb`, `.def`, `.v`, `.sdc`, `.spef` and `.gds` are all
+there and not empty. A digest that differs, or a missing ECO file, runs the stage
+again. The digest leaves out the bench runs of
 `design.json`, which the flow does not read.
 
 Detailed routing of this block peaks at 44.3 GB (run `final_l2`, six threads pinned in
@@ -457,7 +461,10 @@ that run `signoff_r4` wrote in `runs/signoff.csv`; and the own checks, the view
 read-back, the pin order check and the bad cases of the last two passed (run
 `own_release_r4`). `make signoff` ended with exit status 0 after 2 h 45 min. `make
 eco-clock-check-bad` ran beside it in the same clone and rejected all five broken
-copies (run `clock_bad_release_r4`).
+copies (run `clock_bad_release_r4`). The commits after a83ce78 change no file that the
+layout's stamps or the views read: at them, the base and ECO digests
+equal the stamps that the release run matched (`make flow-eco`: "the ECO layout
+stands").
 
 What changed from release 1.1 (integration guide, "Open items"):
 
