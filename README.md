@@ -238,6 +238,9 @@ Weaknesses found and not yet mended:
 - The bad cases of the clock buffers' route checks (`make eco-clock-check-bad`) are
   not part of `make signoff`; they ran as their own target on `eco_r4` at commits
   4c49ddc and a83ce78 (runs `clock_bad_r4`, `clock_bad_release_r4`, records 35 and 36).
+- The view read-back of `eco_r4` compares nominal figures only, so the Liberty models'
+  optimism at the tone inputs under the user's derates is known only from layout
+  `eco_l5` (8 to 19 ps with 5% derates); the integration guide says so.
 - The build cache of this machine once came back without `6_final.odb`, `.v`, `.spef`
   and `.sdc` of variant `eco` while its stamp matched, and the ECO's report step was
   run again by hand (record 35). The ECO's stamp now matches only while its six final
